@@ -1,0 +1,355 @@
+.. ============================================================================
+.. interface.rst: ports, packets, records and registers of tgs
+.. ============================================================================
+
+=====================================
+TGS Interface Specification
+=====================================
+
+1. Overview
+===========
+
+The track-gated detection selector (``tgs``) sits between the CFAR detection
+engine and the tracker CPU. Between frames the tracker loads predicted tracks.
+During a frame the detection engine sends detections, and the block answers
+with unassociated detections as they are decided. At the end of the frame it
+sends the association of every claimed track, followed by a frame-done record.
+
+Everything that can be seen at the ports is defined here. Internal structure,
+timing and floorplan are in the plan.
+
+2. Ports
+========
+
+All three streams use valid/ready handshakes. A word transfers on a rising
+edge of its clock at which both valid and ready are 1. Once valid is 1 the
+sender must hold the word until it transfers. The block holds ``out_valid``
+and ``out_data`` likewise. Ready may rise and fall without a transfer.
+
+The ports are listed in the table below.
+
+========================  =====  ========  =====  ==========================================
+Port                      Dir    Clock     Edge   Use
+========================  =====  ========  =====  ==========================================
+``clk_core``              in     ---       west   Core clock, 150 MHz
+``rst_core_n``            in     async     west   Core reset, active low
+``det_valid``             in     clk_core  west   Detection stream valid
+``det_ready``             out    clk_core  west   Detection stream ready
+``det_data[63:0]``        in     clk_core  west   Detection or configuration packet
+``clk_trk``               in     ---       south  Load clock, 100 MHz, asynchronous
+``rst_trk_n``             in     async     south  Load reset, active low
+``trk_valid``             in     clk_trk   south  Prediction load valid
+``trk_ready``             out    clk_trk   south  Prediction load ready
+``trk_data[111:0]``       in     clk_trk   south  Predicted track
+``out_valid``             out    clk_core  east   Output stream valid
+``out_ready``             in     clk_core  east   Output stream ready
+``out_data[47:0]``        out    clk_core  east   Output record
+``scan_en``               in     ---       south  Scan shift enable
+``test_mode``             in     ---       south  Test mode
+``scan_in[7:0]``          in     shift     south  Scan chain inputs
+``scan_out[7:0]``         out    shift     south  Scan chain outputs
+========================  =====  ========  =====  ==========================================
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0. Scan
+chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_trk``.
+
+3. Number formats
+=================
+
+Range, Doppler and azimuth are given in the units of the detection engine's
+bins. The formats below are shared by detections and predictions.
+
+==============  =====  ====================  ===========================================
+Quantity        Bits   Format                Note
+==============  =====  ====================  ===========================================
+Range           11     unsigned              0 to 2047
+Doppler         10     unsigned, modulo 1024 Periodic: 1023 and 0 are neighbours
+Azimuth         10     two's complement      -512 to 511
+Factor R[i][j]  9      two's complement      6 fraction bits (-4.0 to 3.984)
+Distance d2     16     unsigned              8 fraction bits, saturates at 0xFFFF
+Gate            16     unsigned              8 fraction bits, same scale as d2
+==============  =====  ====================  ===========================================
+
+3.1 Residual and distance
+-------------------------
+
+For a detection D and a predicted track T the residual is
+
+* ``e0 = D.range - T.range`` (12 bits signed),
+* ``e1 = D.doppler - T.doppler`` taken modulo 1024 into -512 to 511,
+* ``e2 = D.azimuth - T.azimuth`` (11 bits signed).
+
+The track carries the upper-triangular factor R of the inverse innovation
+covariance, with R^T R = S^-1. The block computes, exactly in integers,
+
+* ``y0 = R00 e0 + R01 e1 + R02 e2``
+* ``y1 = R11 e1 + R12 e2``
+* ``y2 = R22 e2``
+
+in units of 1/64, and then ``d2 = min(floor((y0^2 + y1^2 + y2^2) / 16), 65535)``.
+This is e^T S^-1 e with 8 fraction bits. The tracker must supply R, not the
+lower-triangular factor of the other convention. A detection passes the gate of
+a track when ``d2 <= gate``.
+
+3.2 Grid cells
+--------------
+
+The coarse grid has 32 range cells and 32 Doppler cells. A position lies in
+range cell ``rc = range[10:6]`` and Doppler cell ``dc = doppler[9:5]``. The
+cell is held in bank ``2 * rc[0] + dc[0]`` at address ``{rc[4:1], dc[4:1]}``.
+Each cell has three slots, numbered 0 to 2.
+
+4. Prediction load (``trk_data``)
+=================================
+
+Each word on the load stream carries one predicted track. The fields are
+listed in the table below.
+
+============  ========  =================================================
+Field         Bits      Meaning
+============  ========  =================================================
+range         10:0      Predicted range
+doppler       20:11     Predicted Doppler
+azimuth       30:21     Predicted azimuth
+R00           39:31     Factor, row 0 column 0
+R01           48:40     Factor, row 0 column 1
+R02           57:49     Factor, row 0 column 2
+R11           66:58     Factor, row 1 column 1
+R12           75:67     Factor, row 1 column 2
+R22           84:76     Factor, row 2 column 2
+track         92:85     Track number, 0 to 255
+state         94:93     Track state, 1 to 3; 0 means the word carries no track
+last          95        Last word of the load
+reserved      111:96    Ignored
+============  ========  =================================================
+
+A load is a sequence of words of which only the final one has ``last`` set.
+An empty load is one word with ``last`` set and ``state`` 0. A track number
+must appear at most once in a load; the outcome of a repeated number is not
+defined.
+
+Words are accepted whenever ``trk_ready`` is 1, also outside the LOAD phase,
+up to the depth of the load FIFO (8 words). They are binned only in LOAD, in
+arrival order.
+
+4.1 Binning
+-----------
+
+A track is stored in the lowest-numbered empty slot of its cell. Consecutive
+tracks of one cell see each other's slots, so the order of storage is the
+order of arrival. A track whose cell already holds three tracks is not
+stored. It increments the OVERFLOW register and sends a cell overflow record
+with its track number.
+
+When the word with ``last`` set has been binned, the block enters DETECT.
+
+5. Detection stream (``det_data``)
+==================================
+
+Bits 63:62 of each packet give its kind. The kinds are listed in the table
+below.
+
+========  ===============  ===================================================
+[63:62]   Kind             Fields
+========  ===============  ===================================================
+00        Detection        range [10:0], doppler [20:11], azimuth [30:21]
+01        Register write   address [39:32], data [31:0]
+10        Register read    address [39:32]
+11        Frame end        none
+========  ===============  ===================================================
+
+Bits not named are ignored. Register writes and reads are accepted in every
+phase and act in stream order. A detection or a frame end waits at the head
+of the stream (``det_ready`` is 0) outside DETECT, and holds back the packets
+behind it. A register read also waits while the output FIFO has no room for
+its reply (section 7.3).
+
+Detections are numbered from 0 at the start of each DETECT phase, in the order
+accepted, modulo 32768. A frame must carry at most 32768 detections.
+
+6. Output stream (``out_data``)
+===============================
+
+Bits 47:45 of each record give its kind. Bits not named are 0. The kinds are
+listed in the table below.
+
+========  =====================  ===========================================================
+[47:45]   Kind                   Fields
+========  =====================  ===========================================================
+000       Association            detection [44:30], track [29:22], d2 [15:0]
+001       Unassociated           detection [44:30]
+010       Status reply           address [39:32], data [31:0]
+011       Cell overflow          track [29:22]
+100       Frame done             detections in the frame [44:30], frame number [15:0]
+========  =====================  ===========================================================
+
+The frame number in a frame-done record is the FRAME register's value before
+it increments, so the first frame after reset is frame 0. The detection count
+is modulo 32768.
+
+6.1 Order of records
+--------------------
+
+Associations leave during READOUT in increasing track order, and the
+frame-done record follows the last of them. Every record caused by a frame's
+detections leaves before that frame's first association. Cell overflow
+records of a load leave before the frame-done record of the frame that the
+load is for. Status replies leave in the order of their reads. Apart from
+these rules, the order of records is free, and a checker must compare the
+records of one frame as a set.
+
+7. Frame operation
+==================
+
+7.1 Phases
+----------
+
+The block runs through the phases below. The STATUS register shows the
+current one.
+
+=========  ====  ==========================================================
+Phase      Code  Action
+=========  ====  ==========================================================
+CLEAR      0     After core reset: clears the grid and the claim table, 256 clocks
+LOAD       1     Bins predictions until the word with ``last`` set
+DETECT     2     Gates detections and claims tracks, until a frame end
+DRAIN      3     Waits for every detection in the lanes and every retry
+READOUT    4     Sends associations, clears the claim table and the grid, 256 clocks or more
+=========  ====  ==========================================================
+
+After READOUT the block sends the frame-done record, increments FRAME and
+enters LOAD for the next frame. ``det_ready`` and ``trk_ready`` are 0 during
+CLEAR.
+
+7.2 Association rule
+--------------------
+
+For each detection the block takes the candidate tracks in the 2 x 2 cells
+nearest it. Along the range axis these are the detection's cell and the
+neighbour on the side of its position within the cell (``range[5]`` 1: the
+cell above, 0: the cell below). Doppler is the same with ``doppler[4]``, and
+wraps modulo 32 cells. Cells beyond either end of the range axis hold no
+candidates. Up to 12 candidates pass the gate, and the detection keeps the
+three with the smallest d2, in increasing d2. Equal d2 are ordered by
+candidate index ``3 * bank + slot``.
+
+A detection claims its first kept candidate. The claim table holds, for each
+track, the detection that currently claims it, and the distance. A claim by
+detection X on track T held by detection H succeeds when X ranks before H:
+``d2(X) < d2(H)``, or equal distances and X has the lower detection number. A
+succeeding claim displaces H, which retries its next kept candidate. A failing
+claim retries X's own next candidate. A detection whose kept candidates are
+all used leaves with an unassociated record, and so does a detection that
+passes no gate.
+
+While the retry queue never runs short (section 7.4), the associations of a
+frame are therefore the detection-proposing stable matching of the kept
+candidate lists, whatever the order of processing. This is what the reference
+model computes.
+
+7.3 Output room
+---------------
+
+The output FIFO holds 16 records. Each claim in flight reserves one entry,
+because its outcome can produce one unassociated record. A record from any
+other source (a detection that passes no gate, a status reply, a cell overflow,
+an association during READOUT, a frame-done record) is written only while the
+free entries exceed the reserved ones by at least two. A claim issues under the
+same condition. No record is ever lost, and backpressure on ``out_ready``
+stops the detection stream instead.
+
+7.4 Retry queue
+---------------
+
+Sixteen entries keep the remaining candidates of detections. An entry is
+holding while its detection holds a claim, and waiting while its detection
+must retry. When a new claim needs an entry and none is free, the oldest
+holding entry is released: its detection keeps its claim, but if it is
+displaced later it leaves unassociated without a retry. The RELEASES register
+counts these releases in the current frame. A frame with RELEASES 0 has the
+association result of section 7.2.
+
+New detections have priority at the claim table. A retry uses a clock with no
+new claim ready.
+
+7.5 Gate
+--------
+
+A write to GATE takes effect at the next entry to DETECT. Every detection of
+a frame, and every retry, is therefore judged with one gate value, and a gate
+written during a frame, or after its frame end, applies from the next frame.
+A read of GATE returns the last value written.
+
+8. Conflicts on one resource
+============================
+
+The cases where requests meet are listed below with their outcome.
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Two detections claim one track in consecutive       The table sees them in issue order with forwarding. The
+clocks                                              one that ranks first holds the track, the other retries.
+A retry and a new claim on one track                Issue order decides which claim is compared first; the final
+                                                    holder is the one that ranks first either way.
+A track loaded into a full cell                     Not stored; OVERFLOW increments; a cell overflow record leaves
+Configuration write during a frame                  Acts in stream order; GATE takes effect at the next DETECT
+Consecutive tracks in one cell                      The second sees the first's slot and takes the next one
+Register read while the output is full              The read waits at the head of the stream until there is room
+Register write to a read-only or unused address     Ignored
+Register read of an unused address                  Reply with data 0
+==================================================  ============================================================
+
+9. Registers
+============
+
+Addresses are 8 bits and data 32 bits. Unlisted bits read 0. The registers
+are listed in the table below.
+
+=======  ===========  ======  =======  ===============================================
+Address  Name         Access  Reset    Fields
+=======  ===========  ======  =======  ===============================================
+0x00     LANES        RO      12       [4:0] gate lane count L
+0x01     GATE         RW      0x0C00   [15:0] gate, 8 fraction bits (12.0)
+0x02     STATUS       RO      0        [2:0] phase, [8:4] retry queue entries in use
+0x03     FRAME        RO      0        [15:0] frames completed, modulo 65536
+0x04     OVERFLOW     RW      0        [7:0] tracks not stored, saturating; a write clears it
+0x05     RELEASES     RO      0        [15:0] holding entries released this frame, saturating
+=======  ===========  ======  =======  ===============================================
+
+RELEASES clears at the entry to DETECT.
+
+10. Resets
+==========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock. Each reset must be held for at least 8 cycles
+of ``clk_trk`` and 12 cycles of ``clk_core`` (80 ns at the nominal clocks),
+with both clocks running, so that the flush handshake of the load FIFO can
+complete. Both resets together return the whole block to its reset state.
+
+10.1 Core reset alone
+---------------------
+
+``rst_core_n`` returns every register of the core domain to its reset value
+and restarts the block in CLEAR. Records in flight are lost, and ``out_valid``
+and ``det_ready`` are 0 from the assertion on. The load FIFO is flushed: the
+load side drops ``trk_ready`` within 4 clocks of ``clk_trk`` and discards
+every word it holds. The tracker must restart its load from the first word
+once ``trk_ready`` is 1 again.
+
+10.2 Load reset alone
+---------------------
+
+``rst_trk_n`` drops ``trk_ready`` at once and discards every word in the load
+FIFO. If the core is in LOAD, it discards the load in progress: it clears the
+grid (CLEAR, 256 clocks) and waits for the whole load again. In any other
+phase the core is not affected. ``trk_ready`` stays 0 until both sides are
+out of reset and agree that the FIFO is empty. The tracker must restart its
+load from the first word.
+
+10.3 Test mode
+--------------
+
+With ``test_mode`` 1 the reset synchronizers are bypassed and the reset pins
+act directly. The SRAMs are disabled.

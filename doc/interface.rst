@@ -346,7 +346,9 @@ FIFO. If the core is in LOAD, it discards the load in progress: it clears the
 grid (CLEAR, 256 clocks) and waits for the whole load again. In any other
 phase the core is not affected. ``trk_ready`` stays 0 until both sides are
 out of reset and agree that the FIFO is empty. The tracker must restart its
-load from the first word.
+load from the first word. Cell overflow records already sent for the
+discarded load, and their OVERFLOW increments, stand, so the reload repeats
+them.
 
 10.3 Test mode
 --------------

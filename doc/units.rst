@@ -112,7 +112,8 @@ issue FIFO empty), ``load_flush`` (from ``tgs_trk_cdc``). Outputs ``phase``,
 4.4 tgs_trk_cdc
 ---------------
 
-clk_trk side: input register and FIFO write side (8 x 112, Gray pointers).
+clk_trk side: input register and FIFO write side (8 x 96, Gray pointers;
+bits 111:96 of a load word are not stored).
 clk_core side: ``load_valid``, ``load_data[111:0]``, ``load_pop``. Carries
 the reset handshake of section 10 of the interface specification and gives
 ``load_flush`` (one clk_core clock) when a reset of clk_trk is seen, and

@@ -109,9 +109,6 @@ module tgs
   logic [1:0]                          tag_bank;
   logic [ADDR_W-1:0]                   tag_addr;
   logic [SLOTS*TAG_W-1:0]              tag_wdata;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SLOTS*TAG_W-1:0]              tag_rdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [BANKS-1:0]                    geom_write;
   logic [ADDR_W-1:0]                   geom_addr;
   logic [1:0]                          geom_slot;
@@ -346,7 +343,6 @@ module tgs
     .tag_bank    (tag_bank),
     .tag_addr    (tag_addr),
     .tag_wdata   (tag_wdata),
-    .tag_rdata   (tag_rdata),
     .clear_start (tags_clear_start),
     .clear_done  (tags_clear_done)
   );

@@ -22,7 +22,6 @@ module tgs_tags
   input  logic [1:0]                              tag_bank,
   input  logic [ADDR_W-1:0]                       tag_addr,
   input  logic [SLOTS*TAG_W-1:0]                  tag_wdata,
-  output logic [SLOTS*TAG_W-1:0]                  tag_rdata,
 
   input  logic                                    clear_start,
   output logic                                    clear_done
@@ -165,21 +164,16 @@ module tgs_tags
 
   logic [BANKS-1:0] read_pending;
   logic [BANKS-1:0] detect_pending;
-  logic [1:0]       bin_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
       detect_pending <= '0;
       tag_valid <= '0;
-      bin_bank <= '0;
     end else begin
       read_pending <= macro_read;
       detect_pending <= macro_read & ~bin_select;
       tag_valid <= detect_pending;
-      if (tag_read) begin
-        bin_bank <= tag_bank;
-      end
     end
   end
 
@@ -200,7 +194,5 @@ module tgs_tags
 
     assign tag_data[bank] = capture;
   end
-
-  assign tag_rdata = tag_data[bin_bank];
 
 endmodule

@@ -1,0 +1,568 @@
+# ============================================================================
+# tgs_model.py: reference model of the detection selector
+# ============================================================================
+
+"""Expected output records of tgs, from the interface specification.
+
+The model follows the streams in their own order. Results that depend on
+cycle timing are marked as such: a register field whose value depends on how
+far the block has run is masked, and a frame whose associations may depend on
+retry-queue releases is checked by its invariants unless the bench reads
+RELEASES as 0 for it.
+"""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+# ----------------------------------------------------------------------------
+# Formats
+# ----------------------------------------------------------------------------
+
+GRID_CELLS = 32
+SLOTS = 3
+BANKS = 4
+KEPT = 3
+DETECTION_MODULO = 32768
+FRAME_MODULO = 65536
+DOPPLER_SPAN = 1024
+
+GATE_RESET = 0x0C00
+LANES_RESET = 12
+
+PACKET_DETECTION = 0
+PACKET_WRITE = 1
+PACKET_READ = 2
+PACKET_FRAME_END = 3
+
+RECORD_ASSOCIATION = 0
+RECORD_UNASSOCIATED = 1
+RECORD_REPLY = 2
+RECORD_OVERFLOW = 3
+RECORD_FRAME_DONE = 4
+
+PHASE_CLEAR = 0
+PHASE_LOAD = 1
+PHASE_DETECT = 2
+PHASE_DRAIN = 3
+PHASE_READOUT = 4
+
+REG_LANES = 0x00
+REG_GATE = 0x01
+REG_STATUS = 0x02
+REG_FRAME = 0x03
+REG_OVERFLOW = 0x04
+REG_RELEASES = 0x05
+
+RETRY_ENTRIES = 16
+RECORD_MASK = (1 << 48) - 1
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def to_fixed(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+@dataclass
+class Track:
+    track: int
+    range: int
+    doppler: int
+    azimuth: int
+    factor: tuple = (64, 0, 0, 64, 0, 64)   # R00 R01 R02 R11 R12 R22, 6 fraction bits
+    state: int = 1
+
+    def word(self, last=False):
+        r00, r01, r02, r11, r12, r22 = (to_fixed(f, 9) for f in self.factor)
+        value = self.range & 0x7FF
+        value |= (self.doppler & 0x3FF) << 11
+        value |= to_fixed(self.azimuth, 10) << 21
+        value |= r00 << 31
+        value |= r01 << 40
+        value |= r02 << 49
+        value |= r11 << 58
+        value |= r12 << 67
+        value |= r22 << 76
+        value |= (self.track & 0xFF) << 85
+        value |= (self.state & 0x3) << 93
+        value |= int(last) << 95
+        return value
+
+
+@dataclass
+class Detection:
+    range: int
+    doppler: int
+    azimuth: int
+
+    def packet(self):
+        return ((self.range & 0x7FF)
+                | (self.doppler & 0x3FF) << 11
+                | to_fixed(self.azimuth, 10) << 21)
+
+
+def empty_load_word():
+    return 1 << 95
+
+
+def decode_track(word):
+    factor = tuple(signed(word >> lsb, 9) for lsb in (31, 40, 49, 58, 67, 76))
+    return Track(track=(word >> 85) & 0xFF,
+                 range=word & 0x7FF,
+                 doppler=(word >> 11) & 0x3FF,
+                 azimuth=signed(word >> 21, 10),
+                 factor=factor,
+                 state=(word >> 93) & 0x3)
+
+
+def decode_detection(packet):
+    return Detection(range=packet & 0x7FF,
+                     doppler=(packet >> 11) & 0x3FF,
+                     azimuth=signed(packet >> 21, 10))
+
+
+def write_packet(address, data):
+    return PACKET_WRITE << 62 | (address & 0xFF) << 32 | (data & 0xFFFFFFFF)
+
+
+def read_packet(address):
+    return PACKET_READ << 62 | (address & 0xFF) << 32
+
+
+def frame_end_packet():
+    return PACKET_FRAME_END << 62
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+def association_record(detection, track, distance):
+    return (RECORD_ASSOCIATION << 45 | (detection % DETECTION_MODULO) << 30
+            | (track & 0xFF) << 22 | (distance & 0xFFFF))
+
+
+def unassociated_record(detection):
+    return RECORD_UNASSOCIATED << 45 | (detection % DETECTION_MODULO) << 30
+
+
+def reply_record(address, data):
+    return RECORD_REPLY << 45 | (address & 0xFF) << 32 | (data & 0xFFFFFFFF)
+
+
+def overflow_record(track):
+    return RECORD_OVERFLOW << 45 | (track & 0xFF) << 22
+
+
+def frame_done_record(detections, frame):
+    return (RECORD_FRAME_DONE << 45 | (detections % DETECTION_MODULO) << 30
+            | (frame % FRAME_MODULO))
+
+
+def record_kind(record):
+    return (record >> 45) & 0x7
+
+
+# ----------------------------------------------------------------------------
+# Distance and gate
+# ----------------------------------------------------------------------------
+
+def residual(detection, track):
+    e0 = detection.range - track.range
+    e1 = (detection.doppler - track.doppler) % DOPPLER_SPAN
+    if e1 >= DOPPLER_SPAN // 2:
+        e1 -= DOPPLER_SPAN
+    e2 = detection.azimuth - track.azimuth
+    return e0, e1, e2
+
+
+def distance(detection, track):
+    e0, e1, e2 = residual(detection, track)
+    r00, r01, r02, r11, r12, r22 = track.factor
+    y0 = r00 * e0 + r01 * e1 + r02 * e2
+    y1 = r11 * e1 + r12 * e2
+    y2 = r22 * e2
+    return min((y0 * y0 + y1 * y1 + y2 * y2) // 16, 0xFFFF)
+
+
+# ----------------------------------------------------------------------------
+# Grid and candidate fetch
+# ----------------------------------------------------------------------------
+
+def cell_of(range_value, doppler_value):
+    return (range_value >> 6) & 0x1F, (doppler_value >> 5) & 0x1F
+
+
+def bank_of(range_cell, doppler_cell):
+    return 2 * (range_cell & 1) + (doppler_cell & 1)
+
+
+def candidate_cells(detection):
+    range_cell, doppler_cell = cell_of(detection.range, detection.doppler)
+    range_near = range_cell + 1 if (detection.range >> 5) & 1 else range_cell - 1
+    doppler_near = (doppler_cell + 1 if (detection.doppler >> 4) & 1
+                    else doppler_cell - 1) % GRID_CELLS
+    cells = []
+    for rc in (range_cell, range_near):
+        if not 0 <= rc < GRID_CELLS:
+            continue
+        for dc in (doppler_cell, doppler_near):
+            cells.append((rc, dc))
+    return cells
+
+
+class Grid:
+    def __init__(self):
+        self.cells = {}
+
+    def bin(self, track):
+        slots = self.cells.setdefault(cell_of(track.range, track.doppler), [])
+        if len(slots) >= SLOTS:
+            return False
+        slots.append(track)
+        return True
+
+    def candidates(self, detection):
+        found = []
+        for rc, dc in candidate_cells(detection):
+            bank = bank_of(rc, dc)
+            for slot, track in enumerate(self.cells.get((rc, dc), [])):
+                found.append((SLOTS * bank + slot, track))
+        return found
+
+    def kept(self, detection, gate):
+        passed = []
+        for index, track in self.candidates(detection):
+            d2 = distance(detection, track)
+            if d2 <= gate:
+                passed.append((d2, index, track.track))
+        passed.sort()
+        return [(track, d2) for d2, index, track in passed[:KEPT]]
+
+
+# ----------------------------------------------------------------------------
+# Association rule
+# ----------------------------------------------------------------------------
+
+def stable_matching(kept_lists):
+    """Detection-proposing matching; rank is (d2, detection number)."""
+    holder = {}
+    position = [0] * len(kept_lists)
+    waiting = deque(range(len(kept_lists)))
+    unassociated = set()
+    while waiting:
+        proposer = waiting.popleft()
+        if position[proposer] >= len(kept_lists[proposer]):
+            unassociated.add(proposer)
+            continue
+        track, d2 = kept_lists[proposer][position[proposer]]
+        position[proposer] += 1
+        current = holder.get(track)
+        if current is None:
+            holder[track] = (d2, proposer)
+        elif (d2, proposer) < current:
+            holder[track] = (d2, proposer)
+            waiting.append(current[1])
+        else:
+            waiting.append(proposer)
+    return holder, unassociated
+
+
+# ----------------------------------------------------------------------------
+# Expected results
+# ----------------------------------------------------------------------------
+
+@dataclass
+class FrameExpect:
+    epoch: int
+    frame: int
+    records: list = field(default_factory=list)
+    kept: list = field(default_factory=list)
+    detections: int = 0
+    claiming: int = 0
+    aborted: bool = False
+
+    @property
+    def exact(self):
+        # A retry entry is reserved by each claiming detection, so a frame
+        # with no more of them than entries can never release one.
+        return self.claiming <= RETRY_ENTRIES
+
+
+@dataclass
+class ReplyExpect:
+    epoch: int
+    index: int
+    record: int
+    mask: int
+    optional: bool = False
+    releases_frame: int = None
+    lanes: bool = False
+    resolve: object = None
+
+
+class Model:
+    """Follows the detection and load streams in their own order."""
+
+    def __init__(self, lanes=LANES_RESET):
+        self.lanes = lanes
+        self.frames = []
+        self.replies = []
+        self.epoch = -1
+        self.reset_core()
+
+    # ------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------
+
+    def reset_core(self):
+        if self.epoch >= 0:
+            self._abort_epoch()
+        self.epoch += 1
+        self.gate = GATE_RESET
+        self.gate_active = GATE_RESET
+        self.overflow = 0
+        self.frame_count = 0
+        self.frame_count_known = True
+        self.loads = deque()
+        self.frame = None
+        self.in_detect = False
+        self.after_frame_end = False
+        self.reply_index = 0
+        self.reply_sync = 0
+
+    def replies_seen(self, count):
+        """The bench has waited for `count` status replies this epoch."""
+        if count > self.reply_index:
+            raise ValueError("reply wait beyond the reads sent")
+        self.reply_sync = max(self.reply_sync, count)
+
+    def reset_load(self):
+        """rst_trk_n alone: loads not yet binned are dropped and repeated."""
+        if self.loads and not (self.in_detect and self.frame.detections):
+            raise ValueError("load reset while a complete load may be binning")
+        self.loads.clear()
+
+    def _abort_epoch(self):
+        if self.frame is not None:
+            self.frame.aborted = True
+            self._close_frame(aborted=True)
+        elif self.after_frame_end:
+            self._last_frame().aborted = True
+        for reply in self.replies:
+            if reply.epoch == self.epoch and reply.index >= self.reply_sync:
+                reply.optional = True
+
+    # ------------------------------------------------------------------
+    # Load stream
+    # ------------------------------------------------------------------
+
+    def push_load(self, tracks):
+        self.loads.append(list(tracks))
+
+    def load_words(self, tracks):
+        if not tracks:
+            return [empty_load_word()]
+        return [t.word(last=(i == len(tracks) - 1)) for i, t in enumerate(tracks)]
+
+    def load_pending(self):
+        return bool(self.loads) and not self.in_detect
+
+    # ------------------------------------------------------------------
+    # Detection stream
+    # ------------------------------------------------------------------
+
+    def packet(self, word):
+        kind = (word >> 62) & 0x3
+        if kind == PACKET_DETECTION:
+            self._enter_detect()
+            frame = self.frame
+            detection = decode_detection(word)
+            kept = self.grid.kept(detection, self.gate_active)
+            number = frame.detections
+            frame.detections += 1
+            frame.kept_lists.append(kept)
+            if kept:
+                frame.claiming += 1
+            for track, d2 in kept:
+                frame.kept.append(association_record(number, track, d2))
+        elif kind == PACKET_FRAME_END:
+            self._enter_detect()
+            self._close_frame(aborted=False)
+        elif kind == PACKET_WRITE:
+            self._write((word >> 32) & 0xFF, word & 0xFFFFFFFF)
+        else:
+            self._read((word >> 32) & 0xFF)
+
+    def _enter_detect(self):
+        if self.in_detect:
+            return
+        if not self.loads:
+            raise ValueError("detection packet without a load for its frame")
+        self.grid = Grid()
+        index = self.frame_count_base()
+        self.frame = FrameExpect(epoch=self.epoch, frame=index)
+        self.frame.kept_lists = []
+        for track in self.loads.popleft():
+            if track.state == 0:
+                continue
+            if not self.grid.bin(track):
+                self.overflow = min(self.overflow + 1, 0xFF)
+                self.frame.records.append(overflow_record(track.track))
+        self.gate_active = self.gate
+        self.in_detect = True
+        self.after_frame_end = False
+        self.frame_count_known = True
+
+    def frame_count_base(self):
+        return sum(1 for f in self.frames if f.epoch == self.epoch)
+
+    def _close_frame(self, aborted):
+        frame = self.frame
+        holder, unassociated = stable_matching(frame.kept_lists)
+        for detection in sorted(unassociated):
+            frame.records.append(unassociated_record(detection))
+        for track in sorted(holder):
+            d2, detection = holder[track]
+            frame.records.append(association_record(detection, track, d2))
+        if not aborted:
+            frame.records.append(frame_done_record(frame.detections, frame.frame))
+        self.frames.append(frame)
+        self.frame = None
+        self.in_detect = False
+        self.after_frame_end = not aborted
+        if not aborted:
+            self.frame_count_known = False
+
+    def frame_done_seen(self, count):
+        """The bench has waited for `count` frame-done records this epoch."""
+        if count != self.frame_count_base() or self.in_detect:
+            raise ValueError("frame-done wait does not match the stream")
+        self.frame_count_known = True
+        self.after_frame_end = False
+
+    # ------------------------------------------------------------------
+    # Registers
+    # ------------------------------------------------------------------
+
+    def _phase(self):
+        if self.in_detect and self.frame is not None and self.frame.detections:
+            return PHASE_DETECT
+        if self.after_frame_end or self.in_detect:
+            return None
+        return None if self.loads else PHASE_LOAD
+
+    def _overflow_known(self):
+        return not (self.loads and not self.in_detect)
+
+    def _write(self, address, data):
+        if address == REG_GATE:
+            if self.load_pending() and not self.after_frame_end:
+                raise ValueError("gate write races the entry to DETECT")
+            self.gate = data & 0xFFFF
+        elif address == REG_OVERFLOW:
+            if not self._overflow_known():
+                raise ValueError("overflow clear races binning")
+            self.overflow = 0
+
+    def _read(self, address):
+        data, mask = 0, 0xFFFFFFFF
+        lanes = False
+        releases_frame = None
+        resolve = None
+        if address == REG_LANES:
+            data = self.lanes
+        elif address == REG_GATE:
+            data = self.gate
+        elif address == REG_STATUS:
+            phase = self._phase()
+            if phase is None:
+                mask &= ~0x1F7
+            else:
+                data = phase
+                if phase != PHASE_LOAD:
+                    mask &= ~0x1F0
+        elif address == REG_FRAME:
+            if self.frame_count_known:
+                data = self.frame_count_base() % FRAME_MODULO
+            else:
+                mask &= ~0xFFFF
+        elif address == REG_OVERFLOW:
+            if self._overflow_known():
+                data = self.overflow
+            else:
+                mask &= ~0xFF
+        elif address == REG_RELEASES:
+            mask &= ~0xFFFF
+            if self.in_detect and self.frame is not None and self.frame.detections:
+                resolve = self.frame
+            elif not self.in_detect and not self.after_frame_end and not self.loads:
+                if self.frame_count_base() == 0:
+                    data, mask = 0, 0xFFFFFFFF
+                else:
+                    resolve = self._last_frame()
+                    releases_frame = resolve.frame
+        mask = RECORD_MASK & ~0xFFFFFFFF | mask
+        self.replies.append(ReplyExpect(
+            epoch=self.epoch, index=self.reply_index,
+            record=reply_record(address, data), mask=mask,
+            releases_frame=releases_frame, lanes=lanes, resolve=resolve))
+        self.reply_index += 1
+
+    def _last_frame(self):
+        return [f for f in self.frames if f.epoch == self.epoch][-1]
+
+    # ------------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------------
+
+    def finish(self):
+        if self.frame is not None:
+            self.frame.aborted = True
+            self._close_frame(aborted=True)
+        for reply in self.replies:
+            frame = reply.resolve
+            if frame is not None and frame.exact and not frame.aborted:
+                reply.mask |= 0xFFFF
+        return self.frames, self.replies
+
+
+# ----------------------------------------------------------------------------
+# Factor of the inverse innovation covariance
+# ----------------------------------------------------------------------------
+
+def upper_factor(covariance):
+    """Upper-triangular R with R^T R = S^-1, as floats."""
+    import numpy
+    inverse = numpy.linalg.inv(numpy.asarray(covariance, dtype=float))
+    return numpy.linalg.cholesky(inverse).T
+
+
+def lower_convention_factor(covariance):
+    """Upper-triangular U with U U^T = S^-1, the convention the lane must not use."""
+    import numpy
+    inverse = numpy.linalg.inv(numpy.asarray(covariance, dtype=float))
+    flip = numpy.eye(3)[::-1]
+    lower = numpy.linalg.cholesky(flip @ inverse @ flip)
+    return flip @ lower @ flip
+
+
+def quantize_factor(matrix):
+    entries = (matrix[0][0], matrix[0][1], matrix[0][2],
+               matrix[1][1], matrix[1][2], matrix[2][2])
+    quantized = []
+    for value in entries:
+        code = int(round(value * 64))
+        if not -256 <= code <= 255:
+            raise ValueError("factor entry out of range: %f" % value)
+        quantized.append(code)
+    return tuple(quantized)
+
+
+def float_distance(covariance, residual_vector):
+    import numpy
+    e = numpy.asarray(residual_vector, dtype=float)
+    return float(e @ numpy.linalg.inv(numpy.asarray(covariance, dtype=float)) @ e)

@@ -457,6 +457,11 @@ def case_workload():
     run.wait_replies()
     tracks, detections = scene(rng, 256, clutter_ratio=3.0, split=0.12, crossing=24)
     run.load(tracks)
+
+    # The detection engine starts once the frame's load is binned (two
+    # clocks a track), so the interval measures DETECT and not the load.
+    run.wait_trk_idle()
+    run.wait_cycles(2 * len(tracks) + 64)
     run.mark_start()
     run.detections(detections)
     run.wait_det_idle()
@@ -822,6 +827,8 @@ def case_queue():
             cluster.append(tm.Detection(range=1000 + rng.choice((2, 3)), doppler=500,
                                         azimuth=rng.choice((0, 1, 2))))
     run.load([t40, t41])
+    run.wait_trk_idle()
+    run.wait_cycles(64)
     run.mark_start()
     run.detections(cluster)
     run.wait_det_idle()

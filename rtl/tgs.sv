@@ -118,10 +118,10 @@ module tgs
   // Candidate fetch, lanes and ranking
   logic [BANKS-1:0]                    bank_read;
   logic [BANKS-1:0][ADDR_W-1:0]        bank_addr;
-  logic                                detect_valid;
-  logic [RANGE_W-1:0]                  detect_range;
-  logic [DOPPLER_W-1:0]                detect_doppler;
-  logic [AZIMUTH_W-1:0]                detect_azimuth;
+  logic [BANKS-1:0]                    detect_valid;
+  logic [BANKS-1:0][RANGE_W-1:0]       detect_range;
+  logic [BANKS-1:0][DOPPLER_W-1:0]     detect_doppler;
+  logic [BANKS-1:0][AZIMUTH_W-1:0]     detect_azimuth;
   logic                                result_valid;
   logic [DETNUM_W-1:0]                 result_number;
   logic [BANKS-1:0][SLOTS-1:0][GEOM_W-1:0] bank_geometry;
@@ -352,8 +352,11 @@ module tgs
   // ==========================================================================
 
   // Candidate 3*bank+slot goes to lane candidate / LANE_CANDIDATES, so with
-  // twelve lanes lane (b, s) reads only the capture registers of bank b.
+  // twelve lanes lane (b, s) reads only the capture registers and the
+  // detection field copy of bank b.
   for (genvar lane = 0; lane < GATE_LANES; lane++) begin : g_lane
+    localparam int LANE_BANK = lane * LANE_CANDIDATES / SLOTS;
+
     logic [LANE_CANDIDATES-1:0][GEOM_W-1:0] lane_geometry;
     logic [LANE_CANDIDATES-1:0][DIST_W-1:0] lane_d2;
     logic [LANE_CANDIDATES-1:0]             lane_pass;
@@ -375,10 +378,10 @@ module tgs
       .clk            (clk_core),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
-      .detect_valid   (detect_valid),
-      .detect_range   (detect_range),
-      .detect_doppler (detect_doppler),
-      .detect_azimuth (detect_azimuth),
+      .detect_valid   (detect_valid[LANE_BANK]),
+      .detect_range   (detect_range[LANE_BANK]),
+      .detect_doppler (detect_doppler[LANE_BANK]),
+      .detect_azimuth (detect_azimuth[LANE_BANK]),
       .slot_geometry  (lane_geometry),
       .gate_active    (gate_active),
       .lane_valid     (lane_valid),

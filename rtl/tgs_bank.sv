@@ -30,6 +30,40 @@ module tgs_bank
   localparam int GEOMETRY_BITS = SLOTS * GEOM_W;
 
   // ==========================================================================
+  // Binning write port
+  // ==========================================================================
+
+  // The binning unit sits in the control region, up to 2.5 mm from the tile,
+  // so its write port is registered here and only the local address select
+  // drives the macro pins. The write lands one clock later than it is sent.
+  logic               write_pending;
+  logic               write_clk;
+  logic [ADDR_W-1:0]  write_addr;
+  logic [1:0]         write_slot;
+  logic [GEOM_W-1:0]  write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= geom_write;
+    end
+  end
+
+  tgs_clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (geom_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= geom_addr;
+    write_slot <= geom_slot;
+    write_data <= geom_data;
+  end
+
+  // ==========================================================================
   // Macro port
   // ==========================================================================
 
@@ -43,9 +77,9 @@ module tgs_bank
   logic [CELL_BITS-1:0] read_cell;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign macro_enable = bank_read || geom_write;
-  assign macro_address = geom_write ? geom_addr : bank_addr;
-  assign write_cell = {1'b0, {SLOTS{geom_data}}};
+  assign macro_enable = bank_read || write_pending;
+  assign macro_address = write_pending ? write_addr : bank_addr;
+  assign write_cell = {1'b0, {SLOTS{write_data}}};
 
   // ==========================================================================
   // Macros with their bit-mask decode
@@ -55,7 +89,7 @@ module tgs_bank
     for (genvar column = 0; column < MACRO_W; column++) begin : g_mask
       localparam int POSITION = MACRO_W * macro + column;
       if (POSITION < GEOMETRY_BITS) begin : g_slot_bit
-        assign write_mask[POSITION] = (geom_slot == 2'(POSITION / GEOM_W));
+        assign write_mask[POSITION] = (write_slot == 2'(POSITION / GEOM_W));
       end else begin : g_spare_bit
         assign write_mask[POSITION] = 1'b0;
       end
@@ -65,7 +99,7 @@ module tgs_bank
       .clk        (clk),
       .test_mode  (test_mode),
       .enable     (macro_enable),
-      .write      (geom_write),
+      .write      (write_pending),
       .address    (macro_address),
       .write_data (write_cell[MACRO_W*macro +: MACRO_W]),
       .write_mask (write_mask[MACRO_W*macro +: MACRO_W]),
@@ -88,7 +122,7 @@ module tgs_bank
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= bank_read && !geom_write;
+      read_pending <= bank_read && !write_pending;
     end
   end
 

@@ -61,6 +61,7 @@ module tgs_bin
   logic [1:0]             write_slot;
 
   logic                   last_popped;
+  logic                   last_sent;
   logic                   last_written;
   logic                   pop;
 
@@ -244,16 +245,20 @@ module tgs_bin
     end
   end
 
-  // LOAD ends after the last word's writes and every overflow record
+  // LOAD ends after the last word's writes and every overflow record. The
+  // bank tiles register the geometry port, so the last write lands one clock
+  // after it leaves the WRITE stage, and last_written waits for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_sent    <= 1'b0;
       last_written <= 1'b0;
       load_done    <= 1'b0;
     end else begin
+      last_sent <= phase == PHASE_LOAD && word_valid[WRITE] && word_data[WRITE][LAST_BIT];
       load_done <= phase == PHASE_LOAD && last_written && overflow_used == '0;
       if (phase != PHASE_LOAD || (last_written && overflow_used == '0)) begin
         last_written <= 1'b0;
-      end else if (word_valid[WRITE] && word_data[WRITE][LAST_BIT]) begin
+      end else if (last_sent) begin
         last_written <= 1'b1;
       end
     end

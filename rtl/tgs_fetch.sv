@@ -7,26 +7,26 @@ module tgs_fetch
 #(
   parameter int GATE_LANES = 12
 ) (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         scan_en,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
 
-  input  logic                         issue_valid,
-  input  logic [RANGE_W-1:0]           issue_range,
-  input  logic [DOPPLER_W-1:0]         issue_doppler,
-  input  logic [AZIMUTH_W-1:0]         issue_azimuth,
-  input  logic [DETNUM_W-1:0]          issue_number,
+  input  logic                            issue_valid,
+  input  logic [RANGE_W-1:0]              issue_range,
+  input  logic [DOPPLER_W-1:0]            issue_doppler,
+  input  logic [AZIMUTH_W-1:0]            issue_azimuth,
+  input  logic [DETNUM_W-1:0]             issue_number,
 
-  output logic [BANKS-1:0]             bank_read,
-  output logic [BANKS-1:0][ADDR_W-1:0] bank_addr,
+  output logic [BANKS-1:0]                bank_read,
+  output logic [BANKS-1:0][ADDR_W-1:0]    bank_addr,
 
-  output logic                         detect_valid,
-  output logic [RANGE_W-1:0]           detect_range,
-  output logic [DOPPLER_W-1:0]         detect_doppler,
-  output logic [AZIMUTH_W-1:0]         detect_azimuth,
+  output logic [BANKS-1:0]                detect_valid,
+  output logic [BANKS-1:0][RANGE_W-1:0]   detect_range,
+  output logic [BANKS-1:0][DOPPLER_W-1:0] detect_doppler,
+  output logic [BANKS-1:0][AZIMUTH_W-1:0] detect_azimuth,
 
-  output logic                         result_valid,
-  output logic [DETNUM_W-1:0]          result_number
+  output logic                            result_valid,
+  output logic [DETNUM_W-1:0]             result_number
 );
 
   // ==========================================================================
@@ -126,11 +126,11 @@ module tgs_fetch
   // Detection fields to the lanes, cycles 2 to 4
   // ==========================================================================
 
-  logic [FIELD_STAGES:0][FIELDS_W-1:0] fields;
+  logic [FIELD_STAGES-1:0][FIELDS_W-1:0] fields;
 
   assign fields[0] = {issue_azimuth, issue_doppler, issue_range};
 
-  for (genvar stage = 0; stage < FIELD_STAGES; stage++) begin : g_field
+  for (genvar stage = 0; stage < FIELD_STAGES - 1; stage++) begin : g_field
     logic [FIELDS_W-1:0] held;
 
     always_ff @(posedge stage_clk[stage]) begin
@@ -140,8 +140,25 @@ module tgs_fetch
     assign fields[stage+1] = held;
   end
 
-  assign detect_valid = stage_valid[FIELD_STAGES-1];
-  assign {detect_azimuth, detect_doppler, detect_range} = fields[FIELD_STAGES];
+  // The last stage is held once a bank tile, so that each copy drives only
+  // the three lanes of its own tile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_valid <= '0;
+    end else begin
+      detect_valid <= {BANKS{stage_valid[FIELD_STAGES-2]}};
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_tile_field
+    logic [FIELDS_W-1:0] held;
+
+    always_ff @(posedge stage_clk[FIELD_STAGES-1]) begin
+      held <= fields[FIELD_STAGES-1];
+    end
+
+    assign {detect_azimuth[bank], detect_doppler[bank], detect_range[bank]} = held;
+  end
 
   // ==========================================================================
   // Detection number to the ranking

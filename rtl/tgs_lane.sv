@@ -124,19 +124,28 @@ module tgs_lane
     return rows;
   endfunction
 
-  // Square of a 10-bit magnitude as six disjoint-bit rows
-  function automatic row_array_t square_rows(input logic [MAGNITUDE_W-1:0] magnitude);
-    row_array_t rows;
-    row_t       pairs [MAGNITUDE_W-1];
-    row_t       diagonal;
+  // Square of y in -1024..1023 as six rows, modulo 2^22. With u = y[9:0]
+  // and b = y[10], y^2 = u^2 - 2^11*b*u + 2^20*b. The negated middle term is
+  // written as NAND(b, u) bits in free places of the u^2 rows, and its
+  // constant part is added once for all three squares in stage 5.
+  function automatic row_array_t square_rows(input logic [MAGNITUDE_W:0] value);
+    row_array_t                rows;
+    row_t                      pairs [MAGNITUDE_W-1];
+    row_t                      diagonal;
+    logic [MAGNITUDE_W-1:0]    low;
+    logic                      negative;
+    logic [MAGNITUDE_W-1:0]    cross_term;
+    low = value[MAGNITUDE_W-1:0];
+    negative = value[MAGNITUDE_W];
+    cross_term = ~(low & {MAGNITUDE_W{negative}});
     rows = '{default: '0};
     diagonal = '0;
     for (int bit_index = 0; bit_index < MAGNITUDE_W - 1; bit_index++) begin
-      pairs[bit_index] = ((row_t'(magnitude) >> (bit_index + 1)) << (2 * bit_index + 2))
-                       & {ROW_W{magnitude[bit_index]}};
+      pairs[bit_index] = ((row_t'(low) >> (bit_index + 1)) << (2 * bit_index + 2))
+                       & {ROW_W{low[bit_index]}};
     end
     for (int bit_index = 0; bit_index < MAGNITUDE_W; bit_index++) begin
-      diagonal[2*bit_index] = magnitude[bit_index];
+      diagonal[2*bit_index] = low[bit_index];
     end
     rows[0] = pairs[0] | pairs[5] | pairs[7] | pairs[8];
     rows[1] = pairs[1] | pairs[6];
@@ -144,6 +153,19 @@ module tgs_lane
     rows[3] = pairs[3];
     rows[4] = pairs[4];
     rows[5] = diagonal;
+
+    // cross bits at columns 11 to 20, and b at column 20
+    rows[0][11] = cross_term[0];
+    rows[1][12] = cross_term[1];
+    rows[2][13] = cross_term[2];
+    rows[3][14] = cross_term[3];
+    rows[4][15] = cross_term[4];
+    rows[2][16] = cross_term[5];
+    rows[1][17] = cross_term[6];
+    rows[3][18] = cross_term[7];
+    rows[0][19] = cross_term[8];
+    rows[4][20] = cross_term[9];
+    rows[0][20] = negative;
     return rows;
   endfunction
 
@@ -344,56 +366,26 @@ module tgs_lane
   end
 
   // ==========================================================================
-  // Stage 4: clamp and magnitude
+  // Stage 4: squares summed in carry-save form
   // ==========================================================================
 
-  // Any |y| of 1024 or more saturates d2, so only ten magnitude bits go on.
-  logic                   y0_over;
-  logic                   y1_over;
-  logic                   y2_over;
-  logic [MAGNITUDE_W-1:0] y0_magnitude;
-  logic [MAGNITUDE_W-1:0] y1_magnitude;
-  logic [MAGNITUDE_W-1:0] y2_magnitude;
+  // Any y outside -1024..1023 saturates d2, so only its low eleven bits go on.
+  logic                 y0_over;
+  logic                 y1_over;
+  logic                 y2_over;
+  row_array_t           square_y0;
+  row_array_t           square_y1;
+  row_array_t           square_y2;
+  row_array_t           square_rows_all;
+  row_array_t           square_pair;
 
-  assign y0_over = s3_y0[Y0_W-1]
-                 ? !((&s3_y0[Y0_W-2:MAGNITUDE_W]) && (|s3_y0[MAGNITUDE_W-1:0]))
-                 : (|s3_y0[Y0_W-2:MAGNITUDE_W]);
-  assign y1_over = s3_y1[Y1_W-1]
-                 ? !((&s3_y1[Y1_W-2:MAGNITUDE_W]) && (|s3_y1[MAGNITUDE_W-1:0]))
-                 : (|s3_y1[Y1_W-2:MAGNITUDE_W]);
-  assign y2_over = s3_y2[Y2_W-1]
-                 ? !((&s3_y2[Y2_W-2:MAGNITUDE_W]) && (|s3_y2[MAGNITUDE_W-1:0]))
-                 : (|s3_y2[Y2_W-2:MAGNITUDE_W]);
+  assign y0_over = !((&s3_y0[Y0_W-1:MAGNITUDE_W]) || !(|s3_y0[Y0_W-1:MAGNITUDE_W]));
+  assign y1_over = !((&s3_y1[Y1_W-1:MAGNITUDE_W]) || !(|s3_y1[Y1_W-1:MAGNITUDE_W]));
+  assign y2_over = !((&s3_y2[Y2_W-1:MAGNITUDE_W]) || !(|s3_y2[Y2_W-1:MAGNITUDE_W]));
 
-  assign y0_magnitude = s3_y0[Y0_W-1] ? (~s3_y0[MAGNITUDE_W-1:0] + 1'b1) : s3_y0[MAGNITUDE_W-1:0];
-  assign y1_magnitude = s3_y1[Y1_W-1] ? (~s3_y1[MAGNITUDE_W-1:0] + 1'b1) : s3_y1[MAGNITUDE_W-1:0];
-  assign y2_magnitude = s3_y2[Y2_W-1] ? (~s3_y2[MAGNITUDE_W-1:0] + 1'b1) : s3_y2[MAGNITUDE_W-1:0];
-
-  logic                   s4_over;
-  logic [MAGNITUDE_W-1:0] s4_y0;
-  logic [MAGNITUDE_W-1:0] s4_y1;
-  logic [MAGNITUDE_W-1:0] s4_y2;
-
-  always_ff @(posedge stage_clk[3]) begin
-    s4_over <= y0_over || y1_over || y2_over;
-    s4_y0 <= y0_magnitude;
-    s4_y1 <= y1_magnitude;
-    s4_y2 <= y2_magnitude;
-  end
-
-  // ==========================================================================
-  // Stage 5: squares summed in carry-save form
-  // ==========================================================================
-
-  row_array_t square_y0;
-  row_array_t square_y1;
-  row_array_t square_y2;
-  row_array_t square_rows_all;
-  row_array_t square_pair;
-
-  assign square_y0 = square_rows(s4_y0);
-  assign square_y1 = square_rows(s4_y1);
-  assign square_y2 = square_rows(s4_y2);
+  assign square_y0 = square_rows(s3_y0[MAGNITUDE_W:0]);
+  assign square_y1 = square_rows(s3_y1[MAGNITUDE_W:0]);
+  assign square_y2 = square_rows(s3_y2[MAGNITUDE_W:0]);
 
   // rows of equal span grouped for the first level
   always_comb begin
@@ -406,54 +398,50 @@ module tgs_lane
 
   assign square_pair = compress_rows(square_rows_all, ROWS_MAX);
 
-  // The low byte of the sum is added here, which shortens the final add.
-  // Bits 3:0 only matter through their carry, since d2 drops them. The top
-  // bit of the sum row is always 0 and is not registered.
-  localparam int SPLIT = 8;
+  // Bits 3:0 of the carry row are always 0 and are not registered
+  logic             s4_over;
+  logic [ROW_W-1:0] s4_sum;
+  logic [ROW_W-1:4] s4_carry;
 
-  logic [SPLIT:4] low_total;
-
-  assign low_total = (SPLIT - 3)'(({1'b0, square_pair[0][SPLIT-1:0]} + {1'b0, square_pair[1][SPLIT-1:1], 1'b0}) >> 4);
-
-  logic                 s5_over;
-  logic [SPLIT:4]       s5_low;
-  logic [ROW_W-2:SPLIT] s5_sum;
-  logic [ROW_W-1:SPLIT] s5_carry;
-
-  always_ff @(posedge stage_clk[4]) begin
-    s5_over <= s4_over;
-    s5_low <= low_total;
-    s5_sum <= square_pair[0][ROW_W-2:SPLIT];
-    s5_carry <= square_pair[1][ROW_W-1:SPLIT];
+  always_ff @(posedge stage_clk[3]) begin
+    s4_over <= y0_over || y1_over || y2_over;
+    s4_sum <= square_pair[0];
+    s4_carry <= square_pair[1][ROW_W-1:4];
   end
 
   // ==========================================================================
-  // Stage 6: distance, saturation and gate compare
+  // Stage 5: sum of squares
   // ==========================================================================
 
-  // Because gate*16 + 15 has four low ones, d2 <= gate is tested on the sum
-  // before saturation. That test runs beside the final add, as gate minus
-  // the carry-save sum, so it does not wait for the distance.
-  localparam int HIGH_W = ROW_W - SPLIT;
+  // Constant part of the three cross_term terms, 3 * (2^21 + 2^11) modulo 2^22
+  localparam row_t SQUARE_OFFSET = row_t'((64'd1 << 21) + (64'd1 << 12) + (64'd1 << 11));
 
-  logic [HIGH_W-1:0]           high_total;
-  logic [ROW_W-1:4]            unsaturated;
-  logic [ROW_W-4:0]            gate_margin;
-  logic                        distance_saturated;
-  logic [DIST_W-1:0]           distance;
-  logic                        gate_open;
-  logic                        within_gate;
+  // Bits 3:0 fall below the d2 scale and only matter through their carry
+  logic [ROW_W-1:4] square_total;
 
-  assign high_total = HIGH_W'({1'b0, s5_sum} + s5_carry + s5_low[SPLIT]);
-  assign unsaturated = {high_total, s5_low[SPLIT-1:4]};
-  assign gate_margin = {{(ROW_W - 3 - DIST_W){1'b0}}, gate_active}
-                     - {2'b00, s5_sum, {(SPLIT - 4){1'b0}}}
-                     - {1'b0, s5_carry, {(SPLIT - 4){1'b0}}}
-                     - {1'b0, {(HIGH_W - 1){1'b0}}, s5_low};
-  assign distance_saturated = s5_over || (|unsaturated[ROW_W-1:20]);
-  assign distance = distance_saturated ? {DIST_W{1'b1}} : unsaturated[19:4];
+  assign square_total = (ROW_W - 4)'((s4_sum + {s4_carry, 4'b0000} + SQUARE_OFFSET) >> 4);
+
+  logic             s5_over;
+  logic [ROW_W-1:4] s5_total;
+
+  always_ff @(posedge stage_clk[4]) begin
+    s5_over <= s4_over;
+    s5_total <= square_total;
+  end
+
+  // ==========================================================================
+  // Stage 6: saturation and gate compare
+  // ==========================================================================
+
+  logic              distance_saturated;
+  logic [DIST_W-1:0] distance;
+  logic              gate_open;
+  logic              within_gate;
+
+  assign distance_saturated = s5_over || (|s5_total[ROW_W-1:DIST_W+4]);
+  assign distance = distance_saturated ? {DIST_W{1'b1}} : s5_total[DIST_W+3:4];
   assign gate_open = &gate_active;
-  assign within_gate = gate_open || (!s5_over && !gate_margin[ROW_W-4]);
+  assign within_gate = gate_open || (!distance_saturated && s5_total[DIST_W+3:4] <= gate_active);
 
   logic [DIST_W-1:0] s6_d2;
   logic              s6_pass;

@@ -79,12 +79,28 @@ module tgs_rank
     end
   end
 
-  logic                              s1_valid;
-  logic                              s1_clk;
-  logic [DETNUM_W-1:0]               s1_number;
-  logic [CANDIDATES-1:0]             s1_pass;
-  logic [CANDIDATES-1:0][DIST_W-1:0] s1_d2;
-  logic [PAIRS-1:0]                  s1_precedes;
+  // A candidate counts when its cell is on the grid, its slot holds a track
+  // and it passes the gate. The tag data arrives with the lane results and is
+  // registered here, so that stage 2 starts from local registers only.
+  logic [CANDIDATES-1:0]              occupied;
+  logic [CANDIDATES-1:0][TRACK_W-1:0] track;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        track[SLOTS*bank+slot] = tag_data[bank][TAG_W*slot +: TRACK_W];
+        occupied[SLOTS*bank+slot] = tag_valid[bank] && (|tag_data[bank][TAG_W*slot+TRACK_W +: STATE_W]);
+      end
+    end
+  end
+
+  logic                               s1_valid;
+  logic                               s1_clk;
+  logic [DETNUM_W-1:0]                s1_number;
+  logic [CANDIDATES-1:0]              s1_eligible;
+  logic [CANDIDATES-1:0][TRACK_W-1:0] s1_track;
+  logic [CANDIDATES-1:0][DIST_W-1:0]  s1_d2;
+  logic [PAIRS-1:0]                   s1_precedes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +119,8 @@ module tgs_rank
 
   always_ff @(posedge s1_clk) begin
     s1_number <= result_number;
-    s1_pass <= lane_pass;
+    s1_eligible <= lane_pass & occupied;
+    s1_track <= track;
     s1_d2 <= lane_d2;
     s1_precedes <= precedes;
   end
@@ -113,26 +130,12 @@ module tgs_rank
   // ==========================================================================
 
   logic [CANDIDATES-1:0]              eligible;
-  logic [CANDIDATES-1:0][TRACK_W-1:0] track;
-  logic [CANDIDATES-1:0]              state_set;
   tally_t [CANDIDATES-1:0]            ahead;
   tally_t                             total;
   logic [KEPT-1:0][CANDIDATES-1:0]    selected;
   logic [1:0]                         count;
 
-  // A candidate counts when its cell is on the grid, its slot holds a track
-  // and it passes the gate.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        track[SLOTS*bank+slot] = tag_data[bank][TAG_W*slot +: TRACK_W];
-        state_set[SLOTS*bank+slot] = |tag_data[bank][TAG_W*slot+TRACK_W +: STATE_W];
-      end
-    end
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      eligible[candidate] = tag_valid[candidate / SLOTS] && state_set[candidate] && s1_pass[candidate];
-    end
-  end
+  assign eligible = s1_eligible;
 
   // eligible candidates ahead of each one
   always_comb begin
@@ -170,7 +173,7 @@ module tgs_rank
     kept_d2 = '0;
     for (int place = 0; place < KEPT; place++) begin
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-        kept_track[place] = kept_track[place] | (track[candidate] & {TRACK_W{selected[place][candidate]}});
+        kept_track[place] = kept_track[place] | (s1_track[candidate] & {TRACK_W{selected[place][candidate]}});
         kept_d2[place] = kept_d2[place] | (s1_d2[candidate] & {DIST_W{selected[place][candidate]}});
       end
     end

@@ -32,9 +32,9 @@ module tgs_tags
   // ==========================================================================
 
   // The tag read waits until the lanes are nearly done, so that the tag data
-  // is captured one clock after the lane results. The address is delayed
-  // rather than the data because it is narrower.
-  localparam int DELAY_STAGES = (GATE_LANES == 12) ? 7 : 8;
+  // is captured with the lane results. The address is delayed rather than
+  // the data because it is narrower.
+  localparam int DELAY_STAGES = (GATE_LANES == 12) ? 6 : 7;
   localparam int WORD_W       = SLOTS * TAG_W;
   localparam int MACRO_W      = 32;
 

@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/tgs_func.sdc",
-      "constraints/tgs_shift.sdc"
+      "constraints/tgs_func.sdc"
     ]
   },
   "goal": null,

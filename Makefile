@@ -1,0 +1,118 @@
+# ============================================================================
+# Makefile: build, layout and checks of tgs
+# ============================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+TOP        := tgs
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+PDK_ROOT   ?= /opt/pdk
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export TECH_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SRAM_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+export SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# ----------------------------------------------------------------------------
+# Constraints and build folders
+# ----------------------------------------------------------------------------
+
+SDC_FILES  := constraints/tgs_common.sdc constraints/tgs_func.sdc constraints/tgs_shift.sdc \
+              constraints/tgs_layout.sdc
+SYNTH_SDC  := constraints/tgs_func.sdc
+export FLOW_SDC := constraints/tgs_layout.sdc
+
+export BUILD_DIR := build
+SYNTH_DIR  := $(BUILD_DIR)/synth
+PLACED_DEF := $(BUILD_DIR)/detail/$(TOP).def
+
+SIGNOFF    ?= signoff
+CONFIG     := signoff/$(TOP).toml
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of its inputs and is rewritten only when they
+# change, so that results follow content and not file dates.
+define update_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Tools, simulation, layout and models
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include tools/sim.mk
+-include flow/layout.mk
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth flow
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# The flow at full size, as far as its stages reach
+flow: layout
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: test equiv early check-floorplan power-sources check-power-sources validate ci
+
+test:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+equiv: $(EQUIV_DIR)/synth/proved
+
+validate:
+	$(SIGNOFF) validate $(CONFIG)
+
+early: layout
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: check_floorplan
+
+# Supply feed points of sign-off, at both ends of every TopMetal2 strap
+POWER_TOML := signoff/$(TOP).power.toml
+
+power-sources: pdn
+	python3 scripts/power_sources.py $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
+
+check-power-sources: pdn
+	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
+
+ci: validate test synth equiv flow early check-floorplan check-power-sources
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: help clean
+
+help:
+	@echo "targets: synth flow floorplan place model test equiv early check-floorplan power-sources check-power-sources validate ci clean"
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/flowA

@@ -83,7 +83,8 @@ Cycle  Stage
 =====  ========================================================================
 13     Issue register: detection number, track, d2 and queue entry of the claim
 14     Port A read at the issue register's track
-15     Read word captured at the macro pins, with no logic in between
+15     Read word captured at the macro pins, with no logic in between. Matches
+       against the three claims ahead registered (section 3.1)
 16     Forwarding, compare, holder lookup in the queue, decision register
 17     Port B write of the winner from the decision register
 =====  ========================================================================
@@ -107,6 +108,18 @@ the decision register (write pending) and two history registers behind it
 The claim X wins over holder H when ``d2(X) < d2(H)``, or the distances are
 equal and X has the lower number. It also wins an empty track. A winner is
 written at cycle 17. A loser causes no write.
+
+The three decisions that a claim can forward from are already in the
+pipeline one clock before its compare. Together with the read word at cycle
+15, the unit therefore registers, for each of them,
+whether it has the claim's track, whether the claim ranks before it, and
+which queue entries hold its detection number. The compare at cycle 16 then
+selects among these bits, and only the compare with the captured word and
+its queue lookup are computed in that cycle. The matches of a decision are
+passed on with it, so a queue match can be three clocks old when it is used.
+Only a reservation writes an entry's detection number, and the entry then
+stays in flight for three clocks, so a stale match never meets a holding
+entry.
 
 3.2 Outcome
 -----------

@@ -116,12 +116,17 @@ module tgs_claim
   logic [ENTRIES-1:0]                  release_select;
   logic [ENTRY_W-1:0]                  reserve_index;
   logic [ENTRY_W-1:0]                  retry_index;
+  logic [DETNUM_W-1:0]                 retry_number;
+  logic [TRACK_W-1:0]                  retry_track;
+  logic [DIST_W-1:0]                   retry_d2;
+  logic                                retry_two_left;
   logic                                any_free;
   logic                                any_holding;
   logic                                any_waiting;
   logic [4:0]                          entries_used;
 
   // Issue decision
+  logic                                head_ready;
   logic                                room;
   logic                                busy;
   logic                                issue_new;
@@ -154,15 +159,32 @@ module tgs_claim
   logic                                captured_has_entry;
   logic [ENTRY_W-1:0]                  captured_entry;
 
+  // Cycle 15: matches against the claims ahead, for the compare
+  logic                                forward_written1_next;
+  logic                                forward_written2_next;
+  logic [ENTRIES-1:0]                  captured_entry_match;
+  logic                                decision_same_track;
+  logic                                wins_over_decision;
+  logic                                wins_over_written1;
+  logic                                wins_over_written2;
+  logic [ENTRIES-1:0]                  decision_entry_match;
+  logic [ENTRIES-1:0]                  written1_entry_match;
+  logic [ENTRIES-1:0]                  written2_entry_match;
+
   // Cycle 16: compare and forward
   logic                                forward_decision;
   logic                                forward_written1;
   logic                                forward_written2;
+  logic                                forwarded;
   logic                                holder_valid;
   logic [DETNUM_W-1:0]                 holder_number;
-  logic [DIST_W-1:0]                   holder_d2;
+  logic                                wins_forwarded;
+  logic                                wins_over_word;
   logic                                claim_wins;
   logic                                displaces;
+  logic [ENTRIES-1:0]                  word_entry_match;
+  logic [ENTRIES-1:0]                  forwarded_entry_match;
+  logic [ENTRIES-1:0]                  holder_entry_match;
   logic [ENTRIES-1:0]                  holder_match;
   logic                                holder_retries;
   logic                                record_valid_next;
@@ -180,10 +202,7 @@ module tgs_claim
   logic [TRACK_W-1:0]                  written1_track;
   logic [DETNUM_W-1:0]                 written1_number;
   logic [DIST_W-1:0]                   written1_d2;
-  logic                                written2_valid;
-  logic [TRACK_W-1:0]                  written2_track;
   logic [DETNUM_W-1:0]                 written2_number;
-  logic [DIST_W-1:0]                   written2_d2;
 
   // Clear and readout
   logic                                clearing;
@@ -398,6 +417,20 @@ module tgs_claim
     end
   end
 
+  // Retry read through the one-hot select
+  always_comb begin
+    retry_number   = '0;
+    retry_track    = '0;
+    retry_d2       = '0;
+    retry_two_left = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      retry_number   = retry_number | ({DETNUM_W{retry_select[i]}} & entry_number[i]);
+      retry_track    = retry_track | ({TRACK_W{retry_select[i]}} & entry_track[i][0]);
+      retry_d2       = retry_d2 | ({DIST_W{retry_select[i]}} & entry_d2[i][0]);
+      retry_two_left = retry_two_left | (retry_select[i] & entry_two_left[i]);
+    end
+  end
+
   // ==========================================================================
   // Issue (cycle 13)
   // ==========================================================================
@@ -409,9 +442,9 @@ module tgs_claim
   assign busy        = clearing || readout_active;
   assign needs_entry = head_count[1];
 
-  assign issue_new   = head_valid && (head_count != 2'd0) && room && !busy
-                       && (!needs_entry || any_free || any_holding);
-  assign issue_retry = !issue_new && any_waiting && room && !busy;
+  assign head_ready  = head_valid && (head_count != 2'd0) && (!needs_entry || any_free || any_holding);
+  assign issue_new   = head_ready && room && !busy;
+  assign issue_retry = !head_ready && any_waiting && room && !busy;
 
   assign release_select = (issue_new && needs_entry && !any_free) ? oldest_holding : '0;
 
@@ -423,18 +456,21 @@ module tgs_claim
     end
   end
 
+  // The issue register selects on head_ready, not on issue_new, to keep the
+  // output room compare off its data path. Without room nothing issues and
+  // the register contents are not used.
   always_ff @(posedge clk) begin
-    if (issue_new) begin
+    if (head_ready) begin
       issued_number    <= head_number;
       issued_track     <= head_track[0];
       issued_d2        <= head_d2[0];
       issued_has_entry <= needs_entry;
       issued_entry     <= reserve_index;
     end else begin
-      issued_number    <= entry_number[retry_index];
-      issued_track     <= entry_track[retry_index][0];
-      issued_d2        <= entry_d2[retry_index][0];
-      issued_has_entry <= entry_two_left[retry_index];
+      issued_number    <= retry_number;
+      issued_track     <= retry_track;
+      issued_d2        <= retry_d2;
+      issued_has_entry <= retry_two_left;
       issued_entry     <= retry_index;
     end
   end
@@ -467,46 +503,101 @@ module tgs_claim
   end
 
   // ==========================================================================
+  // Compare set-up (cycle 15)
+  // ==========================================================================
+
+  // The three claims that this claim's compare forwards from are one stage
+  // further on in this cycle, so their track match, rank and queue entry
+  // match are registered here and the compare only selects among them.
+  assign forward_written1_next = decision_valid && decision_write && (decision_track == reading_track);
+  assign forward_written2_next = written1_valid && (written1_track == reading_track);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      captured_entry_match[i] = (entry_number[i] == captured_number);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_written1 <= 1'b0;
+      forward_written2 <= 1'b0;
+    end else begin
+      forward_written1 <= forward_written1_next;
+      forward_written2 <= forward_written2_next;
+    end
+  end
+
+  // An entry match may be up to three clocks old when it is used. Only a
+  // reservation rewrites an entry's number, and that entry stays in flight
+  // for three clocks, so a stale match is always masked by the holding state.
+  always_ff @(posedge clk) begin
+    decision_same_track  <= (captured_track == reading_track);
+    wins_over_decision   <= {reading_d2, reading_number} < {captured_d2, captured_number};
+    wins_over_written1   <= {reading_d2, reading_number} < {decision_d2, decision_number};
+    wins_over_written2   <= {reading_d2, reading_number} < {written1_d2, written1_number};
+    decision_entry_match <= captured_entry_match;
+    written1_entry_match <= decision_entry_match;
+    written2_entry_match <= written1_entry_match;
+  end
+
+  // ==========================================================================
   // Compare and forward (cycle 16)
   // ==========================================================================
 
   // The three claims ahead write at or after this claim's read edge, so the
   // word read from the table is stale whenever one of them has the track.
-  assign forward_decision = decision_valid && decision_write && (decision_track == captured_track);
-  assign forward_written1 = written1_valid && (written1_track == captured_track);
-  assign forward_written2 = written2_valid && (written2_track == captured_track);
+  // A decision that writes is always valid.
+  assign forward_decision = decision_write && decision_same_track;
+  assign forwarded        = forward_decision || forward_written1 || forward_written2;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      word_entry_match[i] = (entry_number[i] == captured_word[30:16]);
+    end
+  end
+
+  always_comb begin
+    if (forward_decision) begin
+      wins_forwarded        = wins_over_decision;
+      forwarded_entry_match = decision_entry_match;
+    end else if (forward_written1) begin
+      wins_forwarded        = wins_over_written1;
+      forwarded_entry_match = written1_entry_match;
+    end else begin
+      wins_forwarded        = wins_over_written2;
+      forwarded_entry_match = written2_entry_match;
+    end
+  end
 
   always_comb begin
     if (forward_decision) begin
       holder_valid  = 1'b1;
       holder_number = decision_number;
-      holder_d2     = decision_d2;
     end else if (forward_written1) begin
       holder_valid  = 1'b1;
       holder_number = written1_number;
-      holder_d2     = written1_d2;
     end else if (forward_written2) begin
       holder_valid  = 1'b1;
       holder_number = written2_number;
-      holder_d2     = written2_d2;
     end else begin
       holder_valid  = captured_word[WORD_VALID];
       holder_number = captured_word[30:16];
-      holder_d2     = captured_word[15:0];
     end
   end
 
-  assign claim_wins = !holder_valid
-                      || (captured_d2 < holder_d2)
-                      || ((captured_d2 == holder_d2) && (captured_number < holder_number));
-  assign displaces  = captured_valid && claim_wins && holder_valid;
+  // The word compare is the slow leg, so it enters at the last select
+  assign wins_over_word     = !captured_word[WORD_VALID]
+                              || ({captured_d2, captured_number} < {captured_word[15:0], captured_word[30:16]});
+  assign claim_wins         = forwarded ? wins_forwarded : wins_over_word;
+  assign holder_entry_match = forwarded ? forwarded_entry_match : word_entry_match;
+  assign displaces          = captured_valid && claim_wins && holder_valid;
 
   // Displaced holder in the retry queue; an entry released at issue in this
   // cycle is no longer the holder's, so that holder leaves.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      holder_match[i] = entry_holding[i] && (entry_number[i] == holder_number)
-                        && !release_select[i];
+      holder_match[i] = entry_holding[i] && holder_entry_match[i] && !release_select[i];
     end
   end
 
@@ -529,13 +620,11 @@ module tgs_claim
       decision_write        <= 1'b0;
       decision_record_valid <= 1'b0;
       written1_valid        <= 1'b0;
-      written2_valid        <= 1'b0;
     end else begin
       decision_valid        <= captured_valid;
       decision_write        <= captured_valid && claim_wins;
       decision_record_valid <= record_valid_next;
       written1_valid        <= decision_valid && decision_write;
-      written2_valid        <= written1_valid;
     end
   end
 
@@ -547,9 +636,7 @@ module tgs_claim
     written1_track         <= decision_track;
     written1_number        <= decision_number;
     written1_d2            <= decision_d2;
-    written2_track         <= written1_track;
     written2_number        <= written1_number;
-    written2_d2            <= written1_d2;
   end
 
   assign claim_rec_valid = decision_record_valid;

@@ -175,10 +175,16 @@ module tgs_bin
     end
   end
 
+  // One constant part-select a slot: Yosys read the variable part-select
+  // as a clear of the chosen slot, which broke the mutant runs
   always_comb begin
     new_word = base_word;
-    new_word[free_slot*TAG_W +: TAG_W] = {word_data[DECIDE][STATE_LSB +: STATE_W],
-                                          word_data[DECIDE][TRACK_LSB +: TRACK_W]};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (free_slot == 2'(slot)) begin
+        new_word[slot*TAG_W +: TAG_W] = {word_data[DECIDE][STATE_LSB +: STATE_W],
+                                         word_data[DECIDE][TRACK_LSB +: TRACK_W]};
+      end
+    end
   end
 
   assign store         = word_valid[DECIDE] && word_track[DECIDE] && !cell_full;

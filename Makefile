@@ -81,8 +81,9 @@ flow: layout
 
 .PHONY: test equiv early check-floorplan power-sources check-power-sources validate ci
 
+# The README's test command: bench, coverage and mutants on the RTL
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/test
 
 equiv: $(EQUIV_DIR)/synth/proved
 
@@ -103,7 +104,7 @@ power-sources: pdn
 check-power-sources: pdn
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
-ci: validate test synth equiv flow early check-floorplan check-power-sources
+ci: validate model-test sim-xcheck test synth equiv flow early check-floorplan check-power-sources
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -1,0 +1,42 @@
+.. ============================================================================
+.. README.rst: table of layout and sign-off runs of tgs
+.. ============================================================================
+
+=====================
+TGS Run Table
+=====================
+
+1. Runs
+=======
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (1.08 V, 125 C) with 5% derates, the specification's
+uncertainties and ideal clocks, on placement wire estimates. WNS and TNS are
+for clk_core; hold is the worst hold slack before any hold repair. Area is
+standard cells and macros over the L-shaped core.
+
+The runs are listed in the table below, oldest first.
+
+====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
+Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC    Area (mm2)       Record
+====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
+1     caa67fd   synthesis           +0.03     ---      ---      ---       ---    3.059 (est.)     synthesis_flat.rst
+2     (tree)    detailed placement  -1.006    -35.7    ---      ---       ---    ---              rtl_timing.rst
+3     687c578   detailed placement  -0.213    -1.054   -0.694   74 (gr)   ---    1.638 + 1.785    rtl_timing.rst
+4     75f77ad   detailed placement  -0.213    -1.054   -0.694   ---       ---    1.638 + 1.785    rtl_timing.rst
+====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
+
+Notes on the table:
+
+* Run 1 is the synthesis estimate, which sizes every path to just meet the
+  clock.
+* Run 2 was made on the working tree before d332f08, with the RTL of that
+  time. Its record gives the failing groups.
+* Runs 3 and 4 give the same figures. Their three worst groups start at the
+  ``scan_en`` port, which the layout constraints leave free so that shift
+  paths get repair. It is held at 0 in the functional mode and its tree is
+  built with the clock tree. The worst functional path is +0.142 ns, in the
+  claim unit's cycle-15 rank compare.
+* The overflow of run 3 is from a global-route trial that was not kept
+  (74 tracks with the 64 um passage between macro columns).
+* No run has reached the clock tree or routing yet, so there is no DRC count.

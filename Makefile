@@ -62,6 +62,7 @@ FORCE:
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tb/bench.mk
 -include flow/layout.mk
 -include model/murphi/model.mk
 

@@ -29,6 +29,7 @@ OP_WAIT_PS = 0x14
 OP_WAIT_REPLIES = 0x15
 OP_WAIT_RESET_MIN = 0x16
 OP_WAIT_RANDOM_PS = 0x17
+OP_EXPECT_PENDING = 0x18
 OP_RESET_ASSERT = 0x20
 OP_RESET_RELEASE = 0x21
 OP_OUT_READY = 0x30
@@ -185,6 +186,10 @@ class Scenario:
 
     def wait_random_ps(self, picoseconds):
         self.step(OP_WAIT_RANDOM_PS, picoseconds)
+
+    def expect_pending(self, words):
+        """Exactly `words` detection-stream words not yet taken by the block."""
+        self.step(OP_EXPECT_PENDING, words)
 
     # ------------------------------------------------------------------
     # Resets and bench modes
@@ -592,6 +597,26 @@ def case_registers():
     run.read(tm.REG_OVERFLOW)
     run.read(tm.REG_RELEASES)
     run.wait_replies()
+
+    # frame end at the head in LOAD holds back the packets behind it
+    for packets in (("write", "read"), ("read", "write", "read"), ("write", "write")):
+        mark = len(run.steps)
+        run.load([base, far])
+        load_steps = [s for s in run.steps[mark:] if s >> 120 == OP_TRK]
+        del run.steps[mark:]
+        for packet in packets:
+            if packet == "write":
+                run.write(0x07, 0x5A5A5A5A)
+            else:
+                run.read(tm.REG_GATE)
+        run.frame_end()
+        run.read(tm.REG_LANES)
+        run.read(tm.REG_GATE)
+        run.wait_cycles(60)
+        run.expect_pending(2)
+        run.steps += load_steps
+        run.wait_frames()
+    run.wait_replies()
     return run
 
 
@@ -681,6 +706,10 @@ def case_edges():
         run.read(tm.REG_OVERFLOW)
     run.write(tm.REG_OVERFLOW, 1)
     run.read(tm.REG_OVERFLOW)
+    run.wait_replies()
+
+    # rank order over every pair of candidate positions
+    rank_frames(run)
     run.wait_replies()
     return run
 
@@ -838,6 +867,91 @@ def case_queue():
     run.read(tm.REG_RELEASES)
     run.wait_replies()
     return run
+
+
+def rank_block(number, range_cell, doppler_cell, azimuth, offsets):
+    """Tracks in the 2 x 2 block of cells around one detection, by candidate index."""
+    detection = tm.Detection(range=64 * (range_cell + 1) - 1, doppler=32 * (doppler_cell + 1) - 1,
+                             azimuth=azimuth)
+    cells = {}
+    for upper_range in (0, 1):
+        for upper_doppler in (0, 1):
+            rc = range_cell + upper_range
+            dc = doppler_cell + upper_doppler
+            cells[tm.bank_of(rc, dc)] = (rc, dc)
+    tracks = []
+    for candidate, e2 in enumerate(offsets):
+        if e2 is None:
+            continue
+        rc, dc = cells[candidate // tm.SLOTS]
+        range_value = 64 * range_cell + 63 + (rc - range_cell)
+        doppler = 32 * doppler_cell + 31 + (dc - doppler_cell)
+        tracks.append(track_at(number, range_value, doppler, azimuth + e2))
+        number += 1
+    return tracks, detection
+
+
+def rank_offsets(rng, first, second):
+    """Offsets that put `first` and `second` ahead, then a random third."""
+    offsets = [rng.choice((3, -3, 20, -20, None)) for _ in range(3 * tm.BANKS)]
+    offsets[first] = 0
+    offsets[second] = 2
+    others = [c for c in range(3 * tm.BANKS) if c not in (first, second)]
+    offsets[rng.choice(others)] = rng.choice((3, -3))
+    return offsets
+
+
+def rank_frames(run):
+    rng = random.Random(61)
+    run.write(tm.REG_GATE, gate_code(14.0))
+
+    # Three detections at one position reveal the order of its three kept
+    # candidates, because equal distances go to the lower detection number.
+    pairs = [(a, b) for a in range(3 * tm.BANKS) for b in range(3 * tm.BANKS) if a != b]
+    pairs += [(None, None)] * (5 * 32 - len(pairs))
+    rng.shuffle(pairs)
+    for frame_number in range(len(pairs) // 5):
+        tracks = []
+        detections = []
+        for block in range(5):
+            first, second = pairs[5 * frame_number + block]
+            if first is None:
+                offsets = [rng.choice((0, 1, 2, 3, -3, 20, None)) for _ in range(3 * tm.BANKS)]
+            else:
+                offsets = rank_offsets(rng, first, second)
+            block_tracks, detection = rank_block(len(tracks), 4 * block + rng.randrange(3),
+                                                 6 * (frame_number % 5) + rng.randrange(3),
+                                                 rng.randrange(-400, 400), offsets)
+            tracks += block_tracks
+            detections += [detection] * 3
+        rng.shuffle(detections)
+        run.frame(tracks, detections)
+
+    # claim FIFO filled under output backpressure, kept counts alternating
+    for frame_number in range(4):
+        tracks = []
+        hits = []
+        for block in range(5):
+            offsets = [rng.choice((0, 2, 3, None)) for _ in range(3 * tm.BANKS)]
+            block_tracks, detection = rank_block(len(tracks), 4 * block + 1, 6 + 4 * frame_number,
+                                                 rng.randrange(-400, 400), offsets)
+            tracks += block_tracks
+            hits += [detection] * 3
+        rng.shuffle(hits)
+        misses = clutter(rng, tracks, gate_code(14.0), 40)
+        run.load(tracks)
+        run.out_ready(READY_NEVER)
+        for index, miss in enumerate(misses):
+            run.detection(miss)
+            if index % 3 == 0 and hits:
+                run.detection(hits.pop())
+        run.detections(hits)
+        run.wait_cycles(200)
+        run.out_ready(READY_RANDOM, 0.3)
+        run.frame_end()
+        run.wait_frames()
+    run.out_ready(READY_ALWAYS)
+    run.read(tm.REG_RELEASES)
 
 
 def load_reset_tracks():

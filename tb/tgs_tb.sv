@@ -21,6 +21,7 @@ module tgs_tb;
   localparam logic [7:0] OP_WAIT_REPLIES   = 8'h15;
   localparam logic [7:0] OP_WAIT_RESET_MIN = 8'h16;
   localparam logic [7:0] OP_WAIT_RANDOM_PS = 8'h17;
+  localparam logic [7:0] OP_EXPECT_PENDING = 8'h18;
   localparam logic [7:0] OP_RESET_ASSERT   = 8'h20;
   localparam logic [7:0] OP_RESET_RELEASE  = 8'h21;
   localparam logic [7:0] OP_OUT_READY      = 8'h30;
@@ -524,6 +525,10 @@ module tgs_tb;
           #(reset_minimum_ns() + real'(payload[31:0]) / 1000.0);
         OP_WAIT_RANDOM_PS:
           #(real'(next_random() % (payload[31:0] + 1)) / 1000.0);
+        OP_EXPECT_PENDING:
+          if (det_queue.size() + int'(det_valid) != int'(payload[31:0]))
+            fail($sformatf("%0d detection-stream words pending at step %0d, %0d expected",
+                           det_queue.size() + int'(det_valid), step_index, payload[31:0]));
         OP_RESET_ASSERT:
           reset_assert(aux);
         OP_RESET_RELEASE:

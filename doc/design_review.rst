@@ -14,18 +14,27 @@ alone, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 are serious and M1 to M3 minor. Rows L1 to L4 are cases
 found in later work on the architecture and reviewed in the same way. The
 fixes are part of the Track-Gated Detection Selector Specification and the
-TGS Interface Specification. The table below gives each failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+TGS Interface Specification.
+
+A test is named by its testbench run (``workload``, ``backpressure``,
+``registers``, ``edges``, ``claims``, ``queue``, ``load_reset``,
+``resets1``, ``resets2``, ``random1``), by a run of the claim protocol models
+under ``make model``, or by a run record in ``runs/``. All ten testbench runs
+pass on the RTL as built. The four model runs pass, and the two negative
+model runs fail as they must. The table below gives each failing case, its
+severity, the fix or the reason for none, the test or run that covers it and
+its result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 43 8 32 12
+   :widths: 5 36 8 27 14 10
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Result
    * - R1
      - Detection D gates T1 (d2 3) and T2 (d2 7), wins T1 and keeps a queue
        entry for T2. Nothing displaces D. DRAIN waited for an empty retry
@@ -33,7 +42,9 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - critical
      - DRAIN waits only for claims in flight and waiting entries. READOUT
        clears the whole queue, so no distance carries into the next frame.
-     - ``test=review``
+     - ``claims``: frame done 282 clocks after frame end (limit 320), then
+       detection 0 of the next frame displaced
+     - Run, passed
    * - R2
      - The claim macro's read access (5.33 ns, 5.60 ns derated) leaves about
        0.5 ns for a compare that needs over 2 ns. With the compare a cycle
@@ -43,16 +54,19 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - Read at cycle 14, capture at 15, compare and forward at 16, write at
        17. Forwarding covers the three earlier claims whose writes land at or
        after the read edge. Latency is 17 clocks.
-     - ``test=review``, claim pipeline model
+     - ``claims``, model runs ``pipeline_r2`` and ``pipeline_r2_two_forwards``
+     - Run, passed
    * - R3
      - 15 waiting entries and one holding entry. Detections A, B and C issue
        back to back and each loses with two candidates left. Queue space was
        checked at issue but taken three cycles later, so B and C found no
        entry.
      - major
-     - An entry is reserved at issue, and a claim issues only while free and
-       releasable entries outnumber the claims in flight.
-     - ``test=queue``, claim pipeline model
+     - An entry is reserved at issue, so every claim in flight owns its
+       entry, and a claim that needs one issues only when a free or holding
+       entry is there to take.
+     - ``queue``, model run ``pipeline_r3``
+     - Run, passed
    * - R4
      - The tracker has written 5 words and the core has read 3 when
        ``rst_trk_n`` falls alone. Clearing the core's read pointer from it
@@ -62,7 +76,9 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - Each side of the load FIFO is reset only from its own domain and the
        other side flushes through a synchronized handshake. ``trk_ready``
        stays 0 until both sides agree that the FIFO is empty.
-     - ``test=resets``
+     - ``load_reset``: load reset after 5 words written and 3 binned, at 8
+       phases, and in each cycle of a word's crossing. ``resets1``, ``resets2``
+     - Run, passed
    * - R5
      - Range and Doppler correlated at 0.9 with e = (2, 2, 0) give
        e^T S^-1 e = 4.2. The lower-triangular factor used in place of R
@@ -71,7 +87,9 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - The slot holds the upper-triangular R with R^T R = S^-1, and the lane
        computes abs(R e)^2. The interface specification states the
        convention for the tracker.
-     - ``test=review``, reference model check
+     - ``claims``, and the reference model's unit tests
+       (``tests/test_model.py``)
+     - Run, passed
    * - R6
      - Four tracks at one range and Doppler bin to one cell. The fourth found
        three slots in use and vanished, so it was never a candidate and the
@@ -79,7 +97,8 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - major
      - The track is not stored, OVERFLOW increments and a cell overflow
        record carries its track number.
-     - ``test=cells``
+     - ``edges``
+     - Run, passed
    * - R7
      - The last detection of frame N, a frame-end packet, then a gate write
        for frame N+1. The new gate was in force from about cycle 3 and the
@@ -88,7 +107,8 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - major
      - A gate write takes effect at the next entry to DETECT (row L1), so it
        cannot reach a detection accepted before it.
-     - ``test=config``
+     - ``registers``
+     - Run, passed
    * - R8
      - A track predicted at Doppler cell 31.9 and its detection aliased to
        0.1. The fetch masked cell -1 as off the grid, and the linear residual
@@ -97,7 +117,8 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - The Doppler cell index wraps modulo 32 in the fetch, the Doppler
        residual is taken modulo the span in the lane, and only cells beyond
        the range axis are masked.
-     - ``test=edges``
+     - ``edges``
+     - Run, passed
    * - R9
      - The standard-cell ceiling used the requirements' rough macro areas.
        The LEF sizes give 1.785 mm2 of macros, so a 7 mm2 outline leaves
@@ -107,17 +128,21 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - The ceiling is 2.14 mm2 at placement with scan flops and hold buffers
        in (1.87 mm2 at the first outline). Bit masks are decoded beside each
        macro.
-     - placement run
+     - ``runs/placement_full_size.rst``: 1.545 mm2 of cells with scan flops at
+       the floorplan, about 1.63 mm2 placed
+     - Run without hold buffers, 0.5 mm2 below the ceiling
    * - R10
      - Six lanes over four tiles of three slots is 1.5 lanes a tile. Either
        two tiles need three cycles (one detection every third clock, against
        two), or 85-bit operand buses cross 238 um of macro rows that only
        Metal5 passes.
      - major
-     - None while L = 12. L = 6 is taken only if trial synthesis calls for
-       it, and the lanes then move to a lane column behind a transfer stage,
-       with a new review of floorplan and latency.
-     - ``test=workload`` and a global route, if L = 6 is chosen
+     - None needed. The first synthesis at L = 12 gave 83,699 cells, below
+       the 105,000 estimated, so L = 12 is kept with its tile-local lanes.
+       L = 6 would need a lane column behind a transfer stage and a new
+       review of floorplan and latency.
+     - ``runs/synthesis_flat.rst``: 83,699 cells at L = 12
+     - L = 12 chosen. L = 6 not synthesized, its route not run
    * - R11
      - At L = 12 a new claim is ready every clock. A cluster of 60 detections
        on tracks 40 and 41 displaces a holder every third claim, the 16
@@ -126,37 +151,45 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - major
      - None in logic, because the claim table takes one claim a clock. The
        specification states that 12/L holds while claims per detection stay
-       below L/12 and gives the cluster rate (2/3 of a detection a clock,
+       below 12/L and gives the cluster rate (2/3 of a detection a clock,
        0.75 if retries never displace).
-     - ``test=workload``, ``test=cluster``
+     - ``workload``: 1.000 clock a detection. ``queue``: 1.322 in the cluster
+     - Run, passed
    * - R12
      - y0 = R00 e0 + R01 e1 + R02 e2 with 12-bit residuals and 9-bit factors
        needs about 25 partial-product rows, 7 full-adder levels and a 24-bit
        add, about 7.0 ns with register overhead and derate (an estimate).
      - major
-     - Lane stages are split by delay, with products in carry-save form and
-       the gate compare folded into the final sum, over six stages (cycles 5
-       to 10).
-     - placement run
+     - Lane stages are split by delay over six stages (cycles 5 to 10).
+       Products and squares stay in carry-save form, the full add has a
+       stage of its own, and the last stage holds saturation and the gate
+       compare.
+     - ``runs/placement_full_size.rst``: lane stage 2 at +0.506 ns placed at
+       the slow corner, worst clk_core slack +0.294 ns
+     - Run, met at placement. Not yet routed
    * - M1
      - The clock root was planned at the die centre, which falls on a macro
        row.
      - minor
      - The root is placed in the control region beside the east spine.
-     - placement run
+     - Clock tree synthesis
+     - Not run
    * - M2
      - The east spine was given as 140 um, but the outline leaves about
        100 um between the tiles and the notch.
      - minor
      - The east spine is 100 um.
-     - placement run
+     - ``runs/placement_full_size.rst``
+     - Run, met
    * - M3
      - The slow-corner hold on macro data and bit mask was given as 0.85 ns,
        which is the address's figure.
      - minor
      - 1.05 ns on data and bit mask, 0.85 ns on the address, used for the
        hold-buffer count.
-     - placement run
+     - Hold repair after the clock tree. ``runs/placement_full_size.rst`` shows
+       the SRAM data inputs at -0.698 ns before repair
+     - Not run
    * - L1
      - The ECO's retry rule compares a displaced holder's next distance with
        half the gate. With the gate sampled at decode, each of the 16 queue
@@ -167,7 +200,8 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - A gate write takes effect at the next entry to DETECT. One gate holds
        for all detections and retries of a frame, and the claim unit reads
        it directly.
-     - ``test=config``
+     - ``registers``
+     - Run, passed
    * - L2
      - ``rst_trk_n`` alone clears the write pointer at once after 5 words
        written and 3 read. The cleared pointer can reach the core through its
@@ -177,7 +211,8 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - The write pointer clears only after the core has stopped reading and
        acknowledged. Each reset is held for at least 8 clk_trk and 12
        clk_core cycles so that the handshake completes.
-     - ``test=resets``
+     - ``load_reset``, ``resets1``, ``resets2``
+     - Run, passed
    * - L3
      - Nothing ended LOAD. A frame of ten tracks never entered DETECT, and an
        empty load had no word to carry an end.
@@ -185,7 +220,9 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - LOAD ends with a word whose ``last`` bit is set, carried in order on
        the load stream, also for an empty load. DETECT starts only after
        binning has written all earlier predictions.
-     - ``test=workload``, ``test=config``
+     - ``edges``: empty loads and words without a track. Every run ends each
+       load with ``last``
+     - Run, passed
    * - L4
      - Output room was reserved for claims only. With ``out_ready`` low,
        status replies and no-gate unassociated records took the last free
@@ -196,4 +233,5 @@ severity, the fix or the reason for none, and the test or run that covers it.
      - One rule for every record source. A side record is written, and a
        claim issues, only while the free entries exceed the reserved ones by
        at least two.
-     - ``test=backpressure``
+     - ``backpressure``
+     - Run, passed

@@ -317,7 +317,8 @@ Address  Name         Access  Reset    Fields
 0x05     RELEASES     RO      0        [15:0] holding entries released this frame, saturating
 =======  ===========  ======  =======  ===============================================
 
-RELEASES clears at the entry to DETECT.
+RELEASES clears at the entry to DETECT. A write to OVERFLOW in the same clock
+as an increment leaves it at 1, so no overflow is lost.
 
 10. Resets
 ==========

@@ -27,10 +27,12 @@ unassociated. At the end of the frame the claim table is read out as the list
 of associations.
 
 The block is one flat level (top module ``tgs``) with 21 SRAM macros and about
-105,000 cells at the planned lane count L = 12. There is no hardened
+85,000 synthesized cells at the lane count L = 12. There is no hardened
 partition, so the static IR-drop limit of 2.5% is not shared between levels.
-The top parameter ``GATE_LANES`` sets L to 12 or 6. Trial synthesis chooses
-between them, and this specification assumes 12 unless it says otherwise.
+The top parameter ``GATE_LANES`` sets L to 12 or 6. L = 12 is the top of the
+range and its first synthesis gave 83,699 cells, well below the 105,000 that
+were estimated, so the block is built with L = 12 and L = 6 was not
+synthesized (section 11.1).
 
 Everything that can be seen at the ports is defined in the TGS Interface
 Specification. The signals between units are fixed in the TGS Unit Boundaries
@@ -59,7 +61,9 @@ north edge or on the two notch edges.
 
 The stream ports are registered at the block edge. ``det_ready``,
 ``trk_ready``, ``out_valid`` and ``out_data`` are register outputs, and
-``det_data`` and ``trk_data`` go straight into input registers. After the
+``det_data`` and ``trk_data`` go straight into input registers. The detection
+input holds two entries behind its registered ready, so the stream can move a
+word every clock. After the
 external budget and the setup uncertainty, 3.47 ns of the clk_core cycle
 remain inside the block for the detection ports, 3.77 ns for the output ports
 and 4.7 ns of the clk_trk cycle for the load ports.
@@ -142,12 +146,16 @@ The handshake runs in four steps:
 3. The load side, on seeing the acknowledge, clears its write pointer.
 4. Once ``rst_trk_n`` is released and the write pointer is 0, the request
    drops. The core drops the acknowledge when the request has dropped and the
-   synchronized write pointer equals its read pointer. The load side raises
-   ``trk_ready`` once the acknowledge has dropped.
+   synchronized write pointer is 0, which is its read pointer while it is
+   stopped. The load side raises ``trk_ready`` once the acknowledge has
+   dropped.
 
 A core reset alone raises the acknowledge at once, so the load side stops
-accepting and flushes in the same way. The core signals ``load_flush`` to
-frame control when it sees a request, and in LOAD the frame returns to CLEAR.
+accepting and flushes in the same way. The core also holds the acknowledge
+while the phase is CLEAR, so ``trk_ready`` stays 0 until the grid is clear.
+The core signals ``load_flush`` to frame control when it sees a request, and
+in LOAD the frame returns to CLEAR. CLEAR starts its sequencers only once
+binning has no write in flight.
 
 4.2 Minimum reset length
 ------------------------
@@ -178,6 +186,33 @@ is at least two clk_core cycles of margin. At the nominal clocks the round
 trip takes 4 x 6.666 + 4 x 10.0 = 66.7 ns of the 80 ns. A core reset alone
 only needs the second half (4 clk_trk cycles, 40 ns), because it sets the
 acknowledge directly.
+
+4.3 Recovery
+------------
+
+The time from the release of a reset pin to the first transfer was measured
+by simulation of the RTL at the nominal clocks, with 20 to 40 releases spread
+over the phases of both clocks. Edges are counted on the rising edges of the
+named clock after the release. The results are listed in the table below.
+
+=====================================  ==============================================  ======================
+Reset and phase                        Ready rises                                     First transfer
+=====================================  ==============================================  ======================
+``rst_trk_n`` alone, outside LOAD      ``trk_ready`` at clk_trk edge 10 or 11          clk_trk edge 11 or 12
+``rst_trk_n`` alone, in LOAD           ``trk_ready`` at clk_trk edge 168 to 170,       After CLEAR
+                                       after CLEAR
+``rst_core_n`` alone, or both          ``det_ready`` at clk_core edge 263, then        After CLEAR
+                                       ``trk_ready`` within 4 clk_trk edges
+=====================================  ==============================================  ======================
+
+Outside LOAD, ``trk_ready`` rose at edge 11 whenever the FIFO held a word at
+the reset, because the write pointer then takes one more clock to clear. The
+load-reset recovery is two edges of the reset synchronizer, the flush round
+trip after the release, and the ready register. After a core reset the
+recovery is set by the two synchronizer edges and CLEAR (256 clocks) with
+the clocks that start and end it. The testbench does not report these
+figures. Its reset runs (``load_reset``, ``resets1``, ``resets2``) check the
+outcome at the ports.
 
 5. Memories
 ===========
@@ -237,9 +272,13 @@ Read access takes 5.2 to 5.3 ns of the 6.666 ns cycle, so each read data bit
 goes straight into a capture register at the macro's pin edge, with no logic
 in between (section 11.3). With balanced clocks the hold on data and bit
 mask exceeds the clock-to-output of the launching register at both corners,
-so the macro clock is placed early (section 10). The bit masks are decoded beside each
-macro from the slot number, which keeps the long write bus to 96 bits
-(85 data, 8 address, 2 slot and 1 write).
+so the macro clock is placed early (section 10). The bit masks are decoded
+beside each macro from the slot number, which keeps the long write bus to 96
+bits (85 data, 8 address, 2 slot and 1 write enable a bank). Binning sits in
+the control region, up to 2.5 mm from the farthest macro, so each bank tile
+registers the write port and only a local address select drives the macro
+pins. A geometry write therefore reaches its macro one clock after it leaves
+binning.
 
 6. Units and pipeline
 =====================
@@ -250,18 +289,18 @@ the table below, with the floorplan region that holds each.
 =================  ===============================  =========================  ===================================================
 Unit               Module                           Region                     Function
 =================  ===============================  =========================  ===================================================
-Detection input    ``tgs_det_in``                   West spine                 Input register, packet decode, detection number
+Detection input    ``tgs_det_in``                   West spine                 Input buffer, packet decode, detection number
 Candidate fetch    ``tgs_fetch``                    West spine                 2 x 2 cells, bank addresses, range mask
-Bank tile          ``tgs_bank`` (4)                 Bank tiles                 Geometry macros, capture registers, write masks
+Bank tile          ``tgs_bank`` (4)                 Bank tiles                 Geometry macros, capture registers, write port
 Gate lane          ``tgs_lane`` (L)                 Tile channels              Residual, factor product, squares, gate compare
-Tag store          ``tgs_tags``                     Control, under the notch   Tag macros, read delay, clear sequencer
-Ranking            ``tgs_rank``                     Control                    12 candidates to the 3 nearest gated
-Claim              ``tgs_claim``                    Control                    Claim table, forwarding, issue FIFO, retry queue
-Output             ``tgs_out``                      Control, east edge         Output FIFO and record arbitration
-Registers          ``tgs_csr``                      Control                    Gate, status, frame and counters, lane count
-Frame control      ``tgs_frame``                    Control                    Phases CLEAR, LOAD, DETECT, DRAIN, READOUT
-Load crossing      ``tgs_trk_cdc``                  Control, south edge        clk_trk input register, load FIFO, flush handshake
-Binning            ``tgs_bin``                      Control                    Cell and bank, tag read-modify-write, slot write
+Tag store          ``tgs_tags``                     Tag rows, under the notch  Tag macros, read delay, clear sequencer
+Ranking            ``tgs_rank``                     Claim channel              12 candidates to the 3 nearest gated
+Claim              ``tgs_claim``                    Claim channel              Claim table, forwarding, issue FIFO, retry queue
+Output             ``tgs_out``                      South band                 Output FIFO and record arbitration
+Registers          ``tgs_csr``                      South band                 Gate, status, frame and counters, lane count
+Frame control      ``tgs_frame``                    South band                 Phases CLEAR, LOAD, DETECT, DRAIN, READOUT
+Load crossing      ``tgs_trk_cdc``                  South band                 clk_trk input register, load FIFO, flush handshake
+Binning            ``tgs_bin``                      South band                 Cell and bank, tag read-modify-write, slot write
 Wrappers           ``tgs_sram_*``, ``tgs_sync``,    Beside their cells         Macros, clock gates, synchronizers
                    ``tgs_clock_gate``,
                    ``tgs_reset_sync``
@@ -270,37 +309,49 @@ Wrappers           ``tgs_sram_*``, ``tgs_sync``,    Beside their cells         M
 With L = 12, lane (b, s) always takes slot s of bank b, so its operands come
 from the capture registers of its own tile. The pipeline of one detection is
 given in the table below. Cycle n is the register stage after the n-th edge
-following the edge at which the detection is accepted.
+following the edge at which the detection is accepted, for a detection that
+finds the input buffer empty.
 
 =======  ===================================================================  ========================
 Cycle    Stage                                                                Region
 =======  ===================================================================  ========================
 1        Decode, cell coordinates                                             West spine
-2        Bank addresses registered at each tile's mouth                       West spine
+2        Bank addresses registered                                            West spine
 3        Geometry macros read                                                 Bank tiles
-4        Read data captured at the pin edge                                   Tile channels
-5 to 10  Residual, products in carry-save form, product sums, squares,        Tile channels
-         sum and gate compare
-11       Ranking stage 1, tag data captured                                   Control
-12       Ranking stage 2, kept candidates in order                            Control
-13       Claim issue, a new detection or else a retry                         Control
-14       Claim table read, port A                                             Control
-15       Read data captured at the macro's pin edge                           Control
-16       Compare and forward, displaced holder looked up in the retry queue   Control
-17       Claim table write, port B                                            Control
+4        Read data captured at the pin edge, detection fields copied to       Tile channels
+         each tile
+5        Lane stage 1: residuals                                              Tile channels
+6        Lane stage 2: the three products in carry-save form                  Tile channels
+7        Lane stage 3: product sums                                           Tile channels
+8        Lane stage 4: squares summed in carry-save form                      Tile channels
+9        Lane stage 5: sum of squares, tag macros read                        Tile channels, tag rows
+10       Lane stage 6: saturation and gate compare, tag data captured         Tile channels, tag rows
+11       Ranking stage 1: pairwise order, pass bits of occupied slots         Claim channel
+12       Ranking stage 2: kept candidates in order                            Claim channel
+13       Claim issue, a new detection or else a retry                         Claim channel
+14       Claim table read, port A                                             Claim channel
+15       Read data captured at the macro's pin edge                           Claim channel
+16       Compare and forward, displaced holder looked up in the retry queue   Claim channel
+17       Claim table write, port B                                            Claim channel
 =======  ===================================================================  ========================
 
-The lane stages are split by delay rather than by operation. Products stay in
-carry-save form into the next stage, and the gate compare is folded into the
-final sum. The lane results leave the tiles at cycle 10 and cross the east
-spine during cycle 11. The register outputs of each unit are listed in the
-TGS Unit Boundaries note.
+The lane stages are split by delay rather than by operation. Products and
+squares stay in carry-save form into the next stage, the one full-width add
+has a stage of its own, and the last stage holds only saturation and the gate
+compare. The tag store delays the bank addresses rather than the tag data,
+because the addresses are narrower, and reads its macros at edge 9 so that
+the tag data is captured with the lane results. The lane results leave the
+tiles after edge 10 and are registered by the ranking at edge 11, so the
+crossing of the east spine has a clock of its own. The register outputs of
+each unit are listed in the TGS Unit Boundaries note.
 
-If trial synthesis chooses L = 6, each lane takes two slots on two clocks and
-the detection input accepts at most one detection every second clock. Six
-lanes cannot keep the tile-local data flow (1.5 lanes a tile), so the lanes
-then move to a lane column fed from the capture registers through a transfer
-stage, and the floorplan and latency are reviewed again.
+The block is built with L = 12. With ``GATE_LANES`` at 6 the RTL gives each
+lane two slots on two clocks, and the detection input leaves a clock between
+two detections. Six lanes cannot keep the tile-local data flow (1.5 lanes a
+tile), so the floorplan of this specification holds for L = 12 only. A build
+at L = 6 would move the lanes to a lane column fed from the capture registers
+through a transfer stage, and its floorplan and latency would be reviewed
+again.
 
 7. Frame operation
 ==================
@@ -332,8 +383,10 @@ the planned half-gate retry rule of the functional ECO needs.
 A load ends with a word whose ``last`` bit is set. This word travels in order
 with the predictions through the load FIFO and binning, and an empty load is
 one such word with state 0. The block enters DETECT only after binning has
-written the tag and geometry of all earlier predictions and has queued their
-overflow records. A count or a separate signal could overtake predictions
+written the tag and geometry of all earlier predictions and has written
+their overflow records into the output FIFO. Because each bank tile registers its write port, the last
+geometry write lands one clock after the last tag write, and ``load_done``
+waits for it. A count or a separate signal could overtake predictions
 still in the FIFO or in the binning pipeline, and an empty frame would have
 nothing to count.
 
@@ -357,16 +410,24 @@ claim had counted on, and its record would be lost.
 The block accepts one detection every 12/L clocks while the claim demand
 stays below the claim table's rate. The table takes one claim a clock, first
 claims and retries together, and a detection that passes no gate takes no
-claim. The figures in the table below are worked out in section 11.5.
+claim. The expected figures in the table below are worked out in section
+11.5, and the measured ones come from the testbench runs named.
 
-==================================================  ===================  ==================
-Case                                                Detection interval   Rate at 150 MHz
-==================================================  ===================  ==================
-L = 12, fewer than one claim a detection            1 clock              150 M/s
-L = 6, fewer than two claims a detection            2 clocks             75 M/s
-L = 12, dense cluster, one claim in three           1.5 clocks or less   100 M/s or more
+==============================================  ===================  ===============  =================
+Case                                            Expected interval    Measured         Run
+==============================================  ===================  ===============  =================
+L = 12, fewer than one claim a detection        1 clock (150 M/s)    1.000 clock      ``workload``
+L = 12, dense cluster, one claim in three       1.5 clocks or less   1.322 clocks     ``queue``
 displaces a holder
-==================================================  ===================  ==================
+L = 6, fewer than two claims a detection        2 clocks (75 M/s)    not built
+==============================================  ===================  ===============  =================
+
+The workload is a frame of 256 tracks and 1,020 detections from a realistic
+scene with clutter, sent from the moment the load is binned. It measured
+1,020 detections in 1,020 clocks. The dense cluster is 60 detections on two
+tracks, built so that about one claim in three displaces a holder. It
+measured 60 detections in 79 clocks, within the bound, because the retry
+queue fills only after about 48 clocks and the burst is short.
 
 The issue FIFO (16 ranked detections) and the retry queue (16 entries) absorb
 bursts. Between frames, binning takes at least two clocks a track, because the
@@ -380,45 +441,54 @@ least 256 clocks.
 The floorplan follows the data flow. Detections enter at the west, the 256
 geometry bits of each bank stay inside that bank's tile, and only 51 result
 bits a tile (16-bit distance and pass flag for three lanes) travel east to
-the ranking and claim logic, which sits beside the output pins. The sizes in
-this section are the first outline. Synthesis will change them, and the
-outline is sized again from the first synthesis.
+the ranking and claim logic. The outline started from the first outline of
+section 11.1 and was sized again by the floorplan script from the cells of the
+first synthesis, as derived in sections 11.1 and 11.2.
 
-The first outline is an L of 3.05 mm x 2.55 mm with the northeast notch of
-1.22 mm x 1.02 mm removed (40% of the width and of the height), which is
-6.53 mm2. The core is inset by 40 um on all edges and is 6.09 mm2. The
+The die is an L of 3.150 mm x 2.264 mm with the northeast notch of 1.260 mm x
+0.907 mm removed, which is 5.99 mm2. The core is inset by 40 um and is
+5.55 mm2. The die is held as a polygon, so rows exist only in the L, and the
+notch carries a placement blockage and an obstruction on every metal. The
 regions are listed in the table below, in die coordinates from the southwest
 corner.
 
-=================  =============  =============  ===============================================================
-Region             x (mm)         y (mm)         Contents
-=================  =============  =============  ===============================================================
-West spine         0.04 to 0.10   0.04 to 2.51   Detection input, fetch, broadcast of detection and addresses
-Bank tiles 0 to 3  0.10 to 1.69   0.04 to 2.51   Stacked from south to north, 1.59 mm x 0.60 mm each
-East spine         1.69 to 1.79   0.04 to 2.51   Lane results southward, write bus northward
-Control region     1.79 to 3.01   0.04 to 1.49   Tag macros, claim table and all control units
-Notch              1.83 to 3.05   1.53 to 2.55   Chirp sequencer and ramp control, outside the block
-=================  =============  =============  ===============================================================
+=================  ==============  ==============  ==================================================================
+Region             x (mm)          y (mm)          Contents
+=================  ==============  ==============  ==================================================================
+West spine         0.040 to 0.100  0.042 to 2.223  Detection input, fetch, detection and address broadcast
+Bank tiles 0 to 3  0.100 to 1.749  0.042 to 2.223  Stacked from south to north, 1.649 mm x 0.536 mm each
+East spine         1.749 to 1.849  0.042 to 2.223  Lane results southward, write bus northward
+South band         1.849 to 3.109  0.042 to 0.473  Sized for load crossing, binning, registers, frame control, output
+Claim table        2.128 to 2.831  0.473 to 0.609  Claim macro, pins facing north
+Claim channel      1.849 to 3.109  0.609 to 1.017  Ranking and claim logic, tag and claim capture registers
+Tag rows           2.054 to 2.904  1.017 to 1.315  Four tag macros in two rows of two, 60 um channel between
+Notch              1.890 to 3.150  1.357 to 2.264  Chirp sequencer and ramp control, outside the block
+=================  ==============  ==============  ==================================================================
 
-Each bank tile holds two rows of two 256x64 macros facing each other across a
-360 um channel. The upper row is placed R0 with its pins facing south and the
-lower row MX with its pins facing north. Macro 0 of the bank sits in the
-upper row at the west, macro 1 below it, macro 2 in the upper row at the east
-and macro 3 below it. Read data bit 0 of each macro is at the west end of its
-pin edge, so the bits of slot 0 lie in the west third of the channel, those of
-slot 1 around the middle and those of slot 2 in the east third. The lane of
-each slot is placed in the same third. The capture registers sit in rows
-along both pin edges. The four tiles take 2.39 mm of the 2.47 mm core height,
-and the rest is shared between the joints, where the macros' back edges
-meet, and the south and north core edges.
+Each bank tile holds two columns of two 256x64 macros. In each column the
+upper macro is placed R0 with its pins facing south and the lower one MX
+with its pins facing north, across a channel of 298.6 um. Macros 0 and 1 of
+the bank stand in the west column and macros 2 and 3 in the east column, so
+the bits of slot 0 lie in the west third of the channel, those of slot 1
+around the middle and those of slot 2 in the east third, and each lane finds
+its operands in one third of the channel. A passage of 64 um is left between
+the halos of the two columns, for the nets that pass between the channels of
+neighbouring tiles (section 11.2). The capture registers are set in two rows
+along each pin edge before global placement. The back edges of neighbouring
+tiles are 12 um apart, which is the two macro halos.
 
-In the control region the four tag macros sit in two rows of two under the
-notch's south edge. The upper row faces south and the lower row north across
-a channel that holds the tag capture and delay registers. The claim table
-sits beside the claim logic with its pins facing it. The load crossing is
-placed at the south edge under the control region and the output FIFO at the
-east edge, near the pins that section 2 places there. Macro pin edges face
-logic, never another macro or the core edge.
+Under the notch, the four tag macros stand in two rows of two, both rows
+placed R0 with their pins facing south. The upper row's capture registers sit
+in the 60 um channel between the rows, and the lower row faces the claim
+channel. The claim table is placed MX with its pins facing north across the
+same channel, on a band of about 430 um along the south edge that holds the
+load crossing, binning, registers, frame control and output. The band is sized
+from the cell area of those units at the mean cell density of the design. No
+macro pin edge faces another macro or the core edge.
+
+The detection pins are on the west edge at the channels of tiles 1 and 2,
+the load and test pins on the south edge under the control region, and the
+output pins on the east edge below the notch.
 
 10. Power and clock structure
 =============================
@@ -427,10 +497,11 @@ The standard-cell rails are on Metal1. TopMetal1 (vertical) and TopMetal2
 (horizontal) straps cover the whole core. Over each SRAM, Metal5 straps cross
 the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and connect up
 to TopMetal1, and ``VDDARRAY!`` joins VDD. Signals use Metal1 to Metal5, so
-Metal5 over the macros is shared between signals and the macro grid. No
-signal of a tile needs to cross a macro row (section 11.2), which leaves that
-Metal5 to the grid. The static drop must stay within 2.5% of the supply on
-each rail at the workload's power.
+Metal5 over the macros is shared between signals and the macro grid. The
+signals of a tile enter and leave through the channel mouths, and the nets
+between tiles pass through the passage between the macro columns (section
+11.2), so few signals need the Metal5 over a macro row. The static drop must
+stay within 2.5% of the supply on each rail at the workload's power.
 
 At one detection a clock the macros alone draw about 144 mW at the typical
 corner, of which 119 mW is in the geometry macros of the bank tiles. This
@@ -445,13 +516,24 @@ the read path more time and also covers most of the hold shortfall at the
 macro inputs. The limit on early arrival is the setup of the address and
 write paths into the macros, which have ample room. Section 11.3 gives the
 figures. Inputs that the early clock does not cover get delay cells.
-The clk_trk tree is local to the load crossing.
+The clk_trk tree is local to the load crossing. The clock trees have not been
+built yet, so the figures of this section are the plan.
+
 
 11. Derivations
 ===============
 
-11.1 Outline and utilization
-----------------------------
+11.1 Size, outline and utilization
+----------------------------------
+
+The requirements estimate about 105,000 cells at L = 12. The first flat
+synthesis at L = 12 gave 83,699 cells (Run Record: Flat Synthesis). After the
+timing fixes of the first placement, the netlist placed in the Run Record:
+First Full-Size Placement has 84,556 cells, of which 12,316 are registers,
+125 clock gates and 21 macros, and an area of 3.084 mm2, of which 1.785 mm2
+are macros. L = 12 is the top of its range and already below the estimate,
+so it is kept, and the size of the block is taken as about 85,000 synthesized
+cells. L = 6 was not synthesized.
 
 Utilization counts standard cells and macros over the L-shaped core, measured
 at placement with scan flops and hold buffers in. For an outline of width W
@@ -462,68 +544,101 @@ area from the LEF sizes is
   16 x 784.48 x 118.78 + 4 x 416.64 x 118.78 + 702.83 x 136.97 um2
   = 1,490,889 + 197,954 + 96,267 um2 = 1.785 mm2.
 
-The table below gives the first outline and the largest outline of the same
-shape within the 7 mm2 limit.
+The first outline was drawn before synthesis. The floorplan script then sized
+the outline from the synthesized cells, with every flop counted as a scan
+flop (68.9 um2 for ``sg13g2_sdfrbp_1``), which raises the standard-cell area
+from 1.299 mm2 to 1.545 mm2. The table below gives the first outline, the
+outline sized from synthesis, and the largest outline of the same shape
+within the 7 mm2 limit.
 
-==========================================  =========================  =========================
-Figure                                      First outline              7 mm2 limit
-==========================================  =========================  =========================
-Outline W x H (mm)                          3.05 x 2.55                3.157 x 2.640
-Notch (mm)                                  1.22 x 1.02                1.263 x 1.056
-Outline area (mm2)                          6.533                      7.000
-Core area (mm2)                             6.092                      6.543
-Cells and macros at 60% (mm2)               3.655                      3.926
-Macros (mm2)                                1.785                      1.785
-Standard cells (mm2)                        1.870                      2.140
-Mean cell area for 105,000 cells (um2)      17.8                       20.4
-==========================================  =========================  =========================
+==========================================  ================  ================  ================
+Figure                                      First outline     From synthesis    7 mm2 limit
+==========================================  ================  ================  ================
+Outline W x H (mm)                          3.05 x 2.55       3.150 x 2.264     3.157 x 2.640
+Notch (mm)                                  1.22 x 1.02       1.260 x 0.907     1.263 x 1.056
+Outline area (mm2)                          6.533             5.989             7.000
+Core area (mm2)                             6.092             5.551             6.543
+Cells and macros at 60% (mm2)               3.655             3.330             3.926
+Macros (mm2)                                1.785             1.785             1.785
+Standard cells (mm2)                        1.870             1.545             2.140
+Standard cells (count)                      105,000           84,535            105,000
+Mean cell area (um2)                        17.8              18.3              20.4
+==========================================  ================  ================  ================
 
-The standard-cell area at placement must therefore stay below 2.14 mm2, scan
-flops and hold buffers included, and below 1.87 mm2 while the first outline
-stands. For scale, a scan flop (``sg13g2_sdfrbp_1``) is 68.9 um2 and a
-two-input NAND 7.3 um2.
+The outline from synthesis is not simply scaled. Its width is the least that
+the west column needs beside a notch of 40% of the width: the west spine
+(60 um), a bank tile (1,649 um) and the east spine (100 um), with the insets,
+give 1,890 um, which is 60% of 3.150 mm. At that width the core height, and
+with it the tile channel, was set to meet 60% utilization (section 11.2). The
+first outline's notch was 1.02 mm high, and the new one is 40% of the lower
+die height.
+
+Utilization was 60.0% at the floorplan and 61.6% after placement and design
+repair (Run Record: First Full-Size Placement), which puts the standard cells
+at about 1.63 mm2. The ceiling is 2.14 mm2 with hold buffers in, so about
+0.5 mm2 is left for the hold buffers on the macro inputs, which are not yet
+inserted.
 
 11.2 Bank tile and channel
 --------------------------
 
-A tile is two macros wide (2 x 784.48 = 1,569 um, 1.59 mm with the gap) and
-2 x 118.78 + 360 = 598 um high. The channel is sized by cell area rather than
-by wiring, as the figures in the table below show. Track counts use the
+A tile is two macros wide with a gap of 80.2 um between the columns (two 8 um
+halos and a 64 um passage), 2 x 784.48 + 80.2 = 1,649 um, and
+2 x 118.78 + 298.6 = 536.2 um high. The four tiles and three 12 um joints
+take 2.181 mm, which is the core height. The channel is the part of the
+height that the utilization leaves, and its row area holds the tile's cells
+at a density of 0.47, against the design's mean of 0.41. Track counts use the
 technology LEF's pitches (0.42 um on the horizontal layers Metal1, Metal3 and
-Metal5, and 0.48 um on the vertical layers Metal2 and Metal4).
+Metal5, and 0.48 um on the vertical layers Metal2 and Metal4). The figures of
+one tile are listed in the table below.
 
 =====================================================  ======================================
 Item                                                   Figure
 =====================================================  ======================================
-Channel area (1.59 mm x 0.36 mm)                       0.572 mm2
-Cells at 60% density                                   0.343 mm2
-Capture registers (256 x 68.9 um2)                     0.018 mm2
-Write register and mask decoders                       about 0.01 mm2
-Area left for each of the three lanes                  about 0.105 mm2 (5,900 cells at 17.8 um2)
+Channel row area (1.649 mm x 0.287 mm inside halos)    0.473 mm2
+Tile cells with scan flops (bank and three lanes)      0.221 mm2
+Capture registers (255 x 68.9 um2)                     0.018 mm2
 Capture registers per pin edge                         128, 2,335 um of cells on 1,569 um
 Signal pins on a 256x64 pin edge                       346 (141 of them BIST inputs tied to 0)
 Metal2 tracks per pin on that edge                     4.7
-Horizontal tracks along the channel                    857 on each of Metal3 and Metal5
+Horizontal tracks along the channel                    711 on each of Metal3 and Metal5
 Wires across the worst vertical cut of the channel     about 220
+Vertical tracks in the passage between the columns     133 on each of Metal2 and Metal4
 Metal5 tracks over one macro row                       282
 =====================================================  ======================================
 
 The worst vertical cut lies in the middle of the tile. It is crossed by 43
 read data bits on their way to the middle lane, the detection and address
 broadcast (about 41 wires), the results of the two western lanes (34) and the
-write bus with its enables (98). That is about 13% of the horizontal tracks
-on Metal3 and Metal5. The capture registers need at least two cell rows along
-each pin edge. Tile signals enter and leave through the channel's mouths at
-the west and east spines, so none crosses a macro row, and the 282 Metal5
-tracks over each row are left to the macro grid.
+write bus with its enables (98). That is about 15% of the horizontal tracks
+on Metal3 and Metal5. The capture registers need two cell rows along each pin
+edge, and the flow places them there.
+
+The first outline assumed that tile signals enter and leave only through the
+channel mouths at the spines. The global-route trial showed nets between the
+channels of neighbouring tiles crossing the macro rows in the gap between the
+two macro columns, which was then only the two halos (16 um). The passage
+was sized by trial, as listed in the table below (Run Record: First
+Full-Size Placement, section 3.2).
+
+=========  ==============  =============
+Passage    Overflow        Fullest gcell
+=========  ==============  =============
+0 um       1,072 tracks    99%
+32 um      588 tracks      96%
+64 um      74 tracks       94%
+=========  ==============  =============
+
+With the 64 um passage the die grew 107 um wider and the core shorter, so
+the die area stayed at 5.99 mm2 and the channel narrowed to 298.6 um, against
+360 um in the first outline. The global-route trial of the final placement overflowed 9 tracks
+on 8 gcell edges, with no gcell above 100%.
 
 The spines carry the traffic between tiles. The west spine (60 um, 125
 vertical tracks on each of Metal2 and Metal4) carries about 41 wires to each
 outer tile. The east spine (100 um, 208 tracks a layer) is busiest at the
 notch's south edge, where the results of tiles 2 and 3 (102 wires) pass the
-write bus (98) and take about 48% of the Metal2 and Metal4 tracks. The
-channel width is set again from the lane area of trial synthesis and from the
-global-route overflow, not by the placer.
+write bus (98) and take about 48% of the Metal2 and Metal4 tracks.
 
 11.3 SRAM read budget
 ---------------------
@@ -583,7 +698,9 @@ The claim is written 17 clocks after acceptance, one within the limit. A
 further stage can take that clock once, and any stage beyond it must be taken
 from the lanes or the ranking. The forwarding compare at cycle 16 covers the
 three earlier claims whose writes land at cycles 14, 15 and 16 relative to
-this claim, which are at or after its read edge.
+this claim, which are at or after its read edge. At L = 6 the lane results
+arrive one clock later, and the claim is written 18 clocks after acceptance,
+at the limit.
 
 11.5 Throughput
 ---------------
@@ -607,4 +724,6 @@ on the claim port is shared, with a retry rate r = (d + r)/3 for a detection
 rate d and d + r = 1, which gives d = 2/3 of a detection a clock (one every
 1.5 clocks). If only first claims displaced holders, r = d/3 and d = 0.75.
 Displaced holders whose entry was released leave without a retry, so the
-real rate lies at or above 2/3.
+real rate lies at or above 2/3. The cluster of the ``queue`` run measured one
+detection every 1.322 clocks (0.76 a clock), and the ``workload`` run one a
+clock, so its claims stayed below one a detection.

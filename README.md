@@ -18,8 +18,8 @@ L-shaped outline.
 
 Not signed off. The design is placed at full size; clock tree, routing, GDS
 and the whole sign-off run are not done yet. Figures below come from commit
-75f77ad (placement run 4 of `runs/README.rst`, synthesis in the same run) and
-the bench and mutant runs named in the table. RTL freeze has not been
+75f77ad (placement run 4 of `runs/README.rst`, synthesis in the same run);
+the bench, coverage and mutant figures come from `make test` at commit 3b44f37. RTL freeze has not been
 declared.
 
 The targets of the specification are compared with the measured results in
@@ -41,10 +41,10 @@ the table below.
 | Static IR drop | 2.5% | not measured | none |
 | Routing DRC, antennas, LVS | 0 | not reached | none |
 | Coverage, lines and branches | 90% | PASS | `make test` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 / passed, see `signoff/pending` | `make test` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | `make test` |
 
 Closed: the specification and its review table, the protocol models, the
-full RTL at L = 12, the testbench with its ten runs, coverage, equivalence of
+full RTL at L = 12, the testbench with its ten runs, coverage, mutants, equivalence of
 the synthesized netlist, constraints for both modes, and the floorplan
 through detailed placement with the early constraint check.
 

@@ -38,5 +38,31 @@ empty to the detections.
 The slot is now written by one constant part-select a slot under a compare of
 ``free_slot``. With it the mutant check ran (commit 75f77ad). Coverage passed
 (lines and branches above 90%), the control draw passed and the draw over all
-modules caught 24 of 30 against the 26 required. The survivors and the tests
-added for them are listed in the README.
+modules caught 24 of 30 against the 26 required.
+
+4. Better tests
+===============
+
+Three bench cases were added for the survivors (commit 3b44f37): a frame end
+held in LOAD must hold back the register reads behind it, the edges run
+covers every ordered pair of candidate positions as first and second kept
+candidate with ties, and output backpressure fills the claim FIFO. The check
+then caught 27 of 30 over all modules and 16 of 20 in control logic, and
+passed.
+
+The survivors that remain are listed in the table below with the reason no
+fair test at the ports was found. They stay listed as weaknesses of the
+bench.
+
+======  ==========================================================  ===========================================================
+Number  Change                                                      Reason
+======  ==========================================================  ===========================================================
+14      bank macro enable stuck at 1                                Extra reads are never captured; only power changes
+16      claim table writes not blocked in test mode                 Only visible with test_mode 1 in DETECT, where no result
+                                                                    is specified
+28      ``write_gray_seen[3]`` ignored when the acknowledge drops   Needs a reset shorter than the specified minimum
+91      claim FIFO read pointer never reset                         CLEAR resets it before any use
+101     tag SRAM read enable held on                                Changes only reads whose data is not captured
+104     ``word_valid[1]`` stuck at 1 in the overflow push           Not analysed yet
+======  ==========================================================  ===========================================================
+

@@ -150,10 +150,10 @@ The unit counts the detections between ``issue_valid`` and ``rank_valid``.
 
     issue FIFO fill + detections counted + 5 <= 16.
 
-The margin of 5 covers the detection accepted at the current edge, the one
-whose ``issue_valid`` is not yet counted, two more that ``tgs_det_in`` can
-accept while ``det_ready`` follows ``detect_credit`` through one register,
-and one spare. At one detection a clock with an empty FIFO the count is 11,
+The margin of 5 covers the detection issued at the current edge, the one
+whose ``issue_valid`` is not yet counted, and three spare. ``tgs_det_in``
+gates each issue directly on ``detect_credit``, so no detection issues past
+a credit of 0; ``det_ready`` does not depend on the credit. At one detection a clock with an empty FIFO the count is 11,
 so the credit stays 1 and the rate of 12/L holds.
 
 4.2 Order of issue

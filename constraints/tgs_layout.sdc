@@ -8,3 +8,10 @@ source [file join [file dirname [info script]] tgs_func.sdc]
 # shift paths, which the shift mode times at sign-off. Test mode stays low,
 # because the reset bypass that it selects is timed only at the shift clock.
 unset_case_analysis [get_ports scan_en]
+
+# Scan enable changes only during shift, with both clocks at 40 ns, and the
+# shift mode times it there against a 10 ns budget. Here it would be timed as
+# a 2 ns functional input into 12,441 enable pins across the die, so its
+# setup is allowed the six clk_core cycles of one shift period.
+set_multicycle_path 6 -setup -from [get_ports scan_en]
+set_multicycle_path 5 -hold  -from [get_ports scan_en]

@@ -121,3 +121,16 @@ set place_density         0.60
 set place_seed            1
 set capture_rows          2
 set report_path_count     5
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set core_chains           7
+set trk_chain             7
+set chain_band_um         40.0
+set sync_first_pattern    {(_sync|_reset)\.stage1\$}
+set scan_port_buffer      sg13g2_buf_4
+set scan_enable_fanout    8
+set scan_enable_buffer    sg13g2_buf_8
+set scan_enable_leaf      sg13g2_buf_4

@@ -1,0 +1,30 @@
+# ============================================================================
+# stitch.mk: scan chain stitching and the scan shift run
+# ============================================================================
+
+-include $(ROOT)/tools/scan_sim.mk
+
+STITCH_DIR := $(BUILD_DIR)/stitch
+
+.PHONY: stitch scan-shift
+
+stitch: $(STITCH_DIR)/tgs.odb
+
+$(STITCH_DIR)/tgs.odb: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/timing_report.tcl \
+                       $(COMMON) $(FLOW_SDC)
+	$(call run_stage,stitch)
+	@grep '^stitch:' $(STITCH_DIR)/stitch.log
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Both clocks at 40 ns. The run passes on the stitched netlist, and must fail
+# on a copy in which one flop of chain 3 skips its predecessor.
+scan-shift: $(STITCH_DIR)/tgs.odb $(ROOT)/tb/scan/tgs_scan_tb.sv $(ROOT)/scripts/scan_shift.py
+	@test -n "$(SCAN_SIM_RUN)" || { echo "scan shift: no simulator command"; exit 1; }
+	@mkdir -p $(STITCH_DIR)/shift
+	@printf '%s\n' $(SCAN_SIM_MODELS) > $(STITCH_DIR)/shift/models.f
+	cd $(ROOT) && $(PYTHON) scripts/scan_shift.py --chains $(abspath $(STITCH_DIR))/chains.tsv \
+	  --netlist $(abspath $(STITCH_DIR))/tgs.v --work $(abspath $(STITCH_DIR))/shift \
+	  --models $(abspath $(STITCH_DIR))/shift/models.f -- $(SCAN_SIM_RUN)

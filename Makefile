@@ -36,7 +36,7 @@ export FLOW_SDC := constraints/tgs_layout.sdc
 
 export BUILD_DIR := build
 SYNTH_DIR  := $(BUILD_DIR)/synth
-PLACED_DEF := $(BUILD_DIR)/detail/$(TOP).def
+PLACED_DEF := $(BUILD_DIR)/stitch/$(TOP).def
 
 SIGNOFF    ?= signoff
 CONFIG     := signoff/$(TOP).toml
@@ -91,7 +91,7 @@ equiv: $(EQUIV_DIR)/synth/proved
 validate:
 	$(SIGNOFF) validate $(CONFIG)
 
-early: layout
+early: stitch
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: check_floorplan
@@ -105,7 +105,7 @@ power-sources: pdn
 check-power-sources: pdn
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
-ci: validate model-test sim-xcheck test synth equiv flow early check-floorplan check-power-sources
+ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift early check-floorplan check-power-sources
 
 # ----------------------------------------------------------------------------
 # Housekeeping

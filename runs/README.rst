@@ -24,6 +24,7 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 2     (tree)    detailed placement  -1.006    -35.7    ---      ---       ---    ---              rtl_timing.rst
 3     687c578   detailed placement  -0.213    -1.054   -0.694   74 (gr)   ---    1.638 + 1.785    rtl_timing.rst
 4     75f77ad   detailed placement  -0.213    -1.054   -0.694   ---       ---    1.638 + 1.785    rtl_timing.rst
+5     e8a60f7   scan stitched       +0.225    0.000    -0.652   ---       ---    ---              scan_stitch.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -39,4 +40,7 @@ Notes on the table:
   claim unit's cycle-15 rank compare.
 * The overflow of run 3 is from a global-route trial that was not kept
   (74 tracks with the 64 um passage between macro columns).
+* Run 5 stitches the eight chains and builds the scan_en tree on the
+  placement of run 4's flow, with scan_en given the six clk_core cycles of
+  a shift period in the layout constraints.
 * No run has reached the clock tree or routing yet, so there is no DRC count.

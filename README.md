@@ -16,9 +16,10 @@ L-shaped outline.
 
 ## Status
 
-Not signed off. The design is placed at full size; clock tree, routing, GDS
-and the whole sign-off run are not done yet. Figures below come from commit
-75f77ad (placement run 4 of `runs/README.rst`, synthesis in the same run);
+Not signed off. The design is placed at full size with its scan chains
+stitched; clock tree, routing, GDS and the whole sign-off run are not done
+yet. Layout figures below come from commit e8a60f7 (run 5 of
+`runs/README.rst`, synthesis and placement in the same CI run);
 the bench, coverage and mutant figures come from `make test` at commit 3b44f37. RTL freeze has not been
 declared.
 
@@ -27,9 +28,9 @@ the table below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 200 ps | 6.666 ns | WNS -0.213 ns placed (scan_en paths); +0.142 ns functional | placement run 4 |
-| clk_trk period, 300 ps | 10.0 ns | WNS +3.067 ns placed | placement run 4 |
-| Hold, 50 ps, slow and fast corner | 0 ns slack | -0.694 ns, not repaired (SRAM data inputs) | placement run 4 |
+| clk_core period, slow corner, 5% OCV, 200 ps | 6.666 ns | WNS +0.225 ns, TNS 0, stitched placement | run 5 |
+| clk_trk period, 300 ps | 10.0 ns | WNS +3.060 ns, stitched placement | run 5 |
+| Hold, 50 ps, slow and fast corner | 0 ns slack | -0.652 ns, not repaired yet (SRAM data inputs) | run 5 |
 | Synthesized cells | 210,000 | 84,556 (12,316 registers, L = 12) | synthesis, `make synth` |
 | Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | bench `test=workload` |
 | Dense cluster interval | recorded | 1.322 clocks a detection | bench `test=queue` |
@@ -40,15 +41,17 @@ the table below.
 | Port budgets, constraints | limits file | early check PASS (sdc, constrained, exceptions) | `make early` |
 | Static IR drop | 2.5% | not measured | none |
 | Routing DRC, antennas, LVS | 0 | not reached | none |
+| Scan chains, shift simulation | 8 chains, none crossing a clock | 8 chains (7 x 1,632 or 1,633 clk_core, 887 clk_trk), SCAN PASS | `make scan-shift`, run 5 |
 | Coverage, lines and branches | 90% | PASS | `make test` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | `make test` |
 
 Closed: the specification and its review table, the protocol models, the
 full RTL at L = 12, the testbench with its ten runs, coverage, mutants, equivalence of
 the synthesized netlist, constraints for both modes, and the floorplan
-through detailed placement with the early constraint check.
+through detailed placement with the early constraint check, the scan chains
+and their shift simulation.
 
-Open: scan stitching, clock trees, hold repair, routing, GDS, the power
+Open: clock trees, hold repair, routing, GDS, the power
 analysis and the whole sign-off run. Every open sign-off item stands in
 `signoff/pending` with its reason.
 
@@ -64,6 +67,7 @@ step.
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
 | `make flow` | Floorplan, scan swap, macros, pins, power grid, placement |
+| `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
 | `make early` | Sign-off's early check on the placed DEF |
 | `make check-floorplan` | Placed design held to the floorplan and scan targets |
 | `make equiv` | Synthesized netlist proved equal to the RTL |

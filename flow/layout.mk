@@ -126,4 +126,6 @@ $(BUILD_DIR)/detail/tgs.png: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/detail/tgs.def IMAGE_FILE=$@ \
 	  openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
 
+-include $(FLOW_DIR)/backend.mk
+
 -include $(FLOW_DIR)/stitch.mk

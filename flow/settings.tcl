@@ -134,3 +134,34 @@ set scan_port_buffer      sg13g2_buf_4
 set scan_enable_fanout    8
 set scan_enable_buffer    sg13g2_buf_8
 set scan_enable_leaf      sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer     sg13g2_buf_16
+set cluster_size          8
+set clock_max_skew_ns     0.15
+set small_clock_registers 10
+
+# The macro clock pins are hung on an upper level of the register tree, which
+# places them this much ahead of the registers at the slow corner. The read
+# path and the hold into the macro both gain it.
+set macro_clock_lead_ns   0.8
+set macro_clock_buffer    sg13g2_buf_8
+
+# Hold into the SRAMs is measured from their own clock edge. A margin of
+# 0.1 ns at the fast corner covers the spread of the macro's hold tables.
+set hold_margin_ns        0.10
+set setup_margin_ns       0.0
+
+set antenna_diode         sg13g2_antennanp
+set antenna_margin_pct    10
+
+# Decap cells break rule M1.b beside the rails, so fill is plain filler only.
+set fill_cells            {sg13g2_fill_1 sg13g2_fill_2}
+
+set route_congestion_rounds 100
+set route_entry_slack_ns  0.2
+set route_seed            1

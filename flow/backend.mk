@@ -1,0 +1,70 @@
+# ============================================================================
+# backend.mk: clock tree, routing, fill and GDS of tgs
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+export FAST_LIBS ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export RCX_RULES ?= $(PLATFORM)/rcx_patterns.rules
+
+# The back end starts from the scan-stitched placement once that exists.
+BACKEND_INPUT ?= $(if $(wildcard $(BUILD_DIR)/stitch/tgs.odb),$(BUILD_DIR)/stitch,$(BUILD_DIR)/detail)
+export BACKEND_INPUT
+
+BACKEND_COMMON := $(FLOW_DIR)/backend.tcl $(COMMON) $(FLOW_SDC)
+
+GDS_FILES  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+PYTHON_EXE ?= python3
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: cts cts_repair grt drt fill final gds backend routed_picture
+
+cts:        $(BUILD_DIR)/cts/tgs.odb
+cts_repair: $(BUILD_DIR)/cts_repair/tgs.odb
+grt:        $(BUILD_DIR)/grt/tgs.odb
+drt:        $(BUILD_DIR)/drt/tgs.odb
+fill:       $(BUILD_DIR)/fill/tgs.odb
+final:      $(BUILD_DIR)/final/tgs.odb
+gds:        $(BUILD_DIR)/final/tgs.gds
+backend:    gds routed_picture
+
+$(BUILD_DIR)/cts/tgs.odb: $(BACKEND_INPUT)/tgs.odb $(FLOW_DIR)/cts.tcl $(BACKEND_COMMON)
+	$(call run_stage,cts)
+
+$(BUILD_DIR)/cts_repair/tgs.odb: $(BUILD_DIR)/cts/tgs.odb $(FLOW_DIR)/cts_repair.tcl
+	$(call run_stage,cts_repair)
+
+$(BUILD_DIR)/grt/tgs.odb: $(BUILD_DIR)/cts_repair/tgs.odb $(FLOW_DIR)/grt.tcl
+	$(call run_stage,grt)
+
+$(BUILD_DIR)/drt/tgs.odb: $(BUILD_DIR)/grt/tgs.odb $(FLOW_DIR)/drt.tcl
+	$(call run_stage,drt)
+
+$(BUILD_DIR)/fill/tgs.odb: $(BUILD_DIR)/drt/tgs.odb $(FLOW_DIR)/fill.tcl
+	$(call run_stage,fill)
+
+$(BUILD_DIR)/final/tgs.odb: $(BUILD_DIR)/fill/tgs.odb $(FLOW_DIR)/final.tcl
+	$(call run_stage,final)
+
+$(BUILD_DIR)/final/tgs.gds: $(BUILD_DIR)/final/tgs.odb $(FLOW_DIR)/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(BUILD_DIR)/final/tgs.def \
+	  --lef $(LEFS) --gds $(GDS_FILES) --map $(PLATFORM)/sg13g2.map --out $@ \
+	  > $(BUILD_DIR)/final/gds.log 2>&1 || (tail -n 30 $(BUILD_DIR)/final/gds.log; exit 1)
+	@tail -n 2 $(BUILD_DIR)/final/gds.log
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+routed_picture: $(BUILD_DIR)/final/tgs.png
+
+$(BUILD_DIR)/final/tgs.png: $(BUILD_DIR)/final/tgs.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/final/tgs.def IMAGE_FILE=$@ \
+	  openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1

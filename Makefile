@@ -73,8 +73,8 @@ include tools/tools.mk
 .PHONY: synth flow
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# The flow at full size, as far as its stages reach
-flow: layout
+# The flow at full size, as far as its stages reach: routed, filled and merged
+flow: layout stitch gds
 
 # ----------------------------------------------------------------------------
 # Checks

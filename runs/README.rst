@@ -25,6 +25,7 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 3     687c578   detailed placement  -0.213    -1.054   -0.694   74 (gr)   ---    1.638 + 1.785    rtl_timing.rst
 4     75f77ad   detailed placement  -0.213    -1.054   -0.694   ---       ---    1.638 + 1.785    rtl_timing.rst
 5     e8a60f7   scan stitched       +0.225    0.000    -0.652   ---       ---    ---              scan_stitch.rst
+6     (tree)    GDS                 +0.102    0.000    +0.058   25 (adj)  0      3.505            backend_first_route.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -43,4 +44,8 @@ Notes on the table:
 * Run 5 stitches the eight chains and builds the scan_en tree on the
   placement of run 4's flow, with scan_en given the six clk_core cycles of
   a shift period in the layout constraints.
-* No run has reached the clock tree or routing yet, so there is no DRC count.
+* Run 6 was made on the working tree just before commit d716d20, on run 5's
+  stitched placement. Its timing is extracted after routing, at the slow
+  corner for setup and the fast corner for hold; its overflow is over the
+  adjusted global-route capacity, none over the real one. DRC is the
+  router's count.

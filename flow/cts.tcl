@@ -145,7 +145,7 @@ dict for {name pins} $macro_clock_pins {
 
   incr count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] \
-    clk_core_macro_$count]
+    clk_core_macro_buffer_$count]
   set net [odb::dbNet_create $block clk_core_macro_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$tap findITerm X] getNet]

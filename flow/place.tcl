@@ -139,6 +139,10 @@ global_placement \
 # Design repair
 # ----------------------------------------------------------------------------
 
+# Every switching port gets its own buffer at the pin, so the outside load
+# and slew meet one known cell.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -17,6 +17,22 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The SRAMs draw wide Metal1 right up to their edge, which needs more
+# spacing than the technology LEF's rule for a thin wire (rule M1.e failed at
+# 0.18 um above a tile's top macro). A Metal1 keep-out band around each macro
+# holds signal wires off it.
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set band [dbu $macro_metal1_band_um]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $metal1 \
+    [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+    [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]
+}
+
 # Without -allow_congestion the route stops on any overflow left.
 global_route \
   -congestion_iterations $route_congestion_rounds \

@@ -156,6 +156,9 @@ set macro_clock_buffer    sg13g2_buf_8
 set hold_margin_ns        0.10
 set setup_margin_ns       0.0
 
+# Metal1 keep-out around each SRAM against its wide edge metal
+set macro_metal1_band_um  1.0
+
 set antenna_diode         sg13g2_antennanp
 set antenna_margin_pct    10
 

@@ -88,3 +88,12 @@ scheme = "other"
 from   = ["rst_core_n", "rst_trk_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers and the tester holds both resets inactive through the shift"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as a release leaves them out for
+# blocks of over 10,000 cells; with them the deck ran over an hour here.
+[decks]
+extra_rules = false

@@ -82,6 +82,14 @@ flow: layout stitch gds
 
 .PHONY: test equiv early check-floorplan power-sources check-power-sources validate ci
 
+# The whole sign-off from a clean checkout, with the project's own checks;
+# outside CI
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff
+signoff: flow scan-shift check-floorplan check-power-sources
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+
 # The README's test command: bench, coverage and mutants on the RTL
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/test

@@ -9,6 +9,10 @@ Track-Gated Detection Selector Specification
 1. Design
 =========
 
+The RTL is frozen at commit cd9cc26, where the base revision passed the whole
+sign-off. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
+
 The track-gated detection selector (``tgs``) associates radar detections with
 predicted tracks. It sits between the CFAR detection engine and the tracker
 CPU of a 77 GHz automotive radar, and runs at 150 MHz on IHP SG13G2.
@@ -449,6 +453,9 @@ The die is an L of 3.150 mm x 2.264 mm with the northeast notch of 1.260 mm x
 0.907 mm removed, which is 5.99 mm2. The core is inset by 40 um and is
 5.55 mm2. The die is held as a polygon, so rows exist only in the L, and the
 notch carries a placement blockage and an obstruction on every metal. The
+outline is frozen with the RTL at commit cd9cc26, whose netlist it was sized
+from; the die area is 5.989 mm2. Sign-off reports the die as its bounding
+rectangle, 7.132 mm2, which is not the outline. The
 regions are listed in the table below, in die coordinates from the southwest
 corner.
 

@@ -26,6 +26,8 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 4     75f77ad   detailed placement  -0.213    -1.054   -0.694   ---       ---    1.638 + 1.785    rtl_timing.rst
 5     e8a60f7   scan stitched       +0.225    0.000    -0.652   ---       ---    ---              scan_stitch.rst
 6     (tree)    GDS                 +0.102    0.000    +0.058   25 (adj)  0      3.505            backend_first_route.rst
+7     d716d20   sign-off            ---       ---      ---      ---       3      ---              signoff_first_pass.rst
+8     cd9cc26   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_first_pass.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -49,3 +51,5 @@ Notes on the table:
   corner for setup and the fast corner for hold; its overflow is over the
   adjusted global-route capacity, none over the real one. DRC is the
   router's count.
+* Runs 7 and 8 are whole sign-off runs, with extracted timing over every
+  mode and corner; their DRC is the kit's KLayout deck.

@@ -12,48 +12,50 @@ the list of associations. The block is one flat level on IHP SG13G2 at
 150 MHz (clk_core) with a 100 MHz load clock (clk_trk), 21 SRAM macros and an
 L-shaped outline.
 
-<img src="runs/placement_full_size.png" width="480" alt="Placed tgs: bank tiles in the west column, tag and claim macros under the notch">
+<img src="runs/routed_full_size.png" width="480" alt="Routed tgs: bank tiles in the west column, tag and claim macros under the notch">
 
 ## Status
 
-Not signed off. The design is placed at full size with its scan chains
-stitched; clock tree, routing, GDS and the whole sign-off run are not done
-yet. Layout figures below come from commit e8a60f7 (run 5 of
-`runs/README.rst`, synthesis and placement in the same CI run);
-the bench, coverage and mutant figures come from `make test` at commit 3b44f37. RTL freeze has not been
-declared.
+Signed off: the whole sign-off run on commit cd9cc26 ended `SIGNOFF PASS
+tgs: 28 passed` (run 8 of `runs/README.rst`, record in
+`runs/signoff_first_pass.rst`, figures in `runs/signoff.csv`). RTL freeze is
+declared at commit cd9cc26; the RTL has not changed since commit 75f77ad.
+From now on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. The functional ECO has not been
+started.
 
-The targets of the specification are compared with the measured results in
-the table below.
+The targets of the specification are compared with the results of that run
+in the table below, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 200 ps | 6.666 ns | WNS +0.225 ns, TNS 0, stitched placement | run 5 |
-| clk_trk period, 300 ps | 10.0 ns | WNS +3.060 ns, stitched placement | run 5 |
-| Hold, 50 ps, slow and fast corner | 0 ns slack | -0.652 ns, not repaired yet (SRAM data inputs) | run 5 |
-| Synthesized cells | 210,000 | 84,556 (12,316 registers, L = 12) | synthesis, `make synth` |
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow corner) | sign-off, run 8 |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast corner) | sign-off, run 8 |
+| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | sign-off, run 8 |
+| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | sign-off, run 8 |
+| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations, antenna, DRC and LVS PASS | sign-off, run 8 |
+| Synthesized cells | 210,000 | 84,535 (12,316 registers, L = 12) | sign-off, run 8 |
 | Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | bench `test=workload` |
 | Dense cluster interval | recorded | 1.322 clocks a detection | bench `test=queue` |
 | Claim written after acceptance | 18 clocks | 17 clocks by the claim pipeline; not timed by the bench | `doc/claim.rst` |
-| Outline | 7 mm2 | 5.989 mm2 (3.150 x 2.264 mm, notch 1.260 x 0.907 mm) | placement run 4 |
-| Utilization at placement | 60% | 60.0% at floorplan, 61.7% placed | placement run 4 |
-| Macro area | 1,785,000 um2 | 1,785,000 um2 from the LEFs (sign-off figure needs routing) | floorplan |
-| Port budgets, constraints | limits file | early check PASS (sdc, constrained, exceptions) | `make early` |
-| Static IR drop | 2.5% | not measured | none |
-| Routing DRC, antennas, LVS | 0 | not reached | none |
-| Scan chains, shift simulation | 8 chains, none crossing a clock | 8 chains (7 x 1,632 or 1,633 clk_core, 887 clk_trk), SCAN PASS | `make scan-shift`, run 5 |
-| Coverage, lines and branches | 90% | PASS | `make test` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | `make test` |
+| Outline | 7 mm2 | 5.989 mm2 L (3.150 x 2.264 mm, notch 1.260 x 0.907 mm); sign-off reads the bounding box, 7.132 mm2 | run 8 |
+| Utilization at placement | 60% | 60.0% at floorplan, 61.7% placed | run 4 |
+| Macro area | 1,785,000 um2 | 1,785,109 um2 | sign-off, run 8 |
+| Coverage, lines and branches | 90% | PASS | sign-off, run 8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | sign-off, run 8 |
+| Scan chains, shift simulation | 8 chains, none crossing a clock | 8 chains (7 x 1,632 or 1,633 clk_core, 887 clk_trk), SCAN PASS | `make scan-shift`, run 8's flow |
 
 Closed: the specification and its review table, the protocol models, the
-full RTL at L = 12, the testbench with its ten runs, coverage, mutants, equivalence of
-the synthesized netlist, constraints for both modes, and the floorplan
-through detailed placement with the early constraint check, the scan chains
-and their shift simulation.
+full RTL at L = 12, the testbench with its ten runs, coverage and mutants,
+the constraints of both modes, the layout from floorplan to GDS with scan
+chains, and the whole sign-off of the base revision.
 
-Open: clock trees, hold repair, routing, GDS, the power
-analysis and the whole sign-off run. Every open sign-off item stands in
-`signoff/pending` with its reason.
+Open: the functional ECO and its own sign-off, the hand-off views (LEF,
+Liberty, SPEF) from `make`, the layout checks of CI against the pending list,
+equivalence of the final netlist by the flow's own checker (sign-off's equiv
+and rtl checks pass on it), and the survivors of the mutant draw listed in
+`runs/mutants_yosys_read.rst`. The bounding box of the L-shaped die is over
+7 mm2, although the outline itself is 5.989 mm2.
 
 ## Use
 
@@ -66,7 +68,8 @@ step.
 |---|---|
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
-| `make flow` | Floorplan, scan swap, macros, pins, power grid, placement |
+| `make flow` | Floorplan, scan swap, macros, pins, power grid, placement, scan chains, clock trees, routing, fill, GDS |
+| `make signoff` | The whole sign-off run, outside CI (about 21 minutes with 12 cores) |
 | `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
 | `make early` | Sign-off's early check on the placed DEF |
 | `make check-floorplan` | Placed design held to the floorplan and scan targets |

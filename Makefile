@@ -82,6 +82,13 @@ flow: layout stitch gds
 
 .PHONY: test equiv early check-floorplan power-sources check-power-sources validate ci
 
+# Layout checks of CI against the pending list: unconstrained endpoints,
+# constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router violations and negative slack
+.PHONY: check-layout
+check-layout: gds
+	$(SIGNOFF) run $(CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc --out $(BUILD_DIR)/signoff/layout
+
 # The whole sign-off from a clean checkout, with the project's own checks;
 # outside CI
 SIGNOFF_CORES ?= 12
@@ -113,7 +120,7 @@ power-sources: pdn
 check-power-sources: pdn
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
-ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift early check-floorplan check-power-sources
+ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift early check-layout check-floorplan check-power-sources
 
 # ----------------------------------------------------------------------------
 # Housekeeping

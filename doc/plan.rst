@@ -9,10 +9,6 @@ Track-Gated Detection Selector Specification
 1. Design
 =========
 
-The RTL is frozen at commit cd9cc26, where the base revision passed the whole
-sign-off. A later RTL change needs a reason from a report, a review or a
-failing test, given in its commit message.
-
 The track-gated detection selector (``tgs``) associates radar detections with
 predicted tracks. It sits between the CFAR detection engine and the tracker
 CPU of a 77 GHz automotive radar, and runs at 150 MHz on IHP SG13G2.
@@ -41,6 +37,10 @@ synthesized (section 11.1).
 Everything that can be seen at the ports is defined in the TGS Interface
 Specification. The signals between units are fixed in the TGS Unit Boundaries
 note, and the claim unit has a specification of its own.
+
+The RTL is frozen at commit cd9cc26, where the base revision passed the whole
+sign-off. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
 
 2. Interfaces
 =============

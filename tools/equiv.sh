@@ -4,6 +4,7 @@
 # ============================================================================
 
 # Usage: equiv.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
+# REMOVE_PORTS names outputs that the netlist lacks, CONSTANTS held inputs.
 set -euo pipefail
 
 out_dir=$1
@@ -36,7 +37,7 @@ for library in "${libraries[@]}"; do
 done
 
 ${SYNTH:-gatesyn} ref --top tgs "${lib_words[@]}" \
-  --findings "$out_dir/inputs/findings.txt" \
+  --findings "$out_dir/inputs/findings.txt" ${REMOVE_PORTS:-} \
   -o "$out_dir/inputs/reference.v" "${rtl_files[@]}"
 cp "$netlist" "$out_dir/inputs/netlist.v"
 cp -rL "$stages" "$out_dir/inputs/stages"
@@ -61,6 +62,7 @@ job=$out_dir/job.yaml
   echo "coarse_cells: true"
   echo "clock: ['clk_core', 'clk_trk']"
   echo "control_rule: off"
+  if [ -n "${CONSTANTS:-}" ]; then echo "constants: ${CONSTANTS}"; fi
   echo "hints: ['inputs/stages']"
   echo "threads: ${THREADS:-4}"
   echo "budget_wall_s: ${EQUIV_WALL_SECONDS:-3600}"

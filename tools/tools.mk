@@ -69,4 +69,19 @@ $(EQUIV_DIR)/synth/proved: $(SYNTH_DIR)/tgs.v tools/equiv.sh
 	@tail -3 $(EQUIV_DIR)/synth.log
 	@touch $@
 
+# The routed netlist, compared in functional mode: scan enable held at 0 and
+# the scan outputs taken off both sides
+FINAL_NETLIST ?= build/final/tgs.v
+
+$(EQUIV_DIR)/final/proved: $(FINAL_NETLIST) tools/equiv.sh scripts/strip_scan_outputs.py
+	@echo "equivalence: routed netlist against the RTL, log in $(EQUIV_DIR)/final.log"
+	@mkdir -p $(EQUIV_DIR)
+	@python3 scripts/strip_scan_outputs.py $(FINAL_NETLIST) $(EQUIV_DIR)/final_functional.v
+	@SYNTH=$(SYNTH) EQUIV="$(EQUIV) $(EQUIV_FLAGS)" THREADS=$(THREADS) \
+	  REMOVE_PORTS="--remove-port scan_out" CONSTANTS="{scan_en: 0}" \
+	  tools/equiv.sh $(EQUIV_DIR)/final $(EQUIV_DIR)/final_functional.v $(SYNTH_DIR)/stages $(RTL_FILES) \
+	  > $(EQUIV_DIR)/final.log 2>&1 || { tail -30 $(EQUIV_DIR)/final.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/final.log
+	@touch $@
+
 endif

@@ -85,7 +85,9 @@ flow: layout stitch gds
 # Layout checks of CI against the pending list: unconstrained endpoints,
 # constraints that match nothing, illegal macros, unconnected supplies,
 # unrouted nets, router violations and negative slack
-.PHONY: check-layout
+.PHONY: equiv-final check-layout
+equiv-final: $(EQUIV_DIR)/final/proved
+
 check-layout: gds
 	$(SIGNOFF) run $(CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc --out $(BUILD_DIR)/signoff/layout
 
@@ -120,7 +122,7 @@ power-sources: pdn
 check-power-sources: pdn
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
-ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift early check-layout check-floorplan check-power-sources
+ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift equiv-final early check-layout check-floorplan check-power-sources
 
 # ----------------------------------------------------------------------------
 # Housekeeping

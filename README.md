@@ -51,9 +51,7 @@ the constraints of both modes, the layout from floorplan to GDS with scan
 chains, and the whole sign-off of the base revision.
 
 Open: the functional ECO and its own sign-off, the hand-off views (LEF,
-Liberty, SPEF) from `make`, the layout checks of CI against the pending list,
-equivalence of the final netlist by the flow's own checker (sign-off's equiv
-and rtl checks pass on it), and the survivors of the mutant draw listed in
+Liberty, SPEF) from `make`, and the survivors of the mutant draw listed in
 `runs/mutants_yosys_read.rst`. The bounding box of the L-shaped die is over
 7 mm2, although the outline itself is 5.989 mm2.
 
@@ -73,7 +71,8 @@ step.
 | `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
 | `make early` | Sign-off's early check on the placed DEF |
 | `make check-floorplan` | Placed design held to the floorplan and scan targets |
-| `make equiv` | Synthesized netlist proved equal to the RTL |
+| `make equiv`, `make equiv-final` | Synthesized and routed netlists proved equal to the RTL |
+| `make check-layout` | Sign-off's layout and timing checks on the routed database, against `signoff/pending` |
 | `make model` | The claim protocol models (needs the Debian package `rumur`), outside CI |
 | `make model-test`, `make sim-xcheck` | Reference-model self-test, four-state check after reset |
 

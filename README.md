@@ -45,6 +45,9 @@ in the table below, unless the row names another run.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | sign-off, run 8 |
 | Scan chains, shift simulation | 8 chains, none crossing a clock | 8 chains (7 x 1,632 or 1,633 clk_core, 887 clk_trk), SCAN PASS | `make scan-shift`, run 8's flow |
 
+The block is one flat level, so sign-off's timing is already flat and no
+flat-timing script is needed.
+
 Closed: the specification and its review table, the protocol models, the
 full RTL at L = 12, the testbench with its ten runs, coverage and mutants,
 the constraints of both modes, the layout from floorplan to GDS with scan

@@ -120,6 +120,11 @@ power-sources: pdn
 	python3 scripts/power_sources.py $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
 check-power-sources: pdn
+	@$(MAKE) --no-print-directory check-power-sources-built
+
+# The check alone on the grid as built, also for sign-off's planted faults
+.PHONY: check-power-sources-built
+check-power-sources-built:
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
 ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift equiv-final early check-layout check-floorplan check-power-sources

@@ -115,9 +115,16 @@ congestion: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/congestion.tcl
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
+CHECK_FLOORPLAN_DEF ?= $(BUILD_DIR)/detail/tgs.def
+
 check_floorplan: $(BUILD_DIR)/detail/tgs.odb
+	@$(MAKE) --no-print-directory check_floorplan_built
+
+# The check alone on the DEF as built, also for sign-off's planted faults
+.PHONY: check_floorplan_built
+check_floorplan_built:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --settings $(SETTINGS) \
-	  --geometry $(BUILD_DIR)/floorplan/geometry.json --def $(BUILD_DIR)/detail/tgs.def \
+	  --geometry $(BUILD_DIR)/floorplan/geometry.json --def $(CHECK_FLOORPLAN_DEF) \
 	  --lef $(LEFS) --limits $(ROOT)/signoff/tgs.limits.toml --negative
 
 layout_picture: $(BUILD_DIR)/detail/tgs.png

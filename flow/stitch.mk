@@ -22,6 +22,11 @@ $(STITCH_DIR)/tgs.odb: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/stitch.tcl $(FLOW
 # Both clocks at 40 ns. The run passes on the stitched netlist, and must fail
 # on a copy in which one flop of chain 3 skips its predecessor.
 scan-shift: $(STITCH_DIR)/tgs.odb $(ROOT)/tb/scan/tgs_scan_tb.sv $(ROOT)/scripts/scan_shift.py
+	@$(MAKE) --no-print-directory scan-shift-built
+
+# The run alone on the netlist as built, also for sign-off's planted faults
+.PHONY: scan-shift-built
+scan-shift-built:
 	@test -n "$(SCAN_SIM_RUN)" || { echo "scan shift: no simulator command"; exit 1; }
 	@mkdir -p $(STITCH_DIR)/shift
 	@printf '%s\n' $(SCAN_SIM_MODELS) > $(STITCH_DIR)/shift/models.f

@@ -11,6 +11,9 @@ TOOLS_MK := 1
 
 THREADS      ?= 4
 
+# Synthesis runs with a fixed thread count, so that its result repeats
+SYNTH_THREADS := 4
+
 SYNTH        ?= gatesyn
 SYNTH_FLAGS  ?=
 PNR          ?= laypnr
@@ -35,7 +38,7 @@ SYNTH_DIR    ?= build/synth
 SYNTH_SDC    ?= constraints/tgs_func.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call update_stamp,design.json $(RTL_FILES) $(SYNTH_SCRIPT) $(sort $(SYNTH_SDC) $(SDC_FILES)),$(SYNTH_VERSION) $(PDK_ROOT))
+	$(call update_stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(sort $(SYNTH_SDC) $(SDC_FILES)),$(SYNTH_VERSION) $(PDK_ROOT) threads $(SYNTH_THREADS))
 
 # Synthesis and the equivalence check read one copy of the RTL, so that an
 # edit during the run cannot make the two disagree.
@@ -46,7 +49,7 @@ $(SYNTH_DIR)/tgs.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $@ $(SYNTH_DIR)/rtl
 	@cp --parents $(RTL_FILES) $(SYNTH_DIR)/
-	@THREADS=$(THREADS) $(SYNTH) $(SYNTH_FLAGS) --run-record $(SYNTH_DIR)/run.json \
+	@THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_FLAGS) --run-record $(SYNTH_DIR)/run.json \
 	  $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log

@@ -134,5 +134,6 @@ $(BUILD_DIR)/detail/tgs.png: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/picture.tcl
 	  openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
 
 -include $(FLOW_DIR)/backend.mk
+-include $(FLOW_DIR)/views.mk
 
 -include $(FLOW_DIR)/stitch.mk

@@ -65,6 +65,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/layout.mk
 -include model/murphi/model.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

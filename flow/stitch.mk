@@ -26,10 +26,14 @@ scan-shift: $(STITCH_DIR)/tgs.odb $(ROOT)/tb/scan/tgs_scan_tb.sv $(ROOT)/scripts
 
 # The run alone on the netlist as built, also for sign-off's planted faults
 .PHONY: scan-shift-built
+SCAN_CHAINS  ?= $(STITCH_DIR)/chains.tsv
+SCAN_NETLIST ?= $(STITCH_DIR)/tgs.v
+SCAN_WORK    ?= $(STITCH_DIR)/shift
+
 scan-shift-built:
 	@test -n "$(SCAN_SIM_RUN)" || { echo "scan shift: no simulator command"; exit 1; }
-	@mkdir -p $(STITCH_DIR)/shift
-	@printf '%s\n' $(SCAN_SIM_MODELS) > $(STITCH_DIR)/shift/models.f
-	cd $(ROOT) && $(PYTHON) scripts/scan_shift.py --chains $(abspath $(STITCH_DIR))/chains.tsv \
-	  --netlist $(abspath $(STITCH_DIR))/tgs.v --work $(abspath $(STITCH_DIR))/shift \
-	  --models $(abspath $(STITCH_DIR))/shift/models.f -- $(SCAN_SIM_RUN)
+	@mkdir -p $(SCAN_WORK)
+	@printf '%s\n' $(SCAN_SIM_MODELS) > $(SCAN_WORK)/models.f
+	cd $(ROOT) && $(PYTHON) scripts/scan_shift.py --chains $(abspath $(SCAN_CHAINS)) \
+	  --netlist $(abspath $(SCAN_NETLIST)) --work $(abspath $(SCAN_WORK)) \
+	  --models $(abspath $(SCAN_WORK))/models.f -- $(SCAN_SIM_RUN)

@@ -18,6 +18,10 @@ SOUTH_LOAD_PORTS = re.compile(r"^(trk_|clk_trk$|rst_trk_n$)")
 SOUTH_TEST_PORTS = re.compile(r"^(scan_|test_mode$)")
 EAST_PORTS = re.compile(r"^out_")
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+
+# Filler cells of a routed DEF are left out of the utilization and keep-outs
+FILLER = re.compile(r"^sg13g2_fill_")
+
 ORIENT_FLIPS_Y = {"N": False, "FN": False, "S": True, "FS": True}
 
 
@@ -186,6 +190,8 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
     unplaced = 0
     for name, component in design["components"].items():
         master = component[0]
+        if FILLER.match(master):
+            continue
         if component[1] is None:
             unplaced += 1
             continue
@@ -211,7 +217,7 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
               box[2] + halo_x - tolerance, box[3] + halo_y - tolerance)
              for _, box in macros.values()]
     for name, component in design["components"].items():
-        if component[1] is None or component[0] in pin_edge:
+        if component[1] is None or component[0] in pin_edge or FILLER.match(component[0]):
             continue
         box = box_of(component, sizes)
         for halo in halos:

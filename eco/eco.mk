@@ -1,0 +1,125 @@
+# ============================================================================
+# eco.mk: functional revision built on the routed base database
+# ============================================================================
+
+ECO_DIR      ?= $(BUILD_DIR)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_FILES    := $(ECO_PATCHES) eco/design.json
+
+# The base's own results, which the revision starts from and never changes
+ECO_BASE     := $(BUILD_DIR)/final
+ECO_CHAINS   := $(BUILD_DIR)/stitch/chains.tsv
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The RTL, bench and cases are copied and patched under build/, so that the
+# base revision's files stay as they are.
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call update_stamp,$(ECO_FILES) $(RTL_FILES) $(SIM_BENCH) $(wildcard tests/cases/*.hex tests/cases/eco/*),)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
+	@cp --parents -r rtl tb tests/cases $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	@touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+ECO_DESIGN    := eco/design.json
+ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+# Synthesis decides from its own content stamp, so the rule always asks it
+$(ECO_SYNTH_DIR)/tgs.v: $(ECO_SRC)/patched FORCE
+	@$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/tgs.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-synth: $(ECO_SYNTH_DIR)/tgs.v
+
+# ----------------------------------------------------------------------------
+# Patch of the routed netlist and layout
+# ----------------------------------------------------------------------------
+
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_NETLIST   ?= $(ECO_SYNTH_DIR)/tgs.v
+
+$(ECO_PATCH_DIR)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/tgs.v $(ECO_BASE)/tgs.v scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(SYNTH_DIR)/tgs.v --patched $(ECO_NETLIST) \
+	  --routed $(ECO_BASE)/tgs.v --def $(ECO_BASE)/tgs.def --lef $(CELL_LEF) $(SRAM_LEFS) \
+	  --liberty $(firstword $(SLOW_LIBS)) --chains $(ECO_CHAINS) \
+	  --json $(@D)/patch.json --tcl $@ --report $(@D)/patch.rpt
+
+eco-patch: $(ECO_PATCH_DIR)/edits.tcl
+
+# The layout stage writes build/eco/drt, and the base's fill and final
+# stages then run on the revision's folder.
+$(ECO_DIR)/drt/tgs.odb: $(ECO_PATCH_DIR)/edits.tcl $(ECO_BASE)/tgs.odb flow/eco.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_PATCH_DIR)/edits.tcl BUILD_DIR=$(ECO_DIR) \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -n 30 $(@D)/eco.log; exit 1)
+	@cat $(ECO_DIR)/eco/eco.rpt
+
+$(ECO_DIR)/fill/tgs.odb: $(ECO_DIR)/drt/tgs.odb flow/fill.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) $(PNR) $(PNR_FLAGS) flow/fill.tcl > $(@D)/fill.log 2>&1 \
+	  || (tail -n 30 $(@D)/fill.log; exit 1)
+
+$(ECO_DIR)/final/tgs.odb: $(ECO_DIR)/fill/tgs.odb flow/final.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) $(PNR) $(PNR_FLAGS) flow/final.tcl > $(@D)/final.log 2>&1 \
+	  || (tail -n 30 $(@D)/final.log; exit 1)
+	@tail -n 1 $(@D)/final.log
+
+$(ECO_DIR)/final/tgs.gds: $(ECO_DIR)/final/tgs.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/final/tgs.def \
+	  --lef $(LEFS) --gds $(GDS_FILES) --map $(PLATFORM)/sg13g2.map --out $@ \
+	  > $(ECO_DIR)/final/gds.log 2>&1 || (tail -n 30 $(ECO_DIR)/final/gds.log; exit 1)
+	@tail -n 2 $(ECO_DIR)/final/gds.log
+
+eco-layout: $(ECO_DIR)/final/tgs.odb
+eco-gds: $(ECO_DIR)/final/tgs.gds
+eco: eco-gds
+
+# ----------------------------------------------------------------------------
+# Checks of the revision
+# ----------------------------------------------------------------------------
+
+ECO_CONFIG := signoff/tgs_eco.toml
+
+.PHONY: eco-test eco-equiv eco-scan-shift eco-check-floorplan eco-check-layout eco-signoff
+
+# Bench, coverage and mutants on the patched RTL
+eco-test: $(ECO_SRC)/patched
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/eco-test
+
+# The routed revision against the patched RTL, in functional mode
+eco-equiv: $(ECO_DIR)/final/tgs.odb $(ECO_SYNTH_DIR)/tgs.v
+	@$(MAKE) --no-print-directory $(ECO_DIR)/equiv/final/proved EQUIV_DIR=$(ECO_DIR)/equiv \
+	  FINAL_NETLIST=$(ECO_DIR)/final/tgs.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Shift through the chains of the revision, the new registers included
+eco-scan-shift: $(ECO_DIR)/final/tgs.odb
+	@$(MAKE) --no-print-directory scan-shift-built SCAN_CHAINS=$(ECO_PATCH_DIR)/chains.tsv \
+	  SCAN_NETLIST=$(ECO_DIR)/final/tgs.v SCAN_WORK=$(ECO_DIR)/shift
+
+eco-check-floorplan: $(ECO_DIR)/final/tgs.odb
+	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(ECO_DIR)/final/tgs.def
+
+eco-check-layout: $(ECO_DIR)/final/tgs.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc,frozen \
+	  --out $(BUILD_DIR)/signoff/eco-layout
+
+eco-signoff: eco-gds eco-scan-shift eco-check-floorplan
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)

@@ -68,3 +68,17 @@ routed_picture: $(BUILD_DIR)/final/tgs.png
 $(BUILD_DIR)/final/tgs.png: $(BUILD_DIR)/final/tgs.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/final/tgs.def IMAGE_FILE=$@ \
 	  openroad -exit -no_init $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# SRAM clock leads on the routed database, with extracted wires
+# ----------------------------------------------------------------------------
+
+LEADS_INPUT ?= $(BUILD_DIR)/final
+
+.PHONY: clock-leads
+clock-leads:
+	@test -f $(LEADS_INPUT)/tgs.odb || { echo "clock leads: no routed database in $(LEADS_INPUT)"; exit 1; }
+	LEADS_INPUT=$(LEADS_INPUT) LEADS_REPORT=$(LEADS_INPUT)/macro_clocks.txt \
+	  $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/clock_leads.tcl > $(LEADS_INPUT)/clock_leads.log 2>&1 \
+	  || (tail -n 30 $(LEADS_INPUT)/clock_leads.log; exit 1)
+	@cat $(LEADS_INPUT)/macro_clocks.txt

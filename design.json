@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
@@ -70,7 +70,9 @@
       "+test=load_reset +seed=3",
       "+test=resets1 +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets2 +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random1 +seed=4"
+      "+test=random1 +seed=4",
+      "+test=claim_latency +seed=5",
+      "+test=reset_race +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

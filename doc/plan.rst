@@ -284,6 +284,33 @@ registers the write port and only a local address select drives the macro
 pins. A geometry write therefore reaches its macro one clock after it leaves
 binning.
 
+A macro's memory enable (``MEN``) is asserted only for the accesses in the
+table below, with ``REN`` for a read and ``WEN`` for a write, and at no other
+clock edge. A single-port macro is never enabled to read and write at once,
+so the kit's write-through read is not used, and the four geometry macros of
+a bank are enabled together. No macro is enabled while ``test_mode`` is 1.
+Cycles are those of the pipeline in section 6, for a detection that finds
+the input buffer empty.
+
+=================  ============================================  ============================================
+Macro              Read                                          Write
+=================  ============================================  ============================================
+Geometry, bank b   Cycle 3 of each detection whose candidate     One clock after each tag write of binning
+                   cell in bank b lies on the grid, at that      in bank b, at the same address
+                   cell
+Tags, bank b       Cycle 9 of each such detection, at the same   Three clocks after binning's read, when the
+                   cell. Binning's read of the cell of each      cell has a free slot. In CLEAR and READOUT,
+                   prediction that carries a track (state not    256 writes of 0, to addresses 0 to 255 on
+                   0)                                            consecutive clocks, in all four banks
+Claim table        Port A: cycle 14 of each claim, first claim   Port B: cycle 17 of each claim that wins,
+                   or retry, and the readout reads of the TGS    three clocks after its read. Writes of 0:
+                   Claim Unit, section 6                         256 in CLEAR, and in READOUT one for each
+                                                                 entry read out
+=================  ============================================  ============================================
+
+The testbench checks these rules at the macro pins in its probed build
+(``make bench-probes``), which sign-off's bench check does not run.
+
 6. Units and pipeline
 =====================
 

@@ -33,11 +33,15 @@ def main():
     parser.add_argument("--random-start", default="",
                         help="options added for a run that asks for a random start; {seed}")
     parser.add_argument("--only", default="", help="regular expression on run names")
+    parser.add_argument("--append", default="", help="plusargs added to every run")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="plusargs of a run beyond those of the design file")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
     command = [word for word in args.command if word != "--"]
-    runs = bench_runs(args.design)
+    runs = [(plusargs + " " + args.append).strip()
+            for plusargs in bench_runs(args.design) + args.extra]
     if not command or not runs:
         print("run_bench: no command or no runs in %s" % args.design)
         return 1
@@ -79,7 +83,7 @@ def main():
                   and "BENCH FAIL" not in bench_lines)
         figures = " ".join(line.split(None, 1)[1] for line in lines
                            if line.startswith("FIGURE "))
-        print("%-40s %7.2f s  %s  %s" % (name, seconds, "PASS" if passed else "FAIL", figures))
+        print("%-48s %7.2f s  %s  %s" % (name, seconds, "PASS" if passed else "FAIL", figures))
         if not passed:
             failures += 1
             for line in [l for l in lines if l.startswith("ERROR")][:8]:

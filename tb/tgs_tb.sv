@@ -24,12 +24,14 @@ module tgs_tb;
   localparam logic [7:0] OP_EXPECT_PENDING = 8'h18;
   localparam logic [7:0] OP_RESET_ASSERT   = 8'h20;
   localparam logic [7:0] OP_RESET_RELEASE  = 8'h21;
+  localparam logic [7:0] OP_TEST_MODE      = 8'h22;
   localparam logic [7:0] OP_OUT_READY      = 8'h30;
   localparam logic [7:0] OP_DET_GAPS       = 8'h31;
   localparam logic [7:0] OP_TRK_GAPS       = 8'h32;
   localparam logic [7:0] OP_MARK_START     = 8'h40;
   localparam logic [7:0] OP_MARK_STOP      = 8'h41;
   localparam logic [7:0] OP_LATENCY        = 8'h42;
+  localparam logic [7:0] OP_CLAIM_WATCH    = 8'h43;
 
   localparam logic [3:0] ENTRY_RECORD   = 4'd1;
   localparam logic [3:0] ENTRY_REPLY    = 4'd2;
@@ -56,6 +58,14 @@ module tgs_tb;
   localparam int TRK_DROP_CYCLES  = 4;
   localparam int STALL_LIMIT      = 200000;
   localparam int ERRORS_SHOWN     = 40;
+
+  // Claim write limit of the requirements, and the macro enable timing of
+  // the specification, in clocks
+  localparam int CLAIM_LATENCY_LIMIT = 18;
+  localparam int GEOMETRY_READ_CYCLE = 3;
+  localparam int TAG_READ_DELAY      = 6;
+  localparam int TAG_WRITE_DELAY     = 3;
+  localparam int CLAIM_WRITE_DELAY   = 3;
 
   // Inputs change a little after the edge, as from a register at the
   // sender, so that gated clocks inside the block see settled data.
@@ -115,6 +125,15 @@ module tgs_tb;
   real         trk_phase_ns;
   longint      cycle_limit;
   logic [63:0] random_state;
+
+  // Synchronizer variation of tb/tgs_sync_model.sv. A change this close to
+  // an edge may resolve late; it stays below the clk_core period, so that at
+  // most one bit of a Gray-coded pointer is ever in doubt at one edge.
+  localparam real SYNC_FRESH_NS = 5.0;
+  bit          sync_variation;
+  bit          probes_expected;
+  int          sync_models;
+  int          sync_delays;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -183,6 +202,8 @@ module tgs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    sync_variation = $test$plusargs("sync_variation");
+    probes_expected = $test$plusargs("probes");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
     void'(next_random());
     trk_phase_ns = 0.1 + real'(next_random() % 9800) / 1000.0;
@@ -237,6 +258,10 @@ module tgs_tb;
   longint       core_assert_trk_cycle;
   bit           core_released_once;
 
+  int           detection_counter;
+  longint       edge_time_cycle;
+  realtime      edge_time;
+
   int           received_count;
   logic [47:0]  received_record [RECEIVED_DEPTH];
   int           received_epoch  [RECEIVED_DEPTH];
@@ -244,6 +269,30 @@ module tgs_tb;
   int           reply_count;
   logic [47:0]  reply_record [RECEIVED_DEPTH];
   int           reply_epoch  [RECEIVED_DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Claim latency of isolated detections: state
+  // --------------------------------------------------------------------------
+
+  // A watched detection displaces a holder that has no candidate left, so
+  // the holder's unassociated record enters the output FIFO at the edge of
+  // the claim's write and, with the FIFO empty and out_ready at 1, transfers
+  // RECORD_DELAY edges later.
+  localparam int RECORD_DELAY = 2;
+
+  typedef struct {
+    int     number;
+    longint cycle;
+    int     holder;
+    longint write_clock;
+  } watched_t;
+
+  bit       watch_next;
+  int       watch_holder;
+  watched_t watched [$];
+  int       latency_count;
+  longint   latency_max;
+  longint   latency_min;
 
   // --------------------------------------------------------------------------
   // Detection stream driver
@@ -265,10 +314,13 @@ module tgs_tb;
         marked_last = core_cycle;
         marked_count++;
       end
+      if (det_data[63:62] == 2'b00)
+        detection_accepted(det_data);
       if (det_data[63:62] == 2'b11) begin
         if (frame_ends < FRAME_DEPTH)
           frame_end_cycle[frame_ends] = core_cycle;
         frame_ends++;
+        detection_counter = 0;
       end
     end
 
@@ -346,8 +398,10 @@ module tgs_tb;
     endcase
   end
 
+  // Records are not judged in test mode, where the SRAMs are off and no
+  // result is specified.
   always @(posedge clk_core) begin
-    if (started && rst_core_n && !core_in_reset) begin
+    if (started && rst_core_n && !core_in_reset && !test_mode) begin
       if (last_out_valid && !last_out_taken) begin
         if (!out_valid)
           fail("out_valid fell before its record transferred");
@@ -366,6 +420,8 @@ module tgs_tb;
           reply_count++;
           replies_seen++;
         end else begin
+          if (out_data[47:45] == RECORD_UNASSOCIATED)
+            record_left(int'(out_data[44:30]), core_cycle);
           if (received_count < RECEIVED_DEPTH) begin
             received_record[received_count] = out_data;
             received_epoch[received_count] = epoch;
@@ -379,6 +435,13 @@ module tgs_tb;
           end
         end
       end
+    end
+    while (watched.size() != 0
+           && core_cycle - watched[0].cycle > CLAIM_LATENCY_LIMIT + RECORD_DELAY) begin
+      fail($sformatf("detection %0d accepted at clock %0d: no record of holder %0d within %0d clocks",
+                     watched[0].number, watched[0].cycle, watched[0].holder,
+                     CLAIM_LATENCY_LIMIT + RECORD_DELAY));
+      void'(watched.pop_front());
     end
     last_out_valid <= out_valid && rst_core_n;
     last_out_taken <= out_ready;
@@ -397,7 +460,7 @@ module tgs_tb;
   realtime trk_assert_time;
 
   always @(posedge clk_core) begin
-    if (core_released_once && $realtime != core_assert_time) begin
+    if (core_released_once && $realtime != core_assert_time && !test_mode) begin
       if ($isunknown({det_ready, out_valid}) && rst_core_n)
         fail("det_ready or out_valid unknown");
       if (!rst_core_n && det_ready)
@@ -412,7 +475,8 @@ module tgs_tb;
   end
 
   always @(posedge clk_trk) begin
-    if (core_released_once && $realtime != trk_assert_time && $realtime != core_assert_time) begin
+    if (core_released_once && $realtime != trk_assert_time && $realtime != core_assert_time
+        && !test_mode) begin
       if ($isunknown(trk_ready) && rst_trk_n)
         fail("trk_ready unknown");
       if (!rst_trk_n && trk_ready)
@@ -421,6 +485,412 @@ module tgs_tb;
         fail("trk_ready still high more than 4 clk_trk clocks into a core reset");
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Macro enables, seen by the probes bound into the kit's SRAM models
+  // --------------------------------------------------------------------------
+
+  localparam int PROBE_GEOMETRY    = 0;
+  localparam int PROBE_TAG         = 1;
+  localparam int PROBE_CLAIM_READ  = 2;
+  localparam int PROBE_CLAIM_WRITE = 3;
+
+  typedef struct {
+    longint          cycle;
+    logic [3:0]      banks;
+    logic [3:0][7:0] address;
+  } cell_access_t;
+
+  int           probe_count [4];
+  bit           probe_seen  [4][4][4];
+
+  // accesses at the last clk_core edge
+  bit           geometry_on    [4][4];
+  bit           geometry_write [4][4];
+  logic [7:0]   geometry_addr  [4][4];
+  bit           tag_on    [4];
+  bit           tag_write [4];
+  logic [7:0]   tag_addr  [4];
+  logic [31:0]  tag_data  [4];
+  bit           claim_read_on;
+  logic [7:0]   claim_read_addr;
+  bit           claim_write_on;
+  logic [7:0]   claim_write_addr;
+  logic [31:0]  claim_write_data;
+
+  // what later edges are judged against
+  cell_access_t detection_reads [$];
+  cell_access_t geometry_reads  [longint];
+  cell_access_t bin_reads       [longint];
+  cell_access_t bin_writes      [longint];
+  logic [7:0]   claim_reads     [longint];
+  longint       clear_edge;
+  int           clear_next;
+
+  function automatic int index_after(input string path, input string key);
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        automatic int value = 0;
+        automatic int j = i + key.len();
+        if (j >= path.len() || path[j] < 8'h30 || path[j] > 8'h39)
+          return -1;
+        while (j < path.len() && path[j] >= 8'h30 && path[j] <= 8'h39) begin
+          value = value * 10 + int'(path[j] - 8'h30);
+          j++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string probe_name(input int kind, input int bank, input int macro);
+    case (kind)
+      PROBE_GEOMETRY: return $sformatf("geometry macro %0d of bank %0d", macro, bank);
+      PROBE_TAG:      return $sformatf("tag macro of bank %0d", bank);
+      PROBE_CLAIM_READ: return "claim table port A";
+      default:        return "claim table port B";
+    endcase
+  endfunction
+
+  task automatic probe_register(input int kind, input string path, output int bank,
+                                output int macro);
+    bank = (kind == PROBE_GEOMETRY || kind == PROBE_TAG) ? index_after(path, "g_bank[") : 0;
+    macro = (kind == PROBE_GEOMETRY) ? index_after(path, "g_macro[") : 0;
+    if (kind < 0 || kind > 3 || bank < 0 || bank > 3 || macro < 0 || macro > 3
+        || probe_seen[kind][bank][macro]) begin
+      fail($sformatf("macro probe in an unexpected place: %s", path));
+      bank = 0;
+      macro = 0;
+    end else begin
+      probe_seen[kind][bank][macro] = 1'b1;
+      probe_count[kind]++;
+    end
+  endtask
+
+  task automatic check_probes();
+    if (probe_count[PROBE_GEOMETRY] != 16 || probe_count[PROBE_TAG] != 4
+        || probe_count[PROBE_CLAIM_READ] != 1 || probe_count[PROBE_CLAIM_WRITE] != 1)
+      fail($sformatf("macro probes: %0d geometry, %0d tag, %0d and %0d claim ports",
+                     probe_count[PROBE_GEOMETRY], probe_count[PROBE_TAG],
+                     probe_count[PROBE_CLAIM_READ], probe_count[PROBE_CLAIM_WRITE]));
+  endtask
+
+  // Called by a probe at each clock edge at which its memory enable is 1
+  task automatic macro_access(input int kind, input int bank, input int macro, input bit write,
+                              input bit read, input logic [7:0] address,
+                              input logic [63:0] data);
+    if (test_mode) begin
+      fail($sformatf("%s enabled at clock %0d while test_mode is 1",
+                     probe_name(kind, bank, macro), core_cycle));
+      return;
+    end
+    if (kind == PROBE_CLAIM_READ ? (write || !read)
+        : kind == PROBE_CLAIM_WRITE ? (read || !write) : (write == read))
+      fail($sformatf("%s enabled with read enable %0d and write enable %0d at clock %0d",
+                     probe_name(kind, bank, macro), read, write, core_cycle));
+    case (kind)
+      PROBE_GEOMETRY: begin
+        geometry_on[bank][macro] = 1'b1;
+        geometry_write[bank][macro] = write;
+        geometry_addr[bank][macro] = address;
+      end
+      PROBE_TAG: begin
+        tag_on[bank] = 1'b1;
+        tag_write[bank] = write;
+        tag_addr[bank] = address;
+        tag_data[bank] = data[31:0];
+      end
+      PROBE_CLAIM_READ: begin
+        claim_read_on = 1'b1;
+        claim_read_addr = address;
+      end
+      default: begin
+        claim_write_on = 1'b1;
+        claim_write_addr = address;
+        claim_write_data = data[31:0];
+      end
+    endcase
+  endtask
+
+  task automatic forget_accesses();
+    detection_reads.delete();
+    geometry_reads.delete();
+    bin_reads.delete();
+    bin_writes.delete();
+    claim_reads.delete();
+    clear_next = -1;
+  endtask
+
+  // The 2 x 2 cells that a detection reads, one a bank, as section 3.2 and
+  // 7.2 of the interface specification place them
+  function automatic cell_access_t detection_cells(input logic [63:0] packet,
+                                                   input longint cycle);
+    cell_access_t cells;
+    logic [4:0]   range_cell = packet[10:6];
+    logic [4:0]   doppler_cell = packet[20:16];
+    logic         range_upper = packet[5];
+    logic         doppler_upper = packet[15];
+    logic         on_grid = range_upper ? range_cell != 5'd31 : range_cell != 5'd0;
+    logic [3:0]   range_next = range_upper ? range_cell[4:1] + 4'(range_cell[0])
+                                           : range_cell[4:1] - 4'(!range_cell[0]);
+    logic [3:0]   doppler_next = doppler_upper ? doppler_cell[4:1] + 4'(doppler_cell[0])
+                                               : doppler_cell[4:1] - 4'(!doppler_cell[0]);
+    cells.cycle = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      automatic bit own_range = range_cell[0] == bank[1];
+      automatic bit own_doppler = doppler_cell[0] == bank[0];
+      cells.banks[bank] = own_range || on_grid;
+      cells.address[bank] = {own_range ? range_cell[4:1] : range_next,
+                             own_doppler ? doppler_cell[4:1] : doppler_next};
+    end
+    return cells;
+  endfunction
+
+  task automatic detection_accepted(input logic [63:0] packet);
+    if (!test_mode) begin
+      if (probe_count[PROBE_GEOMETRY] != 0)
+        detection_reads.push_back(detection_cells(packet, core_cycle));
+      if (watch_next)
+        watched.push_back('{detection_counter, core_cycle, watch_holder, -1});
+      watch_next = 1'b0;
+    end
+    detection_counter = (detection_counter + 1) % 32768;
+  endtask
+
+  always @(posedge clk_core) begin
+    edge_time = $realtime;
+    edge_time_cycle = core_cycle;
+  end
+
+  always @(negedge clk_core)
+    check_macro_edge();
+
+  task automatic check_macro_edge();
+    longint      clock = edge_time_cycle;
+    bit          judged = core_released_once && !core_in_reset && !test_mode
+                          && edge_time > core_assert_time;
+    logic [3:0]  read_banks = '0;
+    logic [3:0]  write_banks = '0;
+    logic [3:0]  tag_reads = '0;
+    logic [3:0]  tag_writes = '0;
+    logic [3:0][7:0] read_address = '0;
+    logic [3:0][7:0] tag_address = '0;
+
+    if (judged) begin
+
+      // geometry macros of one bank act together
+      for (int bank = 0; bank < 4; bank++) begin
+        automatic bit any_on = 1'b0;
+        automatic bit differ = 1'b0;
+        for (int macro = 0; macro < 4; macro++) begin
+          any_on |= geometry_on[bank][macro];
+          if (geometry_on[bank][macro] != geometry_on[bank][0]
+              || (geometry_on[bank][macro]
+                  && (geometry_write[bank][macro] != geometry_write[bank][0]
+                      || geometry_addr[bank][macro] != geometry_addr[bank][0])))
+            differ = 1'b1;
+        end
+        if (differ)
+          fail($sformatf("geometry macros of bank %0d not enabled together at clock %0d",
+                         bank, clock));
+        if (any_on) begin
+          for (int macro = 0; macro < 4; macro++) begin
+            if (geometry_on[bank][macro]) begin
+              if (geometry_write[bank][macro])
+                write_banks[bank] = 1'b1;
+              else
+                read_banks[bank] = 1'b1;
+              read_address[bank] = geometry_addr[bank][macro];
+            end
+          end
+        end
+      end
+
+      // geometry reads, one for each detection in order
+      if (read_banks != 0) begin
+        if (detection_reads.size() == 0) begin
+          fail($sformatf("geometry read of banks %b at clock %0d with no detection waiting",
+                         read_banks, clock));
+        end else begin
+          automatic cell_access_t expected = detection_reads.pop_front();
+          automatic bit wrong = expected.banks != read_banks;
+          for (int bank = 0; bank < 4; bank++)
+            if (expected.banks[bank] && expected.address[bank] != read_address[bank])
+              wrong = 1'b1;
+          if (wrong || clock - expected.cycle < GEOMETRY_READ_CYCLE)
+            fail($sformatf("geometry read of banks %b at %h at clock %0d, expected banks %b at %h, %0d or more clocks after clock %0d",
+                           read_banks, read_address, clock, expected.banks, expected.address,
+                           GEOMETRY_READ_CYCLE, expected.cycle));
+        end
+        geometry_reads[clock] = '{clock, read_banks, read_address};
+      end
+
+      // geometry writes, one clock after binning's tag write
+      if (write_banks != 0) begin
+        automatic int bank = 0;
+        for (int b = 0; b < 4; b++)
+          if (write_banks[b])
+            bank = b;
+        if ($countones(write_banks) != 1 || !bin_writes.exists(clock - 1)
+            || bin_writes[clock - 1].banks != write_banks
+            || bin_writes[clock - 1].address[bank] != geometry_addr[bank][0])
+          fail($sformatf("geometry write of banks %b at clock %0d without a tag write of binning a clock before",
+                         write_banks, clock));
+      end
+
+      // tag macros
+      for (int bank = 0; bank < 4; bank++) begin
+        if (tag_on[bank]) begin
+          if (tag_write[bank])
+            tag_writes[bank] = 1'b1;
+          else
+            tag_reads[bank] = 1'b1;
+          tag_address[bank] = tag_addr[bank];
+        end
+      end
+
+      if (geometry_reads.exists(clock - TAG_READ_DELAY)) begin
+        automatic cell_access_t expected = geometry_reads[clock - TAG_READ_DELAY];
+        automatic bit wrong = expected.banks != tag_reads;
+        for (int bank = 0; bank < 4; bank++)
+          if (expected.banks[bank] && expected.address[bank] != tag_address[bank])
+            wrong = 1'b1;
+        if (wrong)
+          fail($sformatf("tag read of banks %b at %h at clock %0d, expected banks %b at %h, %0d clocks after the geometry read",
+                         tag_reads, tag_address, clock, expected.banks, expected.address,
+                         TAG_READ_DELAY));
+      end else if (tag_reads != 0) begin
+        if ($countones(tag_reads) != 1)
+          fail($sformatf("tag read of banks %b at clock %0d is neither a detection's nor binning's",
+                         tag_reads, clock));
+        else
+          bin_reads[clock] = '{clock, tag_reads, tag_address};
+      end
+
+      if (tag_writes == 4'b1111) begin
+        automatic bit clear = 1'b1;
+        for (int bank = 0; bank < 4; bank++)
+          if (tag_address[bank] != tag_address[0] || tag_data[bank] != '0)
+            clear = 1'b0;
+        if (!clear || (tag_address[0] != 8'd0
+                       && (clock != clear_edge + 1 || int'(tag_address[0]) != clear_next)))
+          fail($sformatf("tag clear write at %h data %h at clock %0d out of order",
+                         tag_address, tag_data[0], clock));
+        clear_edge = clock;
+        clear_next = int'(tag_address[0]) + 1;
+      end else if (tag_writes != 0) begin
+        automatic int bank = 0;
+        for (int b = 0; b < 4; b++)
+          if (tag_writes[b])
+            bank = b;
+        if ($countones(tag_writes) != 1 || !bin_reads.exists(clock - TAG_WRITE_DELAY)
+            || bin_reads[clock - TAG_WRITE_DELAY].banks != tag_writes
+            || bin_reads[clock - TAG_WRITE_DELAY].address[bank] != tag_address[bank])
+          fail($sformatf("tag write of banks %b at %h at clock %0d without binning's read %0d clocks before",
+                         tag_writes, tag_address, clock, TAG_WRITE_DELAY));
+        bin_writes[clock] = '{clock, tag_writes, tag_address};
+      end
+
+      // claim table
+      if (claim_read_on)
+        claim_reads[clock] = claim_read_addr;
+      if (claim_write_on) begin
+        if (claim_write_data[31]) begin
+          if (!claim_reads.exists(clock - CLAIM_WRITE_DELAY)
+              || claim_reads[clock - CLAIM_WRITE_DELAY] != claim_write_addr)
+            fail($sformatf("claim of track %0d written at clock %0d without its read %0d clocks before",
+                           claim_write_addr, clock, CLAIM_WRITE_DELAY));
+          claim_written(int'(claim_write_data[30:16]), clock);
+        end else if (claim_write_data != '0) begin
+          fail($sformatf("claim table word %h written at clock %0d with the valid bit clear",
+                         claim_write_data, clock));
+        end
+      end
+
+    end
+
+    foreach (geometry_reads[key])
+      if (key < clock - 16)
+        geometry_reads.delete(key);
+    foreach (bin_reads[key])
+      if (key < clock - 16)
+        bin_reads.delete(key);
+    foreach (bin_writes[key])
+      if (key < clock - 16)
+        bin_writes.delete(key);
+    foreach (claim_reads[key])
+      if (key < clock - 16)
+        claim_reads.delete(key);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int macro = 0; macro < 4; macro++)
+        geometry_on[bank][macro] = 1'b0;
+      tag_on[bank] = 1'b0;
+    end
+    claim_read_on = 1'b0;
+    claim_write_on = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Claim latency of isolated detections: measurement
+  // --------------------------------------------------------------------------
+
+  // Write of a claim at port B of the claim table, seen by a probe
+  task automatic claim_written(input int number, input longint clock);
+    foreach (watched[i])
+      if (watched[i].number == number && watched[i].write_clock < 0)
+        watched[i].write_clock = clock;
+  endtask
+
+  // Unassociated record at the output, with the clock of its transfer
+  task automatic record_left(input int number, input longint clock);
+    foreach (watched[i]) begin
+      if (watched[i].holder == number) begin
+        automatic longint written = clock - RECORD_DELAY;
+        automatic longint latency = written - watched[i].cycle;
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > CLAIM_LATENCY_LIMIT)
+          fail($sformatf("detection %0d: claim written %0d clocks after acceptance, limit %0d",
+                         watched[i].number, latency, CLAIM_LATENCY_LIMIT));
+        if (probe_count[PROBE_CLAIM_WRITE] != 0 && watched[i].write_clock != written)
+          fail($sformatf("detection %0d: claim written at clock %0d, holder %0d left at clock %0d",
+                         watched[i].number, watched[i].write_clock, number, clock));
+        watched.delete(i);
+        return;
+      end
+    end
+  endtask
+
+  task automatic claim_watch(input logic [7:0] action, input int holder);
+    if (action == 8'd1) begin
+      watch_next = 1'b1;
+      watch_holder = holder;
+      return;
+    end
+    if (watched.size() != 0)
+      fail($sformatf("%0d watched detections without the record of their holder",
+                     watched.size()));
+    watched.delete();
+    if (latency_count == 0) begin
+      fail("no claim of a watched detection");
+      return;
+    end
+    $display("FIGURE claim_latency_cycles %0d", latency_max);
+    $display("NOTE %0d isolated claims written %0d to %0d clocks after acceptance",
+             latency_count, latency_min, latency_max);
+  endtask
+
+  task automatic set_test_mode(input bit level);
+    test_mode = level;
+    forget_accesses();
+    watched.delete();
+    $display("NOTE test_mode %0d from clock %0d", level, core_cycle);
+  endtask
 
   // --------------------------------------------------------------------------
   // Watchdog
@@ -457,6 +927,9 @@ module tgs_tb;
       replies_seen = 0;
       det_queue.delete();
       det_flush = 1'b1;
+      detection_counter = 0;
+      forget_accesses();
+      watched.delete();
     end
     if (which[1]) begin
       rst_trk_n = 1'b0;
@@ -533,6 +1006,8 @@ module tgs_tb;
           reset_assert(aux);
         OP_RESET_RELEASE:
           reset_release(aux);
+        OP_TEST_MODE:
+          set_test_mode(aux[0]);
         OP_OUT_READY: begin
           out_mode = aux;
           out_ready_256 = payload[8:0];
@@ -549,6 +1024,8 @@ module tgs_tb;
           report_interval(aux);
         OP_LATENCY:
           check_latency(int'(payload[15:0]), int'(payload[63:32]));
+        OP_CLAIM_WATCH:
+          claim_watch(aux, int'(payload[14:0]));
         default:
           fail($sformatf("unknown step %02h at %0d", opcode, step_index));
       endcase
@@ -892,6 +1369,11 @@ module tgs_tb;
   task automatic finish_run();
     check_replies();
     check_frames();
+    if (probe_count[PROBE_GEOMETRY] != 0 && detection_reads.size() != 0)
+      fail($sformatf("%0d accepted detections never read the grid", detection_reads.size()));
+    if (sync_variation)
+      $display("NOTE %0d synchronizers varied, %0d changes taken one clock late", sync_models,
+               sync_delays);
     $display("NOTE %0d records and %0d replies in %0d clocks", received_count, reply_count,
              core_cycle);
     if (error_count != 0) begin
@@ -928,6 +1410,16 @@ module tgs_tb;
     error_count = 0;
     marking = 1'b0;
     marked_count = 0;
+    detection_counter = 0;
+    watch_next = 1'b0;
+    watch_holder = -1;
+    latency_count = 0;
+    latency_max = 0;
+    latency_min = 1 << 30;
+    clear_next = -1;
+    clear_edge = -1;
+    edge_time = -1.0;
+    edge_time_cycle = 0;
     core_in_reset = 1'b1;
     started = 1'b0;
     core_released_once = 1'b0;
@@ -944,6 +1436,13 @@ module tgs_tb;
     #1;
     $display("NOTE test %s seed %0d clk_core %0.3f ns clk_trk %0.3f ns phase %0.3f ns",
              test_name, seed, core_period_ns, trk_period_ns, trk_phase_ns);
+    if (probes_expected || probe_count[PROBE_GEOMETRY] != 0)
+      check_probes();
+    if (sync_variation && sync_models == 0)
+      fail("+sync_variation without a synchronizer model bound");
+    if (sync_variation)
+      $display("NOTE synchronizer variation on, seed %0d: a change less than %0.1f ns before an edge may be taken one clock late",
+               seed, SYNC_FRESH_NS);
     $readmemh({case_folder, "/", test_name, ".stim.hex"}, stim);
     $readmemh({case_folder, "/", test_name, ".expect.hex"}, expected);
     if (stim[0][127:120] == OP_END || expected[0][127:124] == ENTRY_END) begin

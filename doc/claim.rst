@@ -16,7 +16,8 @@ pipeline on the claim table. A detection that loses, or is displaced, retries
 its next kept candidate from a 16-entry retry queue. A detection with no
 candidate left leaves with an unassociated record. At the end of the frame the
 unit reads the table out in track order, one association for each valid
-entry, and clears it.
+entry, and clears it. In revision 1 a displaced holder retries only a next
+candidate within half the gate (section 3.3).
 
 The association rule, the output room rule and the retry queue rule are those
 of the interface specification, sections 7.2 to 7.4. This section gives the
@@ -39,37 +40,40 @@ Bits     Field             Meaning
 
 All ports are on ``clk_core``. The ports are listed in the table below.
 
-======================  =====  ===========================================================
-Port                    Dir    Use
-======================  =====  ===========================================================
-``clk``                 in     Core clock
-``rst_n``               in     Asynchronous reset, active low
-``test_mode``           in     Holds the macro enables off
-``clear_start``         in     One clock: clear the table, the queue and the issue FIFO
-``readout_start``       in     One clock: clear the queue and read the table out
-``clear_done``          out    One clock, after the last of 256 clearing writes
-``readout_done``        out    One clock, after address 255 has been cleared
-``claim_idle``          out    Registered: no detection in the lanes or the issue FIFO,
-                               no claim in flight, no waiting entry
-``issue_valid``         in     One clock for each detection entering the lanes (cycle 1)
-``detect_credit``       out    Registered: the issue FIFO can take more detections
-``rank_valid``          in     Ranked detection at cycle 12, one for every detection
-``rank_number[14:0]``   in     Detection number
-``rank_count[1:0]``     in     Kept candidates, 0 to 3
-``rank_track[2:0]``     in     Packed 3 x 8 bits, kept tracks in order
-``rank_d2[2:0]``        in     Packed 3 x 16 bits, their distances
-``gate_active[15:0]``   in     Gate of the frame, not used in this revision
-``out_free[4:0]``       in     Free entries of the output FIFO (register output)
-``claim_reserved[2:0]`` out    Claims in cycles 13 to 16
-``claim_rec_valid``     out    Unassociated record from the compare, no handshake
-``claim_rec_data[47:0]`` out   The record
-``side_request``        out    Unassociated record of a detection with no candidate,
-                               or an association during readout
-``side_record[47:0]``   out    The record
-``side_grant``          in     The side record is written at this edge
-``release_inc``         out    One clock for each holding entry released
-``queue_used[4:0]``     out    Retry queue entries not free
-======================  =====  ===========================================================
+========================  =====  ===========================================================
+Port                      Dir    Use
+========================  =====  ===========================================================
+``clk``                   in     Core clock
+``rst_n``                 in     Asynchronous reset, active low
+``test_mode``             in     Holds the macro enables off
+``clear_start``           in     One clock: clear the table, the queue and the issue FIFO
+``readout_start``         in     One clock: clear the queue and read the table out
+``clear_done``            out    One clock, after the last of 256 clearing writes
+``readout_done``          out    One clock, after address 255 has been cleared
+``claim_idle``            out    Registered: no detection in the lanes or the issue FIFO,
+                                 no claim in flight, no waiting entry
+``issue_valid``           in     One clock for each detection entering the lanes (cycle 1)
+``detect_credit``         out    Registered: the issue FIFO can take more detections
+``rank_valid``            in     Ranked detection at cycle 12, one for every detection
+``rank_number[14:0]``     in     Detection number
+``rank_count[1:0]``       in     Kept candidates, 0 to 3
+``rank_track[2:0]``       in     Packed 3 x 8 bits, kept tracks in order
+``rank_d2[2:0]``          in     Packed 3 x 16 bits, their distances
+``gate_active[15:0]``     in     Gate of the frame, used by the retry limit (revision 1)
+``out_free[4:0]``         in     Free entries of the output FIFO (register output)
+``claim_reserved[2:0]``   out    Claims in cycles 13 to 16
+``claim_rec_valid``       out    Unassociated record from the compare, no handshake
+``claim_rec_data[47:0]``  out    The record
+``side_request``          out    Unassociated record of a detection with no candidate,
+                                 or an association during readout
+``side_record[47:0]``     out    The record
+``side_grant``            in     The side record is written at this edge
+``release_inc``           out    One clock for each holding entry released
+``displaced_inc``         out    One clock for each displaced holder that leaves at the
+                                 retry limit, loaded at edge 16 with the decision
+                                 register (revision 1)
+``queue_used[4:0]``       out    Retry queue entries not free
+========================  =====  ===========================================================
 
 3. Pipeline
 ===========
@@ -131,13 +135,90 @@ Case                                        Action
 ==========================================  =============================================
 X wins an empty track                       X holds, its entry (if any) becomes holding
 X wins over H, H has a holding entry        X holds, the entry of H becomes waiting
+X wins over H, H fails the retry limit      Revision 1 only: X holds, H leaves
+                                            (unassociated record), the entry of H is freed,
+                                            ``displaced_inc`` pulses
 X wins over H, H has no entry               X holds, H leaves (unassociated record)
 X loses and has an entry                    The entry of X becomes waiting
 X loses and has no entry                    X leaves (unassociated record)
 ==========================================  =============================================
 
-A claim produces at most one record, at the decision register, which
-``tgs_out`` writes at the next edge without a handshake.
+H fails the retry limit when it has a holding entry whose next distance d2
+gives ``2 * d2 > gate``. In revision 1 the second case therefore applies only
+when ``2 * d2 <= gate``. A claim produces at most one record, at the decision
+register, which ``tgs_out`` writes at the next edge without a handshake.
+
+3.3 Retry limit
+---------------
+
+The retry limit of revision 1 (interface specification, section 11.1) is
+part of the decision of the claim X that displaces H. It must be decided at
+cycle 16, in the same clock as the compare, the forwarding select and the
+holder lookup of revision 0, so that it adds no stage and the claim latency
+stays 17 clocks. Its operands are the next distance of the holder's entry and
+``gate_active``. Both are fixed while the entry is holding, because an
+entry's distances change only when it issues a retry and the gate changes
+only at the entry to DETECT. The logic that meets this is left to the RTL.
+
+The requirements estimate the change at about 100 gates and 8 flops. The
+limit needs the holder's next distance out of 16 entries and a 16-bit
+compare with half the gate, which is about three times that estimate in
+gates (an estimate made before synthesis of the patched RTL).
+
+A holder that leaves at the limit is handled like a holder with no entry. Its
+unassociated record is loaded into the decision register at edge 16, in the
+output entry that X reserved at issue, so the output room rule does not
+change. Its entry becomes free at edge 16 instead of waiting.
+``displaced_inc`` is a flop of the claim unit loaded at edge 16 with the
+decision register, as ``release_inc`` is loaded with the issue, and
+``tgs_csr`` counts it into the 8-bit DISPLACED counter at edge 17. Revision 1
+therefore adds 9 flops, one more than the estimate. A release at issue and
+the displacement of the same holder on one edge keep the rule of section 5:
+the release takes precedence, the holder leaves without the limit and is
+not counted.
+
+3.4 Spacing for the reference result
+------------------------------------
+
+A detection enters the lanes at cycle 1 when nothing holds it in the input.
+A claim issued at edge t is decided at edge t + 3, and a waiting entry that
+it creates issues at edge t + 4 at the earliest, in a clock with no new
+claim ready. A detection that enters the lanes at edge i issues its first
+claim at edge i + 12 when nothing waits ahead of it (i + 13 at L = 6), so a
+cascade of s claims issues its last claim at i + 4s + 8 and decides it at
+i + 4s + 11. A later detection that enters the lanes at edge i' issues behind
+that last claim when i' >= i + 4s - 3. Its issue uses the entry states
+registered one edge earlier, which include the last decision only when
+i' >= i + 4s. That is needed when an entry can be released, because the
+oldest holding entry may be the very holder that the last claim displaces.
+A cascade of one claim has no retry to overtake, so without releases it
+needs no spacing at all.
+
+The interface specification states the spacing at acceptance, which is one
+clock before lane entry only when nothing holds the detection in the input.
+The cases that hold it are these.
+
+* A register read waits one clock after a register write
+  (``read_request`` is ``head_read && !csr_write``), and it waits for output
+  room while unassociated records of higher priority take the side port.
+  With a write and a read between two detections accepted at a and a + 3,
+  the second enters the lanes at a + 5. If it has a cascade of two and a
+  third detection is accepted at a + 8, the third's first claim and the
+  second's retry fall due at one edge. The new claim goes first, and the
+  retry then displaces the third detection, which leaves at the limit when
+  its next candidate is beyond it.
+* At L = 6 a detection waits while the one before it takes its second lane
+  clock. Behind the two-entry input buffer, a detection accepted one clock
+  after two others enters the lanes two clocks late.
+* A detection that arrives before DETECT waits at the head of the stream.
+  Only the first detection of a frame can do so, and its cascade is a single
+  claim on an empty table at a time when every entry is free.
+
+The interface specification therefore excludes register packets between the
+first and the last detection of a frame, asks for the 12/L interval between
+detections, and adds one clock to each bound: 4s - 2 and 4s + 1 clocks.
+The reference model checks these conditions for each frame that it expects
+exactly.
 
 4. Issue
 ========
@@ -201,6 +282,8 @@ The rules are these.
   120 bits, reset to the order of entry numbers.
 * A displaced holder is found by its detection number among the holding
   entries. Numbers are unique within a frame.
+* In revision 1 a displaced holder whose next distance fails the retry limit
+  frees its entry at edge 16 (section 3.3).
 * ``readout_start`` and ``clear_start`` free every entry.
 
 A release at issue and a displacement of the same holder at cycle 16 can fall
@@ -240,6 +323,14 @@ interleaving of arrivals, table steps, queue steps, retries and output steps
 is explored, and a message that the receiver's state does not expect is an
 error.
 
+Each kept candidate after the first carries a within-limit bit for the retry
+limit of revision 1, chosen freely when the detection arrives, except that a
+distance of 0 is within half of any gate. The first candidate's bit is never
+read, because it can never be a next candidate. The queue step that takes a
+displacement frees the holder's entry and sends its leave message when the
+holder's next candidate is not within. A constant selects revision 0, in
+which every candidate is within.
+
 7.2 Pipeline model
 ------------------
 
@@ -250,7 +341,10 @@ FIFO with the room rule, and the forwarding of section 3.1. A read of the
 address written at the same edge gives no data, and the model fails if the
 compare uses it. The ranking output presents a detection or nothing in each
 clock, and the output FIFO passes a record on or not, so all timings are
-explored.
+explored. The kept candidates carry the within-limit bit of the message
+model, and the compare at cycle 16 applies the limit: a displaced holder
+whose next candidate is not within leaves with the record of the decision,
+and its entry is freed at the same edge.
 
 7.3 Properties
 --------------
@@ -262,12 +356,16 @@ Property        Check
 ==============  ==============================================================
 Ownership       A detection holds at most one track and has at most one claim
                 in flight. An entry belongs to one detection and keeps a
-                candidate.
+                candidate. An entry in flight, holding or waiting belongs to a
+                detection that is claiming, holding or retrying.
 Data            The table (with the pending write) holds the holder's number
                 and its distance to that track.
 Order           The holder of each track ranks first among all claims on that
-                track so far. At readout with no release, the associations
-                equal the detection-proposing stable matching of the kept lists.
+                track so far. At readout with no release and no leave at the
+                limit, the associations equal the detection-proposing stable
+                matching of the kept lists.
+Limit           At readout the leaves at the limit number at most the
+                detections that left with a next candidate not within.
 Exactly once    At readout every detection holds one track or has left once,
                 never both. No record is written for a detection not leaving.
 Room            The output FIFO never overflows (pipeline model).
@@ -279,35 +377,50 @@ Deadlock        The message model never stops before readout. The pipeline
 7.4 Runs
 --------
 
-The runs and their results are listed in the table below.
+The runs and their results are listed in the table below, from ``make model``
+with four threads. Every run ended within the five minutes.
 
-==============================  ================================================  ==========  ============
+==============================  ================================================  ==========  ===================
 Run                             Sizes and inputs                                  States      Result
-==============================  ================================================  ==========  ============
-messages                        2 tracks, 4 detections, 2 entries, d2 0 to 2      7,338,250   pass, 68 s
-pipeline_all                    2 tracks, 4 detections, 2 entries, FIFO 2,        1,307,167   pass, 31 s
-                                output 6, d2 0 and 1, every kept list
-pipeline_r2                     As above, detections 0 and 3 fixed as in R2,      47,774      pass, 1 s
+==============================  ================================================  ==========  ===================
+messages                        2 tracks, 4 detections, 2 entries, d2 0 and 1,    2,838,040   pass, 28 s
+                                within-limit bits
+messages_revision0              As above, d2 0 to 2, every candidate within       7,338,250   pass, 101 s
+pipeline_all                    2 tracks, 4 detections, 2 entries, FIFO 2,        4,778,059   pass, 198 s
+                                output 6, d2 0 and 1, every kept list and
+                                within-limit bit
+pipeline_r2                     As above, detections 0 and 3 fixed as in R2,      114,987     pass, 6 s
                                 d2 0 to 2
-pipeline_r3                     5 detections fixed as in R3                       500         pass, 1 s
+pipeline_r3                     5 detections fixed as in R3                       11,095      pass, 1 s
 messages_unordered              Responses to the queue in any order               ---         fails (7.6)
+messages_limit_inverted         messages with the limit's outcome inverted        ---         fails (7.6)
 pipeline_r2_two_forwards        R2 with two forwarded decisions                   ---         fails (7.6)
-==============================  ================================================  ==========  ============
+pipeline_release_unmasked       pipeline_all with the lookup mask of section 5    ---         fails (7.6)
+                                removed
+pipeline_limit_keeps_entry      pipeline_all with the entry of a holder that      ---         fails (7.6)
+                                leaves at the limit kept
+==============================  ================================================  ==========  ===================
 
-Times are with four threads. R3 is scaled to the model: one holding and one
-waiting entry in a two-entry queue, then three detections that each lose their
-first claim with a candidate left. A release is reachable in that run.
+R3 is scaled to the model: one holding and one waiting entry in a two-entry
+queue, then three detections that each lose their first claim with a
+candidate left. A release is reachable in that run.
 
 7.5 What the models leave out
 -----------------------------
 
 The models have two tracks, so a kept list holds at most two candidates, and
-the general pipeline run uses two distances to stay within five minutes.
-Ties and every order of ranks remain. Four detections and two entries are the
-smallest sizes at which a displacement chain, a release and three claims in
-flight all occur. The models do not cover the admission credit, the readout
-and clear sequences, detection numbers beyond the frame, resets, or the
-16-entry sizes. These are covered by the unit test of the RTL.
+only the second candidate can meet the retry limit. The within-limit bit is
+free for every candidate whose distance is not 0, so the runs cover every
+gate and also patterns that no single gate gives. To stay within five
+minutes with the bit, the message model and the general pipeline run use two
+distances. The revision 0 message run keeps three, and the R2 run three with
+the bit. Ties and every order of ranks remain. Four detections and two
+entries are the smallest sizes at which a displacement chain, a release and
+three claims in flight all occur. The models do not cover the admission
+credit, the input buffer of ``tgs_det_in`` and the spacing of section 3.4,
+the readout and clear sequences, the DISPLACED counter, detection numbers
+beyond the frame, resets, or the 16-entry sizes. These are covered by the
+unit test of the RTL and the testbench.
 
 7.6 Counterexamples
 -------------------
@@ -335,7 +448,17 @@ Release at displacement         Two entries. Ranked detections at clocks 0      
 
 The third case was found with the lookup mask removed from the pipeline model.
 Without the mask, detection 1 stays waiting on an entry that now belongs to
-detection 3, and never leaves.
+detection 3, and never leaves. The negative run ``pipeline_release_unmasked``
+finds it again with the within-limit bits in, with detections 2 and 3 one
+clock earlier.
+
+The negative run ``pipeline_limit_keeps_entry`` keeps the entry of a holder
+that leaves at the limit. It fails on ranked detections at clocks 0 (track
+1, d2 0), 1 (tracks 0 and 1, d2 1 and 1, the second not within) and 2 (track
+0, d2 0): detection 2 displaces 1, which leaves while its entry stays holding.
+The entry is therefore freed at the decision (section 3.3). The negative run
+``messages_limit_inverted`` lets a holder leave when its next candidate is
+within the limit, and fails the limit property at readout.
 
 8. Decisions
 ============
@@ -358,3 +481,12 @@ The points below were settled in writing the models and the RTL.
   that hold a track and keep a spare candidate releases entries. The result
   of such a frame depends on timing and can differ from the stable matching.
   A frame with RELEASES 0 is compared exactly.
+* In revision 1 DISPLACED clears at the entry to DETECT, as RELEASES does,
+  rather than on a write as OVERFLOW does. Both are statistics of one frame
+  that the tracker reads together after the frame-done record.
+* The retry limit compares ``2 * d2`` with the 16-bit gate. This equals
+  ``d2 <= gate[15:1]``, so the lowest gate bit takes no part in the decision.
+* The limit is decided with the displacement, not when the holder's retry
+  would issue. The holder's record then comes from the claim that already
+  reserved its output entry, and no waiting entry is created for it, so DRAIN
+  does not wait for it.

@@ -211,7 +211,10 @@ its result.
      - The write pointer clears only after the core has stopped reading and
        acknowledged. Each reset is held for at least 8 clk_trk and 12
        clk_core cycles so that the handshake completes.
-     - ``load_reset``, ``resets1``, ``resets2``
+     - ``reset_race``: each write pointer value, and the stale entry that
+       ends a load, with every synchronizer resolving a clock late at
+       random in ``make bench-probes`` (seeds 1 to 8). ``load_reset``,
+       ``resets1``, ``resets2``
      - Run, passed
    * - L3
      - Nothing ended LOAD. A frame of ten tracks never entered DETECT, and an
@@ -235,3 +238,73 @@ its result.
        at least two.
      - ``backpressure``
      - Run, passed
+   * - L5
+     - Revision 1 spacing had no slack. At L = 12, ``out_ready`` 1 and gate
+       14.0: detection 0 at clock a (track A at 0), a register write at
+       a + 1, its read-back at a + 2, detection 1 at a + 3 (A at 0, B at
+       4.0), detection 2 at a + 8 (B at 4.0, C at 9.0). The read waits a
+       clock after the write, so detection 1 claims a clock late, detection
+       2 takes B first, is displaced by detection 1's retry and leaves
+       (DISPLACED 1) instead of taking C. At L = 6 the input buffer alone
+       delays a detection.
+     - major
+     - No register packet between the first and the last detection of a
+       frame, detections at least 12/L clocks apart, and 4s - 2 clocks (4s + 1
+       where an entry can be released) in place of 4s - 3 (4s), one clock
+       beyond the pipeline's need. The reference model's spacing check
+       follows the rule.
+     - ``tests/test_model.py``. Revision 1 case ``spacing``: this stream,
+       expected by invariants, then the rule's spacing, expected exactly
+     - Model tests passed. ``spacing`` not yet run on the revision 1 RTL
+   * - L6
+     - The claim unit specification said that each holding entry's limit
+       result can be prepared before cycle 16, a structure the patched RTL
+       need not use, and gave no size. Selecting the holder's next distance
+       from 16 entries and comparing it is about three times the
+       requirements' estimate of about 100 gates and 8 flops.
+     - major
+     - The specification states the requirement (decided at cycle 16 in the
+       clock of the compare, no added stage, latency 17) and leaves the
+       structure to the RTL. It records the estimate and the scale of about
+       three times it.
+     - Synthesis, equivalence and timing of the revision 1 netlist
+     - Not run
+   * - L7
+     - ``displaced_inc`` was described as registered from the decision,
+       which reads as a flop behind the decision register. It is loaded at
+       edge 16 with the decision register and counted at edge 17, so the
+       revision adds 9 flops, not the 8 estimated.
+     - minor
+     - The claim unit specification (ports and section 3.3) and the
+       interface specification (section 11.2) give the flop, its edges and
+       the count of 9.
+     - Equivalence of the revision 1 netlist with the patched RTL, and its
+       flop count
+     - Not run
+   * - L8
+     - A GATE write still at the head of the stream in the last LOAD clock
+       misses the entry to DETECT and applies to the next frame. A DISPLACED
+       or RELEASES read in the first DETECT clock returns the previous
+       frame's count. The specification gave no outcome, and the reference
+       model refused every GATE write that could meet the entry.
+     - minor
+     - The order is free (interface specification, sections 7.5 and 8). The
+       model accepts such a write when both gates give the frame one
+       expectation, and refuses it otherwise because an expectation holds
+       one kept list a detection. Counter reads in that window are masked.
+     - ``tests/test_model.py``. Last frame of ``spacing``
+     - Model tests passed. ``spacing`` not yet run on the revision 1 RTL
+   * - L9
+     - The protocol models left out the retry limit, so a leave at the limit
+       that meets a release, a reservation or a forwarded decision was not
+       checked.
+     - minor
+     - A within-limit bit on each kept candidate of both models. A displaced
+       holder whose next candidate is not within leaves, and its entry is
+       freed at the decision. The message model uses two distances to stay
+       within five minutes, and a revision 0 run keeps three.
+     - ``make model``: ``messages``, ``messages_revision0``,
+       ``pipeline_all``, ``pipeline_r2``, ``pipeline_r3``, and the negative
+       runs, among them ``messages_limit_inverted``,
+       ``pipeline_release_unmasked`` and ``pipeline_limit_keeps_entry``
+     - Run, passed. The five negative runs fail as they must

@@ -18,6 +18,10 @@ sends the association of every claimed track, followed by a frame-done record.
 Everything that can be seen at the ports is defined here. Internal structure,
 timing and floorplan are in the plan.
 
+The block is delivered in two revisions. Revision 0 is the base. Revision 1
+limits the retry of a displaced detection and adds the DISPLACED register
+(section 11). Every other rule of this specification holds for both.
+
 2. Ports
 ========
 
@@ -59,16 +63,16 @@ chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_trk``.
 Range, Doppler and azimuth are given in the units of the detection engine's
 bins. The formats below are shared by detections and predictions.
 
-==============  =====  ====================  ===========================================
-Quantity        Bits   Format                Note
-==============  =====  ====================  ===========================================
-Range           11     unsigned              0 to 2047
-Doppler         10     unsigned, modulo 1024 Periodic: 1023 and 0 are neighbours
-Azimuth         10     two's complement      -512 to 511
-Factor R[i][j]  9      two's complement      6 fraction bits (-4.0 to 3.984)
-Distance d2     16     unsigned              8 fraction bits, saturates at 0xFFFF
-Gate            16     unsigned              8 fraction bits, same scale as d2
-==============  =====  ====================  ===========================================
+==============  =====  =====================  ===========================================
+Quantity        Bits   Format                 Note
+==============  =====  =====================  ===========================================
+Range           11     unsigned               0 to 2047
+Doppler         10     unsigned, modulo 1024  Periodic: 1023 and 0 are neighbours
+Azimuth         10     two's complement       -512 to 511
+Factor R[i][j]  9      two's complement       6 fraction bits (-4.0 to 3.984)
+Distance d2     16     unsigned               8 fraction bits, saturates at 0xFFFF
+Gate            16     unsigned               8 fraction bits, same scale as d2
+==============  =====  =====================  ===========================================
 
 3.1 Residual and distance
 -------------------------
@@ -245,7 +249,8 @@ passes no gate.
 While the retry queue never runs short (section 7.4), the associations of a
 frame are therefore the detection-proposing stable matching of the kept
 candidate lists, whatever the order of processing. This is what the reference
-model computes.
+model computes for revision 0. It does not hold for revision 1, whose result
+can depend on the order of processing (section 11.3).
 
 7.3 Output room
 ---------------
@@ -278,7 +283,26 @@ new claim ready.
 A write to GATE takes effect at the next entry to DETECT. Every detection of
 a frame, and every retry, is therefore judged with one gate value, and a gate
 written during a frame, or after its frame end, applies from the next frame.
-A read of GATE returns the last value written.
+A read of GATE returns the last value written. A GATE write, or a RELEASES
+or DISPLACED read, that the block takes in the clock in which it enters
+DETECT can act before or after the entry (the order is free). The write then
+applies to the frame being entered or to the one after it, and the read
+returns the previous frame's count or 0.
+
+7.6 Claim latency
+-----------------
+
+The claim latency is the number of ``clk_core`` cycles from the rising edge
+at which a detection is accepted (``det_valid`` and ``det_ready`` both 1) to
+the rising edge at which the claim table writes that detection's claim. It is
+defined for a detection alone in the pipeline, with ``out_ready`` at 1 and no
+entry of the retry queue waiting. The claim latency is at most 18 cycles, and
+the claim pipeline gives 17.
+
+At the ports the write is seen through a holder that the claim displaces and
+that has no candidate left. The holder's unassociated record enters the
+output FIFO at the edge of the write and, with the FIFO empty, leaves on
+``out_data`` two edges later.
 
 8. Conflicts on one resource
 ============================
@@ -289,11 +313,16 @@ The cases where requests meet are listed below with their outcome.
 Case                                                Outcome
 ==================================================  ============================================================
 Two detections claim one track in consecutive       The table sees them in issue order with forwarding. The
-clocks                                              one that ranks first holds the track, the other retries.
+clocks                                              one that ranks first holds the track, the other retries
+                                                    (in revision 1 a displaced holder may leave, section 11.1).
 A retry and a new claim on one track                Issue order decides which claim is compared first; the final
-                                                    holder is the one that ranks first either way.
+                                                    holder is the one that ranks first either way. In revision 1
+                                                    the order can also decide whether a displaced holder retries
+                                                    at all (section 11.3).
 A track loaded into a full cell                     Not stored; OVERFLOW increments; a cell overflow record leaves
 Configuration write during a frame                  Acts in stream order; GATE takes effect at the next DETECT
+GATE write, RELEASES or DISPLACED read in the       Order free (section 7.5)
+clock of the entry to DETECT
 Consecutive tracks in one cell                      The second sees the first's slot and takes the next one
 Register read while the output is full              The read waits at the head of the stream until there is room
 Register write to a read-only or unused address     Ignored
@@ -315,10 +344,13 @@ Address  Name         Access  Reset    Fields
 0x03     FRAME        RO      0        [15:0] frames completed, modulo 65536
 0x04     OVERFLOW     RW      0        [7:0] tracks not stored, saturating; a write clears it
 0x05     RELEASES     RO      0        [15:0] holding entries released this frame, saturating
+0x06     DISPLACED    RO      0        [7:0] displaced detections that left at the retry
+                                       limit this frame, saturating (revision 1)
 =======  ===========  ======  =======  ===============================================
 
-RELEASES clears at the entry to DETECT. A write to OVERFLOW in the same clock
-as an increment leaves it at 1, so no overflow is lost.
+RELEASES and DISPLACED clear at the entry to DETECT. A write to OVERFLOW in
+the same clock as an increment leaves it at 1, so no overflow is lost. In
+revision 0 address 0x06 is unused and reads 0.
 
 10. Resets
 ==========
@@ -356,3 +388,130 @@ them.
 
 With ``test_mode`` 1 the reset synchronizers are bypassed and the reset pins
 act directly. The SRAMs are disabled.
+
+11. Revision 1
+==============
+
+11.1 Retry limit
+----------------
+
+In revision 1 a detection H that is displaced from its track (section 7.2)
+while it keeps a holding entry in the retry queue (section 7.4) retries its
+next kept candidate only if that candidate's distance d2 meets
+``2 * d2 <= gate``. The gate is the frame's active gate (section 7.5). The
+compare is exact in integers and is therefore the same as
+``d2 <= floor(gate / 2)``: an odd gate 2k + 1 limits like the even gate 2k,
+and a distance of k + 1 leaves under both. When the compare fails, H leaves
+with an unassociated record, its entry is freed, and DISPLACED increments.
+
+No other retry is limited. The outcomes of the two revisions are compared in
+the table below, where d2 is the distance of the detection's next kept
+candidate. A displaced holder has no entry when it holds its last or only
+candidate, or when its entry was released.
+
+=========================================  ======================  ==============================
+Case                                       Revision 0              Revision 1
+=========================================  ======================  ==============================
+Displaced, entry held, ``2 * d2 <= gate``  Retries next candidate  Retries next candidate
+Displaced, entry held, ``2 * d2 > gate``   Retries next candidate  Leaves, DISPLACED increments
+Displaced, no entry                        Leaves                  Leaves, DISPLACED unchanged
+Lost its own claim, a candidate left       Retries next candidate  Retries next candidate,
+                                                                   whatever its distance
+=========================================  ======================  ==============================
+
+A detection that passed the limit and retries is a waiting entry like any
+other. If it loses that retry it goes on to its next candidate without a
+limit. If it wins and is displaced again, the limit applies again to its
+next candidate.
+
+A leave at the limit is decided by the claim that displaces H and produces
+the one unassociated record that this claim has reserved (section 7.3).
+Every detection of a frame still leaves exactly once or holds one track, and
+the record rules of sections 6.1 and 7.3 hold unchanged.
+
+11.2 DISPLACED register
+-----------------------
+
+DISPLACED (section 9) counts the leaves at the retry limit in the current
+frame and stays at 255 once it gets there. It counts per frame like
+RELEASES, so the tracker reads both after the frame-done record without a
+clearing write, and a count that depends on claim timing affects only its own
+frame. It clears at the entry to DETECT, where no claim is in flight, and a
+core reset sets it to 0. A read returns the normal status reply. A write is
+ignored. The value is final once the frame-done record has left, until the
+next entry to DETECT.
+
+DISPLACED is an 8-bit counter in the register unit. It counts a one-clock
+increment that the claim unit loads together with the decision of the
+displacing claim, so revision 1 adds nine flops to the block.
+
+11.3 Order of processing
+------------------------
+
+In revision 1 the result of a frame can depend on the order in which the
+claim table sees the claims. As an example, three detections at one position
+keep tracks A, B and C at distances 0, 4.0 and 9.0 under a gate of 14.0. In
+arrival order the second and third detections lose A, the second takes B,
+and the third loses B and retries C, which it takes. If the third
+detection's retry of B comes before the second's, the third holds B, is
+displaced from it by the second (equal distance, lower number), and leaves,
+because 9.0 exceeds half the gate. The order of retries depends on the
+clocks between detections, on register packets between them, on output
+backpressure and on which queue entries are free.
+
+The reference result of revision 1 takes the detections one at a time in
+arrival order. The first claim of each detection and every retry that it
+causes in turn, its cascade of s claims, are finished before the next
+detection claims. The block gives this result when all of the conditions
+below hold from the first detection of a frame to its frame end.
+
+* ``out_ready`` is 1.
+* No register packet is accepted between the first and the last detection of
+  the frame. A register packet can hold the detection behind it in the input
+  (a read waits a clock after a write, and longer for output room).
+* Each detection is accepted at least 12/L clocks after the detection before
+  it, so that no detection waits in the input.
+* Each detection is accepted at least 4s - 2 clocks after every earlier
+  detection of the frame whose cascade has s of 2 or more claims. If the
+  frame has more than 16 detections with a gated candidate, so that an entry
+  can be released, it is accepted at least 4s + 1 clocks after every earlier
+  detection with a gated candidate.
+
+A detection that passes no gate has s = 0. A cascade is one claim when that
+claim causes no retry: it wins a free track, displaces a holder that leaves,
+or loses with no candidate left. A frame of at most 16 claiming detections
+whose cascades are all single claims therefore gives the reference result at
+any rate, under any backpressure and with register packets anywhere. A
+cascade has at most 33 claims (the first claim and two retries for each of
+the 16 entries), so a spacing of 133 clocks covers every frame. The reference
+model gives s for each detection. The spacings keep one clock beyond the
+claim pipeline's own need, which is derived in the claim unit specification,
+section 3.4.
+
+11.4 Checks in dense traffic
+----------------------------
+
+A frame of revision 1 is compared record for record when it meets the
+spacing of section 11.3, when every order of claims gives one result, or when
+the limit cannot act in any order. The limit cannot act when no detection
+keeps a candidate with ``2 * d2 > gate`` right after a candidate on which
+another detection ranks before it. Such a frame has the result of revision 0
+and a DISPLACED of 0.
+
+Every other frame is checked by the properties listed below. A RELEASES
+value of 0 does not make such a frame exact in revision 1.
+
+* Each detection leaves exactly once, as one association or one unassociated
+  record.
+* Each track has at most one association, and associations leave in
+  increasing track order.
+* Each association is one of its detection's kept candidates, with that
+  distance, so it lies within the gate.
+* Every candidate that a detection tried before the one it holds, and the
+  first candidate of a detection that left unassociated, is held at the end
+  by a detection that ranks before it.
+* DISPLACED is at most the number of unassociated detections that kept a
+  second or third candidate with ``2 * d2 > gate``, up to 255.
+* Inside the block, DISPLACED equals the number of displaced holders that
+  left at the limit in the frame, up to 255. An assertion on the claim unit
+  can check this against its own decisions.

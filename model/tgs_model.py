@@ -9,6 +9,12 @@ cycle timing are marked as such: a register field whose value depends on how
 far the block has run is masked, and a frame whose associations may depend on
 retry-queue releases is checked by its invariants unless the bench reads
 RELEASES as 0 for it.
+
+Revision 1 limits the retry of a displaced holder to a next candidate within
+half the gate. Its result depends on the order of the claims, so a frame is
+exact only when its detections were spaced far enough apart to be claimed one
+at a time, when the limit cannot act, or when every order of claims gives one
+result.
 """
 
 from collections import deque
@@ -52,9 +58,22 @@ REG_STATUS = 0x02
 REG_FRAME = 0x03
 REG_OVERFLOW = 0x04
 REG_RELEASES = 0x05
+REG_DISPLACED = 0x06
 
 RETRY_ENTRIES = 16
 RECORD_MASK = (1 << 48) - 1
+DISPLACED_MAX = 0xFF
+
+REVISION_BASE = 0
+REVISION_ECO = 1
+
+# Clocks from a claim's issue to the issue of the retry that it causes
+CLAIM_STEP = 4
+
+# Clocks that the revision 1 spacing rule keeps beyond the pipeline's need
+SPACING_MARGIN = 1
+
+CANDIDATES = SLOTS * BANKS
 
 
 def signed(value, bits):
@@ -271,6 +290,212 @@ def stable_matching(kept_lists):
     return holder, unassociated
 
 
+def retries_within_half_gate(d2, gate):
+    """Revision 1: a displaced holder retries a next distance within half the gate."""
+    return 2 * d2 <= gate
+
+
+class ClaimSequence:
+    """Claims of one frame, each detection's cascade finished before the next.
+
+    This is the order of the block when detections are spaced as the
+    interface specification requires for revision 1. The retry queue is
+    followed entry by entry, releases included.
+    """
+
+    def __init__(self, gate, revision, entries=RETRY_ENTRIES):
+        self.gate = gate
+        self.revision = revision
+        self.entries = entries
+        self.kept = []
+        self.position = []
+        self.holder = {}
+        self.reserved = {}
+        self.stamp = 0
+        self.unassociated = set()
+        self.cascades = []
+        self.displaced = 0
+        self.releases = 0
+
+    def add(self, kept):
+        number = len(self.kept)
+        self.kept.append(list(kept))
+        self.position.append(0)
+        if not kept:
+            self.unassociated.add(number)
+            self.cascades.append(0)
+            return 0
+        if len(kept) > 1:
+            if len(self.reserved) >= self.entries:
+                oldest = min(self.reserved, key=self.reserved.get)
+                del self.reserved[oldest]
+                self.releases += 1
+            self.reserved[number] = self.stamp
+            self.stamp += 1
+        claims = 0
+        proposer = number
+        while proposer is not None:
+            claims += 1
+            proposer = self._claim(proposer)
+        self.cascades.append(claims)
+        return claims
+
+    def _claim(self, proposer):
+        """One claim; returns the detection that must retry next, if any."""
+        track, d2 = self.kept[proposer][self.position[proposer]]
+        self.position[proposer] += 1
+        if self.position[proposer] == len(self.kept[proposer]):
+            self.reserved.pop(proposer, None)
+        current = self.holder.get(track)
+        if current is not None and not (d2, proposer) < current:
+            if proposer in self.reserved:
+                return proposer
+            self.unassociated.add(proposer)
+            return None
+        self.holder[track] = (d2, proposer)
+        if current is None:
+            return None
+        displaced = current[1]
+        if displaced not in self.reserved:
+            self.unassociated.add(displaced)
+            return None
+        next_d2 = self.kept[displaced][self.position[displaced]][1]
+        if self.revision >= REVISION_ECO and not retries_within_half_gate(next_d2, self.gate):
+            del self.reserved[displaced]
+            self.unassociated.add(displaced)
+            self.displaced += 1
+            return None
+        return displaced
+
+    def result(self):
+        return dict(self.holder), set(self.unassociated)
+
+
+def spaced_claims(gaps, cascades, releases_possible, lanes=LANES_RESET,
+                  registers_inside=False):
+    """Each detection claims only after every earlier cascade.
+
+    A cascade of s claims issues its last claim 4 (s - 1) clocks after its
+    first, so a later detection accepted 4 s - 3 clocks after it issues behind
+    all of them. Where an entry may be released, the later detection must
+    also see the last of them decided, at 4 s clocks, because a release
+    chooses among the holding entries. The rule keeps SPACING_MARGIN clocks
+    more. Those figures hold only while every detection goes from acceptance
+    to the lanes in one clock, so no detection may follow the one before it
+    sooner than 12 / L clocks, and no register packet may come between two
+    detections.
+    """
+    longest = max(cascades, default=0)
+    if longest <= 1 and not releases_possible:
+        # first claims issue in arrival order, and no cascade has a retry
+        return True
+    if registers_inside:
+        return False
+    interval = CANDIDATES // lanes
+    if any(gap < interval for gap in gaps[:len(cascades) - 1]):
+        return False
+    offset = SPACING_MARGIN - (0 if releases_possible else 3)
+    shortest = 1 if releases_possible else 2
+    time = 0
+    ready = 0
+    for index, claims in enumerate(cascades):
+        if time < ready:
+            return False
+        if claims >= shortest:
+            ready = max(ready, time + CLAIM_STEP * claims + offset)
+        if index + 1 < len(cascades):
+            time += gaps[index]
+    return True
+
+
+def limit_can_act(kept_lists, gate):
+    """Revision 1: some order of claims might reach the half-gate limit."""
+    rank = {}
+    for number, kept in enumerate(kept_lists):
+        for track, d2 in kept:
+            rank.setdefault(track, []).append((d2, number))
+    for number, kept in enumerate(kept_lists):
+        for position in range(len(kept) - 1):
+            if retries_within_half_gate(kept[position + 1][1], gate):
+                continue
+            track, d2 = kept[position]
+            if any(other < (d2, number) for other in rank[track]):
+                return True
+    return False
+
+
+def claim_outcomes(kept_lists, gate, revision, limit=50000):
+    """Every result over all claim orders, or None past `limit` states.
+
+    New detections issue in arrival order and a waiting detection may retry
+    at any point after the claim that made it wait. No entry is released,
+    so the caller must hold the frame to at most 16 claiming detections.
+    """
+    count = len(kept_lists)
+    results = set()
+    seen = set()
+    start = (0, (), tuple([0] * count), frozenset(), frozenset(), 0)
+    stack = [start]
+    while stack:
+        state = stack.pop()
+        if state in seen:
+            continue
+        seen.add(state)
+        if len(seen) > limit:
+            return None
+        arrival, holder, position, waiting, left, displaced = state
+        choices = sorted(waiting)
+        if arrival < count:
+            choices.append(-1 - arrival)
+        if not choices:
+            results.add((holder, left, displaced))
+            continue
+        for choice in choices:
+            table = dict(holder)
+            places = list(position)
+            pending = set(waiting)
+            gone = set(left)
+            exits = displaced
+            following = arrival
+            if choice < 0:
+                proposer = -1 - choice
+                following += 1
+                if not kept_lists[proposer]:
+                    gone.add(proposer)
+                    stack.append((following, holder, position, waiting, frozenset(gone),
+                                  exits))
+                    continue
+            else:
+                proposer = choice
+                pending.discard(proposer)
+            kept = kept_lists[proposer]
+            track, d2 = kept[places[proposer]]
+            places[proposer] += 1
+            current = table.get(track)
+            if current is not None and not (d2, proposer) < current:
+                if places[proposer] < len(kept):
+                    pending.add(proposer)
+                else:
+                    gone.add(proposer)
+            else:
+                table[track] = (d2, proposer)
+                if current is not None:
+                    displaced_number = current[1]
+                    remaining = kept_lists[displaced_number]
+                    spot = places[displaced_number]
+                    if spot >= len(remaining):
+                        gone.add(displaced_number)
+                    elif revision >= REVISION_ECO and \
+                            not retries_within_half_gate(remaining[spot][1], gate):
+                        gone.add(displaced_number)
+                        exits += 1
+                    else:
+                        pending.add(displaced_number)
+            stack.append((following, tuple(sorted(table.items())), tuple(places),
+                          frozenset(pending), frozenset(gone), exits))
+    return results
+
+
 # ----------------------------------------------------------------------------
 # Expected results
 # ----------------------------------------------------------------------------
@@ -284,12 +509,30 @@ class FrameExpect:
     detections: int = 0
     claiming: int = 0
     aborted: bool = False
+    claims: object = None
+    gaps: list = field(default_factory=list)
+    settled: object = None
+    releases: object = None
+    displaced: object = None
+    order_free: bool = True
+    spaced: bool = False
+    limit_inert: bool = True
+    register_pending: bool = False
+    registers_inside: bool = False
+    other_claims: list = field(default_factory=list)
 
     @property
     def exact(self):
+        if self.settled is not None:
+            return self.settled
         # A retry entry is reserved by each claiming detection, so a frame
         # with no more of them than entries can never release one.
         return self.claiming <= RETRY_ENTRIES
+
+    def releases_value(self):
+        if self.releases is not None:
+            return self.releases
+        return 0 if self.exact else None
 
 
 @dataclass
@@ -302,13 +545,16 @@ class ReplyExpect:
     releases_frame: int = None
     lanes: bool = False
     resolve: object = None
+    running: bool = False
 
 
 class Model:
     """Follows the detection and load streams in their own order."""
 
-    def __init__(self, lanes=LANES_RESET):
+    def __init__(self, lanes=LANES_RESET, revision=REVISION_BASE):
         self.lanes = lanes
+        self.revision = revision
+        self.last_cascade = 0
         self.frames = []
         self.replies = []
         self.epoch = -1
@@ -331,6 +577,8 @@ class Model:
         self.frame = None
         self.in_detect = False
         self.after_frame_end = False
+        self.gate_write_safe = False
+        self.gate_choices = None
         self.reply_index = 0
         self.reply_sync = 0
 
@@ -383,8 +631,17 @@ class Model:
             detection = decode_detection(word)
             kept = self.grid.kept(detection, self.gate_active)
             number = frame.detections
+            for claims in frame.other_claims:
+                if self.grid.kept(detection, claims.gate) != kept:
+                    raise ValueError("detection %d: its candidates depend on a GATE write "
+                                     "that races the entry to DETECT" % number)
+                claims.add(kept)
+            if frame.register_pending:
+                frame.registers_inside = True
             frame.detections += 1
             frame.kept_lists.append(kept)
+            frame.gaps.append(1)
+            self.last_cascade = frame.claims.add(kept)
             if kept:
                 frame.claiming += 1
             for track, d2 in kept:
@@ -393,9 +650,15 @@ class Model:
             self._enter_detect()
             self._close_frame(aborted=False)
         elif kind == PACKET_WRITE:
+            self._register_packet()
             self._write((word >> 32) & 0xFF, word & 0xFFFFFFFF)
         else:
+            self._register_packet()
             self._read((word >> 32) & 0xFF)
+
+    def _register_packet(self):
+        if self.in_detect and self.frame is not None and self.frame.detections:
+            self.frame.register_pending = True
 
     def _enter_detect(self):
         if self.in_detect:
@@ -413,16 +676,31 @@ class Model:
                 self.overflow = min(self.overflow + 1, 0xFF)
                 self.frame.records.append(overflow_record(track.track))
         self.gate_active = self.gate
+        self.frame.claims = ClaimSequence(self.gate_active, self.revision)
+        for gate in sorted(set(self.gate_choices or ())):
+            if gate != self.gate_active:
+                self.frame.other_claims.append(ClaimSequence(gate, self.revision))
+        self.gate_choices = None
         self.in_detect = True
         self.after_frame_end = False
+        self.gate_write_safe = False
         self.frame_count_known = True
+
+    def detection_gap(self, clocks):
+        """The next detection is accepted at least `clocks` after the last one."""
+        if self.frame is None or not self.frame.detections:
+            raise ValueError("detection gap without a detection")
+        self.frame.gaps[-1] = clocks
 
     def frame_count_base(self):
         return sum(1 for f in self.frames if f.epoch == self.epoch)
 
     def _close_frame(self, aborted):
         frame = self.frame
-        holder, unassociated = stable_matching(frame.kept_lists)
+        if self.revision >= REVISION_ECO:
+            holder, unassociated = self._settle_limit(frame)
+        else:
+            holder, unassociated = stable_matching(frame.kept_lists)
         for detection in sorted(unassociated):
             frame.records.append(unassociated_record(detection))
         for track in sorted(holder):
@@ -434,8 +712,55 @@ class Model:
         self.frame = None
         self.in_detect = False
         self.after_frame_end = not aborted
+        self.gate_write_safe = not aborted
         if not aborted:
             self.frame_count_known = False
+
+    def _settle_limit(self, frame):
+        """Revision 1 result of a frame, and whether the bench can expect it.
+
+        A GATE write that races the entry to DETECT leaves the frame's gate
+        open, so every gate it may have had must give one expectation.
+        """
+        outcomes = [self._settle_with(frame, claims)
+                    for claims in [frame.claims] + frame.other_claims]
+        if any(outcome != outcomes[0] for outcome in outcomes[1:]):
+            raise ValueError("frame %d: the result depends on a GATE write that races the "
+                             "entry to DETECT" % frame.frame)
+        holder, unassociated, settings = outcomes[0]
+        for name, value in settings:
+            setattr(frame, name, value)
+        return holder, unassociated
+
+    def _settle_with(self, frame, claims):
+        """Result and expectation fields of a frame under the gate of `claims`."""
+        settings = {}
+        settings["spaced"] = spaced_claims(frame.gaps, claims.cascades,
+                                           frame.claiming > RETRY_ENTRIES, self.lanes,
+                                           frame.registers_inside)
+        settings["limit_inert"] = not limit_can_act(frame.kept_lists, claims.gate)
+        if settings["spaced"]:
+            settings["settled"] = True
+            settings["releases"] = claims.releases
+            settings["displaced"] = min(claims.displaced, DISPLACED_MAX)
+            holder, unassociated = claims.result()
+        elif settings["limit_inert"]:
+            settings["displaced"] = 0
+            holder, unassociated = stable_matching(frame.kept_lists)
+        else:
+            settings["order_free"] = False
+            settings["settled"] = False
+            holder, unassociated = claims.result()
+            if frame.claiming <= RETRY_ENTRIES:
+                settings["releases"] = 0
+                outcomes = claim_outcomes(frame.kept_lists, claims.gate, self.revision)
+                if outcomes is not None and len(outcomes) == 1:
+                    table, left, exits = outcomes.pop()
+                    settings["order_free"] = True
+                    settings["settled"] = True
+                    settings["displaced"] = min(exits, DISPLACED_MAX)
+                    holder, unassociated = dict(table), set(left)
+        return holder, unassociated, tuple(sorted(settings.items()))
 
     def frame_done_seen(self, count):
         """The bench has waited for `count` frame-done records this epoch."""
@@ -443,6 +768,7 @@ class Model:
             raise ValueError("frame-done wait does not match the stream")
         self.frame_count_known = True
         self.after_frame_end = False
+        self.gate_write_safe = False
 
     # ------------------------------------------------------------------
     # Registers
@@ -460,8 +786,12 @@ class Model:
 
     def _write(self, address, data):
         if address == REG_GATE:
-            if self.load_pending() and not self.after_frame_end:
-                raise ValueError("gate write races the entry to DETECT")
+            # Between a frame end and the first read or wait after it the
+            # block is still in DRAIN or READOUT, so the write cannot race.
+            if self.load_pending() and not self.gate_write_safe:
+                if self.gate_choices is None:
+                    self.gate_choices = [self.gate]
+                self.gate_choices.append(data & 0xFFFF)
             self.gate = data & 0xFFFF
         elif address == REG_OVERFLOW:
             if not self._overflow_known():
@@ -469,10 +799,12 @@ class Model:
             self.overflow = 0
 
     def _read(self, address):
+        self.gate_write_safe = False
         data, mask = 0, 0xFFFFFFFF
         lanes = False
         releases_frame = None
         resolve = None
+        running = False
         if address == REG_LANES:
             data = self.lanes
         elif address == REG_GATE:
@@ -499,17 +831,30 @@ class Model:
             mask &= ~0xFFFF
             if self.in_detect and self.frame is not None and self.frame.detections:
                 resolve = self.frame
+                running = True
             elif not self.in_detect and not self.after_frame_end and not self.loads:
                 if self.frame_count_base() == 0:
                     data, mask = 0, 0xFFFFFFFF
                 else:
                     resolve = self._last_frame()
-                    releases_frame = resolve.frame
+                    if resolve.order_free:
+                        releases_frame = resolve.frame
+        elif address == REG_DISPLACED and self.revision >= REVISION_ECO:
+            mask &= ~0xFF
+            if self.in_detect and self.frame is not None and self.frame.detections:
+                resolve = self.frame
+                running = True
+            elif not self.in_detect and not self.after_frame_end and not self.loads:
+                if self.frame_count_base() == 0:
+                    data, mask = 0, 0xFFFFFFFF
+                else:
+                    resolve = self._last_frame()
         mask = RECORD_MASK & ~0xFFFFFFFF | mask
         self.replies.append(ReplyExpect(
             epoch=self.epoch, index=self.reply_index,
             record=reply_record(address, data), mask=mask,
-            releases_frame=releases_frame, lanes=lanes, resolve=resolve))
+            releases_frame=releases_frame, lanes=lanes, resolve=resolve,
+            running=running))
         self.reply_index += 1
 
     def _last_frame(self):
@@ -525,8 +870,19 @@ class Model:
             self._close_frame(aborted=True)
         for reply in self.replies:
             frame = reply.resolve
-            if frame is not None and frame.exact and not frame.aborted:
-                reply.mask |= 0xFFFF
+            if frame is None or frame.aborted:
+                continue
+            address = (reply.record >> 32) & 0xFF
+            if address == REG_DISPLACED:
+                value, field_mask = frame.displaced, DISPLACED_MAX
+            else:
+                value, field_mask = frame.releases_value(), 0xFFFF
+            # A counter never falls within its frame, so only a final 0 is
+            # known at every read inside the frame.
+            if value is None or (reply.running and value != 0):
+                continue
+            reply.record = reply_record(address, value)
+            reply.mask |= field_mask
         return self.frames, self.replies
 
 

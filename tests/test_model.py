@@ -172,11 +172,42 @@ def test_register_replies():
     assert [r.record & 0xFFFFFFFF for r in replies] == [12, 0x0C00, tm.PHASE_LOAD, 0]
 
 
-def test_gate_write_racing_detect_entry_is_refused():
-    model = tm.Model()
-    model.push_load([])
+def race_model(revision, gate, tracks, detections):
+    """A GATE write that may act before or after the entry to DETECT."""
+    model = tm.Model(revision=revision)
+    model.push_load(tracks)
+    model.packet(tm.write_packet(tm.REG_GATE, gate))
+    model.packet(tm.read_packet(tm.REG_RELEASES))
+    for detection in detections:
+        model.packet(detection.packet())
+        model.detection_gap(40)
+    model.packet(tm.frame_end_packet())
+    model.frame_done_seen(1)
+    model.packet(tm.read_packet(tm.REG_GATE))
+    return model.finish()
+
+
+def test_gate_write_racing_detect_entry_is_accepted_when_both_gates_agree():
+    frames, replies = race_model(tm.REVISION_BASE, 0x0B00, [track(1, 300, 500, 0)],
+                                 [tm.Detection(303, 500, 0)])
+    assert frames[0].exact and associations(frames[0]) == {1: (0, 9 * 256)}
+    assert replies[0].mask & 0xFFFF == 0
+    assert replies[1].record & 0xFFFFFFFF == 0x0B00
+
+
+def test_gate_write_racing_detect_entry_is_refused_when_a_candidate_depends_on_it():
     with pytest.raises(ValueError):
-        model.packet(tm.write_packet(tm.REG_GATE, 0x0100))
+        race_model(tm.REVISION_BASE, 0x0800, [track(1, 300, 500, 0)],
+                   [tm.Detection(303, 500, 0)])
+
+
+def test_gate_write_racing_detect_entry_is_refused_when_the_limit_depends_on_it():
+    tracks = [track(1, 288, 144, 0), track(2, 288, 144, 5)]
+    detections = [tm.Detection(288, 144, 2), tm.Detection(288, 144, -1)]
+    frames, _ = race_model(tm.REVISION_ECO, 2 * 2304 - 1, tracks, detections)
+    assert frames[0].exact and unassociated(frames[0]) == {0}
+    with pytest.raises(ValueError):
+        race_model(tm.REVISION_ECO, 2 * 2304, tracks, detections)
 
 
 # ----------------------------------------------------------------------------
@@ -202,3 +233,289 @@ def test_planted_tie_fault_is_caught(monkeypatch):
     monkeypatch.setattr(tm, "stable_matching", reversed_ties)
     with pytest.raises(AssertionError):
         test_equal_distance_goes_to_lower_detection_number()
+
+
+# ----------------------------------------------------------------------------
+# Revision 1: retry limit of a displaced holder
+# ----------------------------------------------------------------------------
+
+NEXT_D2 = 2304
+HOLDER_THEN_WINNER = [[(1, 1024), (2, NEXT_D2)], [(1, 256)]]
+
+
+def claim_in_order(kept_lists, gate, revision=tm.REVISION_ECO):
+    sequence = tm.ClaimSequence(gate, revision)
+    for kept in kept_lists:
+        sequence.add(kept)
+    return sequence
+
+
+@pytest.mark.parametrize("gate, retries", [
+    (2 * NEXT_D2 + 2, True),
+    (2 * NEXT_D2, True),
+    (2 * NEXT_D2 + 1, True),
+    (2 * NEXT_D2 - 1, False),
+    (2 * NEXT_D2 - 2, False),
+])
+def test_displaced_holder_retries_within_half_gate(gate, retries):
+    sequence = claim_in_order(HOLDER_THEN_WINNER, gate)
+    holder, left = sequence.result()
+    if retries:
+        assert holder == {1: (256, 1), 2: (NEXT_D2, 0)}
+        assert (left, sequence.displaced, sequence.cascades) == (set(), 0, [1, 2])
+    else:
+        assert holder == {1: (256, 1)}
+        assert (left, sequence.displaced, sequence.cascades) == ({0}, 1, [1, 1])
+
+
+def test_revision_0_ignores_the_limit():
+    sequence = claim_in_order(HOLDER_THEN_WINNER, 2 * NEXT_D2 - 2, tm.REVISION_BASE)
+    assert sequence.result()[0] == {1: (256, 1), 2: (NEXT_D2, 0)}
+    assert sequence.displaced == 0
+
+
+def test_losing_detection_retries_beyond_half_gate():
+    sequence = claim_in_order(HOLDER_THEN_WINNER[::-1], 2 * NEXT_D2 - 2)
+    assert sequence.result() == ({1: (256, 0), 2: (NEXT_D2, 1)}, set())
+    assert sequence.displaced == 0
+
+
+def test_holder_without_entry_leaves_uncounted():
+    sequence = claim_in_order([[(1, 1024)], [(1, 256)]], 1)
+    assert sequence.result() == ({1: (256, 1)}, {0})
+    assert sequence.displaced == 0
+
+
+def test_holder_on_its_last_candidate_leaves_uncounted():
+    kept = [[(1, 1024), (2, NEXT_D2)], [(1, 256)], [(2, 0)]]
+    sequence = claim_in_order(kept, 2 * NEXT_D2)
+    assert sequence.result() == ({1: (256, 1), 2: (0, 2)}, {0})
+    assert sequence.displaced == 0
+
+
+def test_limit_after_a_won_retry():
+    kept = [[(1, 1024), (2, 2304), (3, 4608)], [(1, 512)], [(2, 0)]]
+    sequence = claim_in_order(kept, 4608)
+    assert sequence.result() == ({1: (512, 1), 2: (0, 2)}, {0})
+    assert sequence.displaced == 1
+    sequence = claim_in_order(kept, 9216)
+    assert sequence.result() == ({1: (512, 1), 2: (0, 2), 3: (4608, 0)}, set())
+
+
+def test_released_holder_leaves_uncounted():
+    holders = [[(2 * i, 1024), (2 * i + 1, 4096)] for i in range(tm.RETRY_ENTRIES + 1)]
+    sequence = claim_in_order(holders + [[(0, 256)], [(2, 256)]], 4608)
+    holder, left = sequence.result()
+    assert left == {0, 1}
+    assert (sequence.releases, sequence.displaced) == (1, 1)
+
+
+def test_sequence_of_revision_0_is_the_stable_matching():
+    import random
+    rng = random.Random(5)
+    for trial in range(300):
+        kept_lists = []
+        for number in range(rng.randrange(1, tm.RETRY_ENTRIES + 1)):
+            tracks = rng.sample(range(6), rng.randrange(0, 4))
+            kept_lists.append(sorted(((t, rng.randrange(0, 8)) for t in tracks),
+                                     key=lambda item: item[1]))
+        expected = tm.stable_matching(kept_lists)
+        assert claim_in_order(kept_lists, 0, tm.REVISION_BASE).result() == expected
+        outcomes = tm.claim_outcomes(kept_lists, 0, tm.REVISION_BASE)
+        assert len(outcomes) == 1
+        holder, left, exits = outcomes.pop()
+        assert (dict(holder), set(left), exits) == (expected[0], expected[1], 0)
+
+
+def test_inert_limit_gives_the_base_result_in_every_order():
+    import random
+    rng = random.Random(9)
+    checked = 0
+    for trial in range(400):
+        kept_lists = []
+        for number in range(rng.randrange(1, 9)):
+            tracks = rng.sample(range(5), rng.randrange(0, 4))
+            kept_lists.append(sorted(((t, rng.randrange(0, 12)) for t in tracks),
+                                     key=lambda item: item[1]))
+        if tm.limit_can_act(kept_lists, 12):
+            continue
+        checked += 1
+        outcomes = tm.claim_outcomes(kept_lists, 12, tm.REVISION_ECO)
+        holder, left, exits = outcomes.pop()
+        assert not outcomes and exits == 0
+        assert (dict(holder), set(left)) == tm.stable_matching(kept_lists)
+    assert checked > 50
+
+
+def test_revision_1_result_depends_on_claim_order():
+    # three detections at one spot: a retry that overtakes another is
+    # displaced later and meets the limit
+    kept_lists = [[(1, 0), (2, 1024), (3, 2304)]] * 3
+    outcomes = tm.claim_outcomes(kept_lists, 3584, tm.REVISION_ECO)
+    assert len(outcomes) > 1
+    sequence = claim_in_order(kept_lists, 3584)
+    holder, left = sequence.result()
+    assert (tuple(sorted(holder.items())), frozenset(left), sequence.displaced) in outcomes
+    assert tm.limit_can_act(kept_lists, 3584)
+    assert not tm.limit_can_act(kept_lists, 4608)
+
+
+def test_spacing_covers_every_cascade():
+    # single claims have no retry to overtake unless an entry can be released
+    assert tm.spaced_claims([1, 1, 1], [1, 1, 1], False)
+    assert tm.spaced_claims([1, 1, 1], [1, 1, 1], False, lanes=6, registers_inside=True)
+    assert not tm.spaced_claims([4, 1], [1, 1], True)
+    assert tm.spaced_claims([5, 1], [1, 1], True)
+
+    # 4 s - 2 clocks, or 4 s + 1 where an entry can be released
+    assert not tm.spaced_claims([5, 1], [2, 1], False)
+    assert tm.spaced_claims([6, 1], [2, 1], False)
+    assert not tm.spaced_claims([8, 1], [2, 1], True)
+    assert tm.spaced_claims([9, 1], [2, 1], True)
+    assert tm.spaced_claims([1, 1, 1], [0, 0, 3], True)
+
+    # a short gap after a cascade is not made good by a later long one
+    assert not tm.spaced_claims([1, 40, 1], [3, 1, 1], False)
+
+    # no register packet between detections, and none faster than 12 / L
+    assert not tm.spaced_claims([6, 1], [2, 1], False, registers_inside=True)
+    assert not tm.spaced_claims([1, 1, 6, 1], [0, 0, 2, 1], False, lanes=6)
+    assert tm.spaced_claims([2, 2, 6, 1], [0, 0, 2, 1], False, lanes=6)
+    assert tm.spaced_claims([1, 1, 6, 1], [0, 0, 2, 1], False, lanes=12)
+
+
+SPACING_GATE = 14 * 256
+SPACING_TRACKS = [track(40, 416, 304, 0), track(41, 416, 304, 2), track(42, 416, 304, 7)]
+EARLY = tm.Detection(416, 304, 0)
+LATE = tm.Detection(416, 304, 4)
+
+
+def spacing_model(gaps, registers_inside=False):
+    """Three detections of the spacing review case at the given gaps."""
+    model = tm.Model(revision=tm.REVISION_ECO)
+    model.packet(tm.write_packet(tm.REG_GATE, SPACING_GATE))
+    model.push_load(SPACING_TRACKS)
+    for index, detection in enumerate((EARLY, EARLY, LATE)):
+        model.packet(detection.packet())
+        model.detection_gap(gaps[index] if index < len(gaps) else 1)
+        if index == 0 and registers_inside:
+            model.packet(tm.write_packet(tm.REG_GATE, SPACING_GATE))
+            model.packet(tm.read_packet(tm.REG_GATE))
+    model.packet(tm.frame_end_packet())
+    frames, _ = model.finish()
+    return frames[0]
+
+
+def test_spacing_review_case_is_not_expected_exactly():
+    frame = spacing_model((3, 5), registers_inside=True)
+    assert frame.claims.cascades == [1, 2, 2]
+    assert not frame.spaced and not frame.exact
+    assert not spacing_model((3, 5)).exact
+    assert not spacing_model((3, 6), registers_inside=True).exact
+    # the spaced result, and the one of the block when the third claim overtakes
+    outcomes = tm.claim_outcomes(frame.kept_lists, SPACING_GATE, tm.REVISION_ECO)
+    assert (((40, (0, 0)), (41, (1024, 1)), (42, (2304, 2))), frozenset(), 0) in outcomes
+    assert (((40, (0, 0)), (41, (1024, 1))), frozenset({2}), 1) in outcomes
+
+
+def test_spacing_review_case_with_the_rule_is_exact():
+    frame = spacing_model((3, 6))
+    assert frame.spaced and frame.exact and frame.displaced == 0
+    assert associations(frame) == {40: (0, 0), 41: (1, 1024), 42: (2, 2304)}
+
+
+def test_generated_spacing_case_checks_only_the_spaced_frames():
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+    import gen_cases
+    frames, _ = gen_cases.case_spacing().model.finish()
+    assert [frame.exact for frame in frames] == [False, True, True, True]
+    assert frames[0].registers_inside and not frames[2].registers_inside
+
+
+def limit_model(gate, detections_first, detections_second=None, write=None):
+    model = tm.Model(revision=tm.REVISION_ECO)
+    model.packet(tm.write_packet(tm.REG_GATE, gate))
+    tracks = [track(1, 288, 144, 0), track(2, 288, 144, 5)]
+    model.push_load(tracks)
+    for index, detection in enumerate(detections_first):
+        model.packet(detection.packet())
+        model.detection_gap(40)
+        if index == 0 and write is not None:
+            model.packet(tm.write_packet(tm.REG_GATE, write))
+    model.packet(tm.frame_end_packet())
+    model.frame_done_seen(1)
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    if detections_second is not None:
+        model.push_load(tracks)
+        for detection in detections_second:
+            model.packet(detection.packet())
+            model.detection_gap(40)
+        model.packet(tm.frame_end_packet())
+        model.frame_done_seen(2)
+        model.packet(tm.read_packet(tm.REG_DISPLACED))
+    return model.finish()
+
+
+HOLDER = tm.Detection(288, 144, 2)
+WINNER = tm.Detection(288, 144, -1)
+
+
+def test_displaced_register_counts_the_frame():
+    frames, replies = limit_model(2 * NEXT_D2 - 1, [HOLDER, WINNER], [HOLDER, WINNER])
+    assert all(frame.exact for frame in frames)
+    assert unassociated(frames[0]) == {0}
+    assert [r.record & 0xFFFFFFFF for r in replies] == [1, 1]
+    assert all(r.mask & 0xFF == 0xFF for r in replies)
+
+
+def test_gate_written_in_detect_limits_the_next_frame():
+    frames, replies = limit_model(2 * NEXT_D2, [HOLDER, WINNER], [HOLDER, WINNER],
+                                  write=2 * NEXT_D2 - 1)
+    assert unassociated(frames[0]) == set() and unassociated(frames[1]) == {0}
+    assert [r.record & 0xFFFFFFFF for r in replies] == [0, 1]
+
+
+def test_dense_frame_where_the_limit_can_act_is_checked_by_invariants():
+    model = tm.Model(revision=tm.REVISION_ECO)
+    model.push_load([track(1, 288, 144, 0), track(2, 288, 144, 5), track(3, 290, 146, 2)])
+    for detection in (HOLDER, HOLDER, HOLDER):
+        model.packet(detection.packet())
+    model.packet(tm.frame_end_packet())
+    model.frame_done_seen(1)
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    model.packet(tm.read_packet(tm.REG_RELEASES))
+    frames, replies = model.finish()
+    assert not frames[0].exact
+    assert replies[0].mask & 0xFF == 0
+    assert replies[1].releases_frame is None
+
+
+def test_unused_address_0x06_in_revision_0():
+    model = tm.Model()
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    _, replies = model.finish()
+    assert replies[0].record & 0xFFFFFFFF == 0 and replies[0].mask & 0xFF == 0xFF
+
+
+def test_displaced_count_saturates():
+    steps = 31
+    kept_lists = []
+    for pair in range(9):
+        for step in range(steps - 1, -1, -1):
+            kept_lists.append([(2 * pair, 4 * step * step),
+                               (2 * pair + 1, 4 * (121 - step) ** 2)])
+    sequence = claim_in_order(kept_lists, 0xFFFE)
+    assert sequence.displaced == 9 * (steps - 1)
+    assert sequence.releases == 0
+
+
+def test_planted_strict_limit_is_caught(monkeypatch):
+    monkeypatch.setattr(tm, "retries_within_half_gate", lambda d2, gate: 2 * d2 < gate)
+    with pytest.raises(AssertionError):
+        test_displaced_holder_retries_within_half_gate(2 * NEXT_D2, True)
+
+
+def test_planted_rounded_limit_is_caught(monkeypatch):
+    monkeypatch.setattr(tm, "retries_within_half_gate", lambda d2, gate: d2 <= (gate + 1) // 2)
+    with pytest.raises(AssertionError):
+        test_displaced_holder_retries_within_half_gate(2 * NEXT_D2 - 1, False)

@@ -10,13 +10,21 @@ const
   TRACKS     : 2;
   DETECTIONS : 4;
   ENTRIES    : 2;
-  MAX_D2     : 2;
+  MAX_D2     : 1;
   KEPT       : 2;
   CHANNEL    : 8;
 
   -- Responses from the table reach the queue in claim order. The negative
   -- run sets this to 0 to show that the order is needed.
   ORDERED    : 1;
+
+  -- 1: a displaced holder retries only a next candidate within the limit.
+  -- 0: revision 0, every candidate is within.
+  REVISION   : 1;
+
+  -- The negative run sets this to 0, so that a holder leaves when its next
+  -- candidate is within the limit and retries when it is not.
+  LIMIT_RULE : 1;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -33,9 +41,11 @@ type
   fill_t      : 0..CHANNEL;
   slot_t      : 0..CHANNEL-1;
 
+  -- within: the distance meets the retry limit of revision 1
   candidate_t : record
-    track : track_t;
-    d2    : d2_t;
+    track  : track_t;
+    d2     : d2_t;
+    within : boolean;
   end;
 
   list_t : record
@@ -91,6 +101,7 @@ var
   entry     : array [entry_t] of entry_record_t;
   age       : array [entry_t] of entry_t;
   releases  : number_t;
+  limited   : number_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -233,6 +244,23 @@ begin
   return result;
 end;
 
+-- Detections that left and kept a next candidate beyond the limit
+function limit_candidates() : number_t;
+var count : number_t;
+begin
+  count := 0;
+  for d : detection_t do
+    if d < arrived then
+      if status[d] = LEFT & list[d].count = KEPT then
+        if !list[d].candidate[KEPT - 1].within then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 -- Detection-proposing deferred acceptance over the kept lists
 function matches_stable() : boolean;
 var proposal : array [detection_t] of count_t;
@@ -293,6 +321,7 @@ begin
   phase := RUN;
   arrived := 0;
   releases := 0;
+  limited := 0;
   for d : detection_t do
     undefine list[d];
     status[d] := ABSENT;
@@ -321,11 +350,14 @@ end;
 -- New detection: unassociated at once, or a claim on its first candidate
 -- ----------------------------------------------------------------------------
 
-ruleset n : count_t; t0 : track_t; t1 : track_t; e0 : d2_t; e1 : d2_t do
+-- Only a next candidate meets the limit, so the first one's bit stays
+-- undefined. A distance of 0 is within half of any gate.
+ruleset n : count_t; t0 : track_t; t1 : track_t; e0 : d2_t; e1 : d2_t; w1 : boolean do
   rule "detection arrives"
     phase = RUN & arrived < DETECTIONS
     & (n < 1 -> t0 = 0 & e0 = 0)
     & (n < 2 -> t1 = 0 & e1 = 0)
+    & ((e1 = 0 | REVISION = 0) -> w1)
     & (n = 2 -> t0 != t1 & e0 <= e1 & entry_available())
   ==>
   var d : detection_t;
@@ -340,6 +372,7 @@ ruleset n : count_t; t0 : track_t; t1 : track_t; e0 : d2_t; e1 : d2_t do
     if n = 2 then
       list[d].candidate[1].track := t1;
       list[d].candidate[1].d2 := e1;
+      list[d].candidate[1].within := w1;
     end;
     if n = 0 then
       status[d] := LEAVING;
@@ -464,8 +497,15 @@ ruleset i : slot_t do
         if entry[e].state != HOLDING then
           error "queue: displacement of an entry that is not holding";
         end;
-        entry[e].state := WAITING;
-        status[d] := RETRYING;
+        if list[d].candidate[entry[e].next].within = (LIMIT_RULE = 1) then
+          entry[e].state := WAITING;
+          status[d] := RETRYING;
+        else
+          free_entry(e);
+          limited := limited + 1;
+          status[d] := LEAVING;
+          send(to_output, LEAVE, d, 0, 0);
+        end;
       else
         status[d] := LEAVING;
         send(to_output, LEAVE, d, 0, 0);
@@ -533,8 +573,10 @@ begin
            | (status[d] = LEFT & held_tracks(d) = 0)
       "every detection leaves exactly once";
   end;
-  assert releases > 0 | matches_stable()
+  assert releases > 0 | limited > 0 | matches_stable()
     "associations are the stable matching";
+  assert limited <= limit_candidates()
+    "leaves at the limit only by detections with a next candidate beyond it";
   phase := DONE;
 end;
 
@@ -572,6 +614,13 @@ invariant "an entry keeps a candidate and belongs to one detection"
        & forall k : entry_t do
            (k != e & entry[k].state != FREE) -> entry[k].detection != entry[e].detection
          end)
+  end;
+
+invariant "an entry follows its detection"
+  forall e : entry_t do
+    (entry[e].state = FLIGHT -> status[entry[e].detection] = CLAIMING)
+    & (entry[e].state = HOLDING -> status[entry[e].detection] = HELD)
+    & (entry[e].state = WAITING -> status[entry[e].detection] = RETRYING)
   end;
 
 invariant "a leaving detection holds no track"

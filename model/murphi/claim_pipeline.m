@@ -23,6 +23,14 @@ const
   -- 2: the R2 sequence. 3: the R3 sequence with five detections.
   SCENARIO      : 0;
 
+  -- 1: a holder whose entry is released at the edge of its displacement
+  -- leaves. The negative run sets 0, which gave the release counterexample.
+  LOOKUP_MASK   : 1;
+
+  -- 1: a holder that leaves at the retry limit frees its entry at the
+  -- decision. The negative run sets 0 and keeps the entry.
+  LIMIT_FREES   : 1;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -39,9 +47,11 @@ type
   fifo_slot_t : 0..FIFO_DEPTH-1;
   out_fill_t  : 0..OUTPUT_DEPTH;
 
+  -- within: the distance meets the retry limit of revision 1
   candidate_t : record
-    track : track_t;
-    d2    : d2_t;
+    track  : track_t;
+    d2     : d2_t;
+    within : boolean;
   end;
 
   list_t : record
@@ -117,6 +127,7 @@ var
   age        : array [entry_t] of entry_t;
   out_fill   : out_fill_t;
   releases   : number_t;
+  limited    : number_t;
   status     : array [detection_t] of status_t;
   best       : array [track_t] of holder_t;
 
@@ -284,6 +295,23 @@ begin
   return count;
 end;
 
+-- Detections that left and kept a next candidate beyond the limit
+function limit_candidates() : number_t;
+var count : number_t;
+begin
+  count := 0;
+  for d : detection_t do
+    if d < arrived then
+      if status[d] = LEFT & list[d].count = KEPT then
+        if !list[d].candidate[KEPT - 1].within then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 -- Detection-proposing deferred acceptance over the kept lists
 function matches_stable() : boolean;
 var proposal : array [detection_t] of count_t;
@@ -364,6 +392,7 @@ begin
   end;
   out_fill := 0;
   releases := 0;
+  limited := 0;
   for d : detection_t do
     status[d] := ABSENT;
   end;
@@ -378,15 +407,18 @@ end;
 -- One clock edge
 -- ----------------------------------------------------------------------------
 
--- arrive: the ranking presents a detection with the kept list (n, t, e)
+-- arrive: the ranking presents a detection with the kept list (n, t, e, w)
 -- drain: the output FIFO passes one record on
+-- Only a next candidate meets the limit, so the first one's bit stays
+-- undefined. A distance of 0 is within half of any gate.
 ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
-        e0 : d2_t; e1 : d2_t; drain : boolean do
+        e0 : d2_t; e1 : d2_t; w1 : boolean; drain : boolean do
   rule "clock"
     (arrive -> arrived < arrivals() & fifo_fill < FIFO_DEPTH
                & scripted(arrived, n, t0, t1, e0, e1))
     & ((!arrive | n < 1) -> t0 = 0 & e0 = 0)
     & ((!arrive | n < 2) -> t1 = 0 & e1 = 0)
+    & (e1 = 0 -> w1)
     & (!arrive -> n = 0)
     & (n = 2 -> t0 != t1 & e0 <= e1)
     & (drain -> out_fill > 0)
@@ -431,6 +463,7 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
       if n = 2 then
         list[d].candidate[1].track := t1;
         list[d].candidate[1].d2 := e1;
+        list[d].candidate[1].within := w1;
       end;
       status[d] := QUEUED;
     end;
@@ -626,7 +659,7 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
 
     -- Entry updates; a release at issue takes the entry from a holder that
     -- is displaced at the same edge, and that holder then leaves.
-    if holder_update & released then
+    if LOOKUP_MASK = 1 & holder_update & released then
       if holder_entry = release_entry then
         holder_update := false;
       end;
@@ -637,8 +670,18 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
     if capture.valid then
       if win & holder.valid then
         if holder_update then
-          entry[holder_entry].state := WAITING;
-          status[holder.detection] := RETRYING;
+          if list[holder.detection].candidate[entry[holder_entry].next].within then
+            entry[holder_entry].state := WAITING;
+            status[holder.detection] := RETRYING;
+          else
+            if LIMIT_FREES = 1 then
+              free_entry(holder_entry);
+            end;
+            limited := limited + 1;
+            status[holder.detection] := LEAVING;
+            next_decision.record_valid := true;
+            next_decision.record_number := holder.detection;
+          end;
         else
           status[holder.detection] := LEAVING;
           next_decision.record_valid := true;
@@ -760,8 +803,10 @@ begin
         "every detection leaves exactly once";
     end;
   end;
-  assert releases > 0 | matches_stable()
+  assert releases > 0 | limited > 0 | matches_stable()
     "associations are the stable matching";
+  assert limited <= limit_candidates()
+    "leaves at the limit only by detections with a next candidate beyond it";
   reset_block();
 end;
 
@@ -788,6 +833,13 @@ invariant "an entry keeps a candidate and belongs to one detection"
        & forall k : entry_t do
            (k != e & entry[k].state != FREE) -> entry[k].detection != entry[e].detection
          end)
+  end;
+
+invariant "an entry follows its detection"
+  forall e : entry_t do
+    (entry[e].state = FLIGHT -> status[entry[e].detection] = CLAIMING)
+    & (entry[e].state = HOLDING -> status[entry[e].detection] = HELD)
+    & (entry[e].state = WAITING -> status[entry[e].detection] = RETRYING)
   end;
 
 invariant "a leaving detection holds no track"

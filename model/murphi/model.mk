@@ -14,17 +14,24 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 # Runs
 # ----------------------------------------------------------------------------
 
-# Each pipeline run is the same model with SCENARIO or FORWARD_DEPTH set.
-# The negative run forwards from two earlier claims only and must fail.
-MODEL_PASS := messages pipeline_all pipeline_r2 pipeline_r3
-MODEL_FAIL := messages_unordered pipeline_r2_two_forwards
+# Each run is one of the two models with constants set by its edit. The
+# negative runs each remove one rule of the design and must fail.
+MODEL_PASS := messages messages_revision0 pipeline_all pipeline_r2 pipeline_r3
+MODEL_FAIL := messages_unordered messages_limit_inverted pipeline_r2_two_forwards \
+              pipeline_release_unmasked pipeline_limit_keeps_entry
 
 messages_source                 := claim_messages.m
 messages_edit                   :=
 messages_deadlock               := stuck
+messages_revision0_source       := claim_messages.m
+messages_revision0_edit         := s/^  REVISION   : 1;/  REVISION   : 0;/;s/^  MAX_D2     : 1;/  MAX_D2     : 2;/
+messages_revision0_deadlock     := stuck
 messages_unordered_source       := claim_messages.m
 messages_unordered_edit         := s/^  ORDERED    : 1;/  ORDERED    : 0;/
 messages_unordered_deadlock     := stuck
+messages_limit_inverted_source   := claim_messages.m
+messages_limit_inverted_edit     := s/^  LIMIT_RULE : 1;/  LIMIT_RULE : 0;/
+messages_limit_inverted_deadlock := stuck
 pipeline_all_source             := claim_pipeline.m
 pipeline_all_edit               :=
 pipeline_all_deadlock           := stuttering
@@ -37,6 +44,12 @@ pipeline_r3_deadlock            := stuttering
 pipeline_r2_two_forwards_source   := claim_pipeline.m
 pipeline_r2_two_forwards_edit     := s/^  SCENARIO      : 0;/  SCENARIO      : 2;/;s/^  FORWARD_DEPTH : 3;/  FORWARD_DEPTH : 2;/
 pipeline_r2_two_forwards_deadlock := stuttering
+pipeline_release_unmasked_source    := claim_pipeline.m
+pipeline_release_unmasked_edit      := s/^  LOOKUP_MASK   : 1;/  LOOKUP_MASK   : 0;/
+pipeline_release_unmasked_deadlock  := stuttering
+pipeline_limit_keeps_entry_source   := claim_pipeline.m
+pipeline_limit_keeps_entry_edit     := s/^  LIMIT_FREES   : 1;/  LIMIT_FREES   : 0;/
+pipeline_limit_keeps_entry_deadlock := stuttering
 
 # ----------------------------------------------------------------------------
 # Build

@@ -12,18 +12,21 @@ TGS Design Review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 are serious and M1 to M3 minor. Rows L1 to L4 are cases
-found in later work on the architecture and reviewed in the same way. The
-fixes are part of the Track-Gated Detection Selector Specification and the
-TGS Interface Specification.
+found in later work on the architecture and reviewed in the same way. Rows
+L5 to L9 come from the review of the functional revision's specification,
+made before its RTL patch was written. The fixes are part of the
+Track-Gated Detection Selector Specification, the TGS Interface
+Specification and the TGS Claim Unit Specification.
 
 A test is named by its testbench run (``workload``, ``backpressure``,
 ``registers``, ``edges``, ``claims``, ``queue``, ``load_reset``,
-``resets1``, ``resets2``, ``random1``), by a run of the claim protocol models
-under ``make model``, or by a run record in ``runs/``. All ten testbench runs
-pass on the RTL as built. The four model runs pass, and the two negative
-model runs fail as they must. The table below gives each failing case, its
-severity, the fix or the reason for none, the test or run that covers it and
-its result.
+``resets1``, ``resets2``, ``random1``, ``claim_latency``, ``reset_race``),
+by a run of the probed bench under ``make bench-probes``, by a run of the
+claim protocol models under ``make model``, or by a run record in
+``runs/``. All twelve testbench runs pass on the RTL as built. The five model
+runs pass, and the five negative model runs fail as they must. The table
+below gives each failing case, its severity, the fix or the reason for none,
+the test or run that covers it and its result.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +168,17 @@ its result.
        stage of its own, and the last stage holds saturation and the gate
        compare.
      - ``runs/placement_full_size.rst``: lane stage 2 at +0.506 ns placed at
-       the slow corner, worst clk_core slack +0.294 ns
-     - Run, met at placement. Not yet routed
+       the slow corner. ``runs/signoff_base_clean.rst``: no lane path among
+       the five worst, worst setup +0.449 ns in the claim unit
+     - Run, met at sign-off (run 9)
    * - M1
      - The clock root was planned at the die centre, which falls on a macro
        row.
      - minor
      - The root is placed in the control region beside the east spine.
-     - Clock tree synthesis
-     - Not run
+     - Clock tree synthesis. ``runs/signoff_base_clean.rst``: latency
+       2.459 ns, skew 0.355 ns, clock slew 65 ps
+     - Run, passed (run 9)
    * - M2
      - The east spine was given as 140 um, but the outline leaves about
        100 um between the tiles and the notch.
@@ -188,8 +193,10 @@ its result.
      - 1.05 ns on data and bit mask, 0.85 ns on the address, used for the
        hold-buffer count.
      - Hold repair after the clock tree. ``runs/placement_full_size.rst`` shows
-       the SRAM data inputs at -0.698 ns before repair
-     - Not run
+       the SRAM data inputs at -0.698 ns before repair.
+       ``runs/signoff_base_clean.rst``: worst hold +0.050 ns at the fast
+       corner, no SRAM input among the five worst
+     - Run, met (run 9)
    * - L1
      - The ECO's retry rule compares a displaced holder's next distance with
        half the gate. With the gate sampled at decode, each of the 16 queue

@@ -28,6 +28,7 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 6     (tree)    GDS                 +0.102    0.000    +0.058   25 (adj)  0      3.505            backend_first_route.rst
 7     d716d20   sign-off            ---       ---      ---      ---       3      ---              signoff_first_pass.rst
 8     cd9cc26   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_first_pass.rst
+9     4a59349   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_base_clean.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -53,3 +54,8 @@ Notes on the table:
   router's count.
 * Runs 7 and 8 are whole sign-off runs, with extracted timing over every
   mode and corner; their DRC is the kit's KLayout deck.
+* Run 9 is the whole sign-off of the base from a fresh clone with an empty
+  build folder: the flow to GDS with 4 threads, then sign-off with 10, in
+  24 min 39 s of wall time. It gives the same layout as run 8, since the RTL
+  and the flow are unchanged, and adds the claim latency run, the planted
+  faults of the own checks and the two new locked goals.

@@ -1,4 +1,5 @@
 name,figure,value
+tgs,bench_claim_latency_cycles,17
 tgs,bench_cluster_detection_interval_cycles,1.322
 tgs,bench_detection_interval_cycles,1
 tgs,bench_frame_done_latency_cycles,282

@@ -96,9 +96,19 @@ check-layout: gds
 # outside CI
 SIGNOFF_CORES ?= 12
 
+# Both revisions are built first, then signed off one after the other, and
+# a failure of the first still lets the second run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
-signoff: flow scan-shift check-floorplan check-power-sources
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+signoff: flow scan-shift check-floorplan check-power-sources eco-gds eco-scan-shift eco-check-floorplan \
+         views pin-order-check
+	@$(MAKE) --no-print-directory clock-leads
+	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/eco/final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # The README's test command: bench, coverage and mutants on the RTL
 test:
@@ -128,7 +138,9 @@ check-power-sources: pdn
 check-power-sources-built:
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
-ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift equiv-final early check-layout check-floorplan check-power-sources
+ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift equiv-final early check-layout check-floorplan \
+    check-power-sources views views-compare-fault pin-order-fault pin-order-check eco eco-bench eco-equiv \
+    eco-scan-shift eco-check-floorplan eco-check-layout
 
 # ----------------------------------------------------------------------------
 # Housekeeping

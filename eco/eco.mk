@@ -98,7 +98,11 @@ eco: eco-gds
 
 ECO_CONFIG := signoff/tgs_eco.toml
 
-.PHONY: eco-test eco-equiv eco-scan-shift eco-check-floorplan eco-check-layout eco-signoff
+.PHONY: eco-bench eco-test eco-equiv eco-scan-shift eco-check-floorplan eco-check-layout eco-signoff
+
+# The revision's bench alone, as CI runs it
+eco-bench: $(ECO_SRC)/patched
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco-bench
 
 # Bench, coverage and mutants on the patched RTL
 eco-test: $(ECO_SRC)/patched

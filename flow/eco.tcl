@@ -125,31 +125,36 @@ foreach register $eco_registers {
 # Places
 # ----------------------------------------------------------------------------
 
-# A new cell starts at the middle of the cells it connects to, over a few
-# rounds for cells that connect only to each other, and is then legalized
-# into free sites around that point.
+# A new cell starts at the middle of the drivers of its inputs and the loads
+# of its output, over a few rounds for cells that connect only to each other,
+# and is then legalized into free sites around that point. Nets of many pins
+# and the clock, reset and scan pins are left out, so that a long net does
+# not pull a cell away.
 set added_names [dict create]
 foreach inst $added {
   dict set added_names [$inst getName] 1
 }
-for {set round 0} {$round < 4} {incr round} {
+set placed [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  set moved {}
   foreach inst $added {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 40
+          || [[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} {
         continue
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+        if {$neighbour eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
           continue
         }
-        if {[dict exists $added_names [$neighbour getName]] && $round == 0} {
+        if {[dict exists $added_names [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} {
           continue
         }
-        if {[[$neighbour getMaster] isBlock] || [$net getITermCount] > 40} {
+        if {[[$neighbour getMaster] isBlock]} {
           continue
         }
         lassign [$neighbour getLocation] x y
@@ -161,7 +166,28 @@ for {set round 0} {$round < 4} {incr round} {
       $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       $inst setPlacementStatus PLACED
+      lappend moved [$inst getName]
     }
+  }
+  foreach name $moved {
+    dict set placed $name 1
+  }
+}
+# Cells that connect only to each other start at the middle of the others
+set xs {}
+set ys {}
+foreach inst $added {
+  if {[dict exists $placed [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+foreach inst $added {
+  if {![dict exists $placed [$inst getName]]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -61,6 +61,9 @@ $(SYNTH_DIR)/tgs.v: $(SYNTH_DIR)/inputs.sha256
 
 EQUIV_DIR ?= build/equiv
 
+# Two netlists compared register by register, with scan_en held at 0
+EQUIV_PAIR := tools/equiv_pair.sh
+
 # The stamp is written only after a proof, since the checker leaves its
 # report behind on a failure too.
 $(EQUIV_DIR)/synth/proved: $(SYNTH_DIR)/tgs.v tools/equiv.sh

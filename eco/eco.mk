@@ -41,9 +41,13 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-# Synthesis decides from its own content stamp, so the rule always asks it
+# Synthesis decides from its own content stamp, so the rule always asks it.
+# The make call that synthesizes has SYNTH_DIR set to this folder and takes
+# the synthesis rule itself.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)))
 $(ECO_SYNTH_DIR)/tgs.v: $(ECO_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/tgs.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 eco-synth: $(ECO_SYNTH_DIR)/tgs.v
 
@@ -54,12 +58,18 @@ eco-synth: $(ECO_SYNTH_DIR)/tgs.v
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_NETLIST   ?= $(ECO_SYNTH_DIR)/tgs.v
 
-$(ECO_PATCH_DIR)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/tgs.v $(ECO_BASE)/tgs.v scripts/eco_patch.py
+# Each round's edited netlist is checked register by register against the
+# patched synthesis, and inputs that differ are patched again.
+$(ECO_PATCH_DIR)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/tgs.v $(ECO_BASE)/tgs.v scripts/eco_patch.py \
+                            scripts/eco_rounds.py $(EQUIV_PAIR)
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --base $(SYNTH_DIR)/tgs.v --patched $(ECO_NETLIST) \
+	EQUIV="$(EQUIV) $(EQUIV_FLAGS)" THREADS=$(THREADS) python3 scripts/eco_rounds.py \
+	  --work $(@D)/rounds --check "$(EQUIV_PAIR) {out} {golden} {candidate}" -- \
+	  --base $(SYNTH_DIR)/tgs.v --patched $(ECO_NETLIST) \
 	  --routed $(ECO_BASE)/tgs.v --def $(ECO_BASE)/tgs.def --lef $(CELL_LEF) $(SRAM_LEFS) \
 	  --liberty $(firstword $(SLOW_LIBS)) --chains $(ECO_CHAINS) \
-	  --json $(@D)/patch.json --tcl $@ --report $(@D)/patch.rpt
+	  --json $(@D)/patch.json --tcl $@.new --report $(@D)/patch.rpt
+	@mv -f $@.new $@
 
 eco-patch: $(ECO_PATCH_DIR)/edits.tcl
 
@@ -108,10 +118,23 @@ eco-bench: $(ECO_SRC)/patched
 eco-test: $(ECO_SRC)/patched
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/eco-test
 
-# The routed revision against the patched RTL, in functional mode
+# The routed revision against the patched RTL in two proofs: the patched
+# synthesis against the patched RTL, then the routed revision against the
+# patched synthesis register by register, both with scan_en at 0 and without
+# the scan outputs. The routed revision keeps the base's structure outside
+# the change, which the synthesis of the patched RTL does not, so the direct
+# proof finds no relation between their registers.
 eco-equiv: $(ECO_DIR)/final/tgs.odb $(ECO_SYNTH_DIR)/tgs.v
-	@$(MAKE) --no-print-directory $(ECO_DIR)/equiv/final/proved EQUIV_DIR=$(ECO_DIR)/equiv \
-	  FINAL_NETLIST=$(ECO_DIR)/final/tgs.v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	@$(MAKE) --no-print-directory $(ECO_DIR)/equiv/synth/proved EQUIV_DIR=$(ECO_DIR)/equiv \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	@mkdir -p $(ECO_DIR)/equiv
+	@python3 scripts/strip_scan_outputs.py $(ECO_SYNTH_DIR)/tgs.v $(ECO_DIR)/equiv/synth_functional.v
+	@python3 scripts/strip_scan_outputs.py $(ECO_DIR)/final/tgs.v $(ECO_DIR)/equiv/final_functional.v
+	@echo "equivalence: routed revision against the patched synthesis, log in $(ECO_DIR)/equiv/final.log"
+	@EQUIV="$(EQUIV) $(EQUIV_FLAGS)" THREADS=$(THREADS) $(EQUIV_PAIR) $(ECO_DIR)/equiv/final \
+	  $(ECO_DIR)/equiv/synth_functional.v $(ECO_DIR)/equiv/final_functional.v \
+	  > $(ECO_DIR)/equiv/final.log 2>&1 || { tail -30 $(ECO_DIR)/equiv/final.log; exit 1; }
+	@head -3 $(ECO_DIR)/equiv/final.log
 
 # Shift through the chains of the revision, the new registers included
 eco-scan-shift: $(ECO_DIR)/final/tgs.odb

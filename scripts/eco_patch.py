@@ -209,6 +209,94 @@ class Signatures:
         return self.value[net]
 
 
+class Exact:
+    """Proofs that two nets of two netlists are equal for every value of the
+    register, port and macro outputs, by a SAT solver on their cones."""
+
+    def __init__(self, functions, conflicts):
+        from pysat.solvers import Solver
+        self.solver = Solver(name="cd19")
+        self.functions = functions
+        self.conflicts = conflicts
+        self.count = 0
+        self.shared = {}
+        self.literal = {}
+        self.tables = {}
+        self.false = self.new()
+        self.solver.add_clause([-self.false])
+        self.undecided = 0
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def table(self, master, pin, inputs):
+        key = (master, pin)
+        if key not in self.tables:
+            expression = self.functions[master][pin]
+            rows = []
+            for row in range(1 << len(inputs)):
+                values = {name: (row >> index) & 1 for index, name in enumerate(inputs)}
+                rows.append(eval(expression, {"__builtins__": {}}, values) & 1)
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def boundary(self, key):
+        if key not in self.shared:
+            self.shared[key] = self.new()
+        return self.shared[key]
+
+    def encode(self, netlist, net):
+        key = (id(netlist), net)
+        if key in self.literal:
+            return self.literal[key]
+        driver = netlist.driver.get(net)
+        if driver is None:
+            literal = self.false
+        elif driver[0] == "port":
+            literal = self.boundary(("port", driver[1]))
+        else:
+            name, pin = driver
+            master = netlist.masters[name]
+            pins = netlist.insts[name]
+            if REGISTER.match(master):
+                literal = self.boundary(("register", name))
+                literal = literal if pin == "Q" else -literal
+            elif CLOCK_GATE.match(master) or MACRO.match(master):
+                literal = self.boundary(("output", name, pin))
+            elif master in TIE:
+                literal = -self.false if TIE[master] else self.false
+            elif TRANSPARENT.match(master):
+                inputs = [p for p in pins if netlist.direction(master, p) == "input"]
+                literal = self.encode(netlist, pins[inputs[0]])
+            else:
+                inputs = sorted(p for p in pins if netlist.direction(master, p) == "input")
+                literals = [self.encode(netlist, pins[p]) for p in inputs]
+                literal = self.new()
+                for row, value in enumerate(self.table(master, pin, inputs)):
+                    clause = [-lit if (row >> index) & 1 else lit for index, lit in enumerate(literals)]
+                    clause.append(literal if value else -literal)
+                    self.solver.add_clause(clause)
+        self.literal[key] = literal
+        return literal
+
+    def equal(self, first, first_net, second, second_net):
+        a = self.encode(first, first_net)
+        b = self.encode(second, second_net)
+        if a == b:
+            return True
+        if a == -b:
+            return False
+        differ = self.new()
+        self.solver.add_clause([-differ, a, b])
+        self.solver.add_clause([-differ, -a, -b])
+        self.solver.conf_budget(self.conflicts)
+        answer = self.solver.solve_limited(assumptions=[differ])
+        if answer is None:
+            self.undecided += 1
+        return answer is False
+
+
 def telling(word):
     """A word that random patterns can tell from others: neither rare nor constant."""
     ones = bin(word).count("1")
@@ -257,6 +345,54 @@ def distance(a, b):
 # Patch
 # ----------------------------------------------------------------------------
 
+def verilog_name(name, ports):
+    if name in ports or re.match(r"^[A-Za-z_][\w$]*$", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_verilog(netlist, path, dropped):
+    """The netlist as flat structural Verilog, buses of macro pins joined.
+
+    Ports that start with dropped become plain wires."""
+    widths = collections.defaultdict(list)
+    for port in netlist.ports:
+        if port.startswith(dropped):
+            continue
+        match = re.match(r"^(\w+)\[(\d+)\]$", port)
+        if match:
+            widths[match.group(1)].append(int(match.group(2)))
+        else:
+            widths[port] = []
+    directions = {re.sub(r"\[\d+\]$", "", port): direction for port, direction in netlist.ports.items()}
+    ports = {port for port in netlist.ports if not port.startswith(dropped)}
+    lines = [f"module tgs({', '.join(widths)});"]
+    for name, bits in widths.items():
+        span = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        lines.append(f"  {directions[name]} {span}{name};")
+    nets = set()
+    for pins in netlist.insts.values():
+        nets.update(pins.values())
+    for net in sorted(nets - ports):
+        lines.append(f"  wire {verilog_name(net, ports)};")
+    for name, pins in netlist.insts.items():
+        buses = collections.defaultdict(dict)
+        singles = []
+        for pin, net in pins.items():
+            match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+            if match:
+                buses[match.group(1)][int(match.group(2))] = net
+            else:
+                singles.append((pin, net))
+        connections = [f".{pin}({verilog_name(net, ports)})" for pin, net in singles]
+        for pin, bits in buses.items():
+            joined = ", ".join(verilog_name(bits[bit], ports) for bit in sorted(bits, reverse=True))
+            connections.append(f".{pin}({{{joined}}})")
+        lines.append(f"  {netlist.masters[name]} {verilog_name(name, ports)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True, help="synthesized netlist of the frozen RTL")
@@ -268,8 +404,12 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chains of the frozen design")
     parser.add_argument("--scan-flop", default="sg13g2_sdfrbp_1")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--conflicts", type=int, default=200000, help="SAT budget of one proof")
     parser.add_argument("--inserted", default="scan_out",
                         help="output ports that the layout drives, left out of the compare")
+    parser.add_argument("--force", help="inputs, one instance/pin a line, taken as changed")
+    parser.add_argument("--strict", help="inputs, one instance/pin a line, whose cones are copied whole")
+    parser.add_argument("--result", help="the edited netlist, written as Verilog for the equivalence check")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True, help="the edits as Tcl lists for the layout stage")
     parser.add_argument("--report", required=True)
@@ -282,6 +422,7 @@ def main():
     places = read_places(args.def_file)
 
     functions = read_functions(args.liberty)
+    exact = Exact(functions, args.conflicts)
     base_values = Signatures(base, functions)
     patched_values = Signatures(patched, functions)
     routed_values = Signatures(routed, functions)
@@ -297,6 +438,17 @@ def main():
             changed.append(point)
         elif patched_values.of(net) != base_values.of(base_points[point]):
             changed.append(point)
+    def points(path):
+        found = set()
+        if path and pathlib.Path(path).exists():
+            for line in pathlib.Path(path).read_text().split():
+                name, pin = line.rsplit("/", 1)
+                found.add((name, pin))
+        return found
+
+    strict = points(args.strict)
+    forced = points(args.force) | strict
+    changed += sorted(point for point in forced if point not in changed)
     removed_registers = sorted(name for name, master in base.masters.items()
                                if REGISTER.match(master) and name not in patched.insts)
     if removed_registers:
@@ -333,8 +485,9 @@ def main():
         return sum(1 for name, _ in routed.loads.get(net, [])
                    if name == "port" or not IGNORED.match(routed.masters[name])) + extra_loads[net]
 
-    def routed_net(number, near):
-        candidates = by_number.get(number, [])
+    def routed_net(number, near, net):
+        candidates = [candidate for candidate in by_number.get(number, [])
+                      if exact.equal(patched, net, routed, candidate)]
         if not candidates:
             return None
 
@@ -357,7 +510,7 @@ def main():
         driver = patched.driver.get(net)
         found = None
         if telling(number) or (driver and driver[0] != "port" and patched.masters[driver[0]] in TIE):
-            found = routed_net(number, anchor)
+            found = routed_net(number, anchor, net)
         if driver and driver[0] != "port" and driver[0] in added_registers:
             found = None
         if found is not None:
@@ -389,6 +542,44 @@ def main():
                 extra_loads[connections[input_pin][1]] += 1
         new_cells[cell] = {"master": master, "pins": connections}
         return realized[net]
+
+    # A strict cone is copied whole from the patched netlist, down to register,
+    # port and macro outputs, which are the same nets in both netlists.
+    realized_strict = {}
+
+    def realize_strict(net):
+        if net in realized_strict:
+            return realized_strict[net]
+        driver = patched.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_patch: {net} has no driver in the patched netlist")
+        name, pin = driver
+        if name == "port":
+            realized_strict[net] = ("routed", pin)
+            return realized_strict[net]
+        master = patched.masters[name]
+        if name in added_registers:
+            realized_strict[net] = realize(net)
+            return realized_strict[net]
+        if REGISTER.match(master) or MACRO.match(master) or CLOCK_GATE.match(master):
+            realized_strict[net] = ("routed", routed.insts[name][pin])
+            return realized_strict[net]
+        pins = patched.insts[name]
+        inputs = [p for p in pins if patched.direction(master, p) == "input"]
+        if TRANSPARENT.match(master):
+            realized_strict[net] = realize_strict(pins[inputs[0]])
+            return realized_strict[net]
+        cell = "eco_exact" + plain(name)
+        output = "eco_exact_net" + plain(net)
+        realized_strict[net] = ("new", output)
+        new_nets.append(output)
+        connections = {pin: ("new", output)}
+        for input_pin in inputs:
+            connections[input_pin] = realize_strict(pins[input_pin])
+            if connections[input_pin][0] == "routed":
+                extra_loads[connections[input_pin][1]] += 1
+        new_cells[cell] = {"master": master, "pins": connections}
+        return realized_strict[net]
 
     # Each changed input is mended as close to it as the routed logic allows:
     # a routed gate that feeds only the mended pin and has the function of
@@ -422,8 +613,14 @@ def main():
 
     def mend(instance, pin, target):
         """Make the routed pin instance/pin carry the patched net target."""
+        if (instance, pin) in strict:
+            source = realize_strict(target)
+            rewires[(instance, pin)] = source
+            if source[0] == "routed":
+                extra_loads[source[1]] += 1
+            return
         current = routed.insts[instance][pin]
-        if routed_values.of(current) == patched_values.of(target):
+        if routed_values.of(current) == patched_values.of(target) and exact.equal(patched, target, routed, current):
             return
         gate = single_load_driver(current)
         driver = patched_gate(target)
@@ -457,6 +654,8 @@ def main():
                 if upstream == "port" or not TRANSPARENT.match(routed.masters[upstream]):
                     break
                 buffer_name = upstream
+            if (name, pin) in strict:
+                strict.add((buffer_name, "A"))
             mend(buffer_name, "A", pin)
         else:
             mend(name, pin, patched.insts[name][pin])
@@ -471,7 +670,7 @@ def main():
             new_nets.append(realized[q_net][1])
         register = {"instance": name, "master": args.scan_flop, "Q": realized[q_net]}
         for pin in ("D", "RESET_B"):
-            register[pin] = realize(pins[pin])
+            register[pin] = realize_strict(pins[pin]) if (name, pin) in strict else realize(pins[pin])
             if register[pin][0] == "routed":
                 extra_loads[register[pin][1]] += 1
         registers.append(register)
@@ -489,7 +688,7 @@ def main():
         result.masters[name] = cell["master"]
     for register in registers:
         result.insts[register["instance"]] = {"D": register["D"][1], "RESET_B": register["RESET_B"][1],
-                                              "Q": register["Q"][1]}
+                                              "Q": register["Q"][1], "CLK": "clk_core"}
         result.masters[register["instance"]] = "sg13g2_dfrbpq_1"
     result.connect()
 
@@ -540,6 +739,8 @@ def main():
             wrong.append(f"{name}/{pin}")
     if wrong:
         raise SystemExit(f"eco_patch: {len(wrong)} inputs differ after the edits, first {wrong[:5]}")
+    if args.result:
+        write_verilog(result, args.result, args.inserted)
     rewires = [{"instance": instance, "pin": pin, "net": source} for (instance, pin), source in rewires.items()]
 
     # Scan chain: the link between two flops nearest the new registers

@@ -13,6 +13,8 @@ def main():
 
     # Port list entry and declaration; the drivers stay on a plain wire
     text, listed = re.subn(r"\n\s*scan_out,", "", text, count=1)
+    if not listed:
+        text, listed = re.subn(r",\s*scan_out\s*\)", ")", text, count=1)
     text, declared = re.subn(r"\boutput\s+\[7:0\]\s+scan_out;", "wire [7:0] scan_out;", text, count=1)
     if listed != 1 or declared != 1:
         sys.exit(f"{source}: scan_out port not found as expected")

@@ -17,7 +17,8 @@ its next kept candidate from a 16-entry retry queue. A detection with no
 candidate left leaves with an unassociated record. At the end of the frame the
 unit reads the table out in track order, one association for each valid
 entry, and clears it. In revision 1 a displaced holder retries only a next
-candidate within half the gate (section 3.3).
+candidate within half the gate. Otherwise its retry issues as a leave, a
+claim that is forced to lose (section 3.3).
 
 The association rule, the output room rule and the retry queue rule are those
 of the interface specification, sections 7.2 to 7.4. This section gives the
@@ -69,9 +70,9 @@ Port                      Dir    Use
 ``side_record[47:0]``     out    The record
 ``side_grant``            in     The side record is written at this edge
 ``release_inc``           out    One clock for each holding entry released
-``displaced_inc``         out    One clock for each displaced holder that leaves at the
-                                 retry limit, loaded at edge 16 with the decision
-                                 register (revision 1)
+``displaced_inc``         out    One clock for each leave at the retry limit, loaded at
+                                 edge 16 of the leave with the decision register
+                                 (revision 1)
 ``queue_used[4:0]``       out    Retry queue entries not free
 ========================  =====  ===========================================================
 
@@ -134,48 +135,84 @@ Each claim ends in exactly one of the cases below, decided at cycle 16.
 Case                                        Action
 ==========================================  =============================================
 X wins an empty track                       X holds, its entry (if any) becomes holding
-X wins over H, H has a holding entry        X holds, the entry of H becomes waiting
-X wins over H, H fails the retry limit      Revision 1 only: X holds, H leaves
-                                            (unassociated record), the entry of H is freed,
-                                            ``displaced_inc`` pulses
+X wins over H, H has a holding entry        X holds, the entry of H becomes waiting (in
+                                            revision 1 also marked displaced)
 X wins over H, H has no entry               X holds, H leaves (unassociated record)
 X loses and has an entry                    The entry of X becomes waiting
 X loses and has no entry                    X leaves (unassociated record)
+X is a leave at the retry limit             Revision 1 only: no write, X leaves
+                                            (unassociated record), ``displaced_inc`` is
+                                            loaded
 ==========================================  =============================================
 
-H fails the retry limit when it has a holding entry whose next distance d2
-gives ``2 * d2 > gate``. In revision 1 the second case therefore applies only
-when ``2 * d2 <= gate``. A claim produces at most one record, at the decision
-register, which ``tgs_out`` writes at the next edge without a handshake.
+A claim produces at most one record, at the decision register, which
+``tgs_out`` writes at the next edge without a handshake.
 
 3.3 Retry limit
 ---------------
 
 The retry limit of revision 1 (interface specification, section 11.1) is
-part of the decision of the claim X that displaces H. It must be decided at
-cycle 16, in the same clock as the compare, the forwarding select and the
-holder lookup of revision 0, so that it adds no stage and the claim latency
-stays 17 clocks. Its operands are the next distance of the holder's entry and
-``gate_active``. Both are fixed while the entry is holding, because an
-entry's distances change only when it issues a retry and the gate changes
-only at the entry to DETECT. The logic that meets this is left to the RTL.
+applied when the displaced holder's entry comes up for its retry, by the
+retry select of section 4.2. The displacement itself at cycle 16 is that of
+revision 0, and the compare, forwarding and holder lookup of cycle 16 are
+not changed.
 
-The requirements estimate the change at about 100 gates and 8 flops. The
-limit needs the holder's next distance out of 16 entries and a 16-bit
-compare with half the gate, which is about three times that estimate in
-gates (an estimate made before synthesis of the patched RTL).
+Each queue entry has a displaced flag. It is set at edge 16 when a
+displacement makes the entry waiting, and cleared when the entry issues its
+retry and by ``clear_start``, ``readout_start`` and reset. The flag is
+therefore only ever set on a waiting entry, and an entry that waits because
+its own claim lost has it clear.
 
-A holder that leaves at the limit is handled like a holder with no entry. Its
-unassociated record is loaded into the decision register at edge 16, in the
-output entry that X reserved at issue, so the output room rule does not
-change. Its entry becomes free at edge 16 instead of waiting.
-``displaced_inc`` is a flop of the claim unit loaded at edge 16 with the
-decision register, as ``release_inc`` is loaded with the issue, and
-``tgs_csr`` counts it into the 8-bit DISPLACED counter at edge 17. Revision 1
-therefore adds 9 flops, one more than the estimate. A release at issue and
-the displacement of the same holder on one edge keep the rule of section 5:
-the release takes precedence, the holder leaves without the limit and is
-not counted.
+A retry issues from the lowest waiting entry, in a clock with no new claim
+ready, under the output room rule. When the entry's flag is set and its next
+distance gives ``2 * d2 > gate_active``, the retry issues as a leave (equal
+values retry). A leave issues with no entry, whatever candidates the entry
+keeps, so the entry is freed at the issue edge, and a leave bit goes with it
+through cycles 13 to 15. The table is read at cycle 14 as for any claim, but
+at cycle 16 the leave loses without a compare. It writes nothing, displaces
+no holder and is no forwarding source for the claims behind it. The decision
+register takes its unassociated record as for "X loses and has no entry", in
+the output entry that its issue reserved, so the output room rule does not
+change. ``displaced_inc`` is a flop loaded at edge 16 with the decision
+register of the leave, and ``tgs_csr`` counts it into the 8-bit DISPLACED
+counter at edge 17. A retry within the limit issues as in revision 0 and
+clears the flag, and if it wins and is displaced again the flag is set
+again.
+
+The compare takes the distance that the retry select already reads for the
+issue register (``retry_d2``) and ``gate_active``, which is fixed from the
+entry to DETECT to the end of the frame. It lies in the issue cycle, after
+the retry select, and decides the issue register's has-entry bit and the
+next state of the selected entry. Cycle 16 gains only the leave bit as a
+select on the write enable, the record and the queue update.
+
+The flops that revision 1 adds are listed in the table below. With the
+flag updates, the flag select, the 16-bit compare and the changes at cycle
+16, the logic is estimated at about 100 to 150 gates, before synthesis of
+the patched RTL.
+
+==============================================  =====
+Item                                            Flops
+==============================================  =====
+Displaced flags, one for each queue entry       16
+Leave bit, cycles 13 to 15                      3
+``displaced_inc``                               1
+DISPLACED counter in ``tgs_csr``                8
+Total                                           28
+==============================================  =====
+
+The requirements estimate about 100 gates and 8 flops. The flags and the
+leave bit are the price of deciding at issue. Deciding the limit in the
+displacing claim's compare needs the holder's next distance, selected from
+16 entries by the holder lookup, and a 16-bit compare in cycle 16, which
+already holds the slowest compare of the unit. Results prepared for each
+entry before cycle 16 avoid that path, but need a compare or a result flop
+for every entry and did not fit the limit of 400 cells added or moved in the
+physical ECO.
+
+A release at issue and the displacement of the same holder on one edge keep
+the rule of section 5: the release takes precedence, the holder leaves
+without the limit and is not counted.
 
 3.4 Spacing for the reference result
 ------------------------------------
@@ -186,13 +223,20 @@ it creates issues at edge t + 4 at the earliest, in a clock with no new
 claim ready. A detection that enters the lanes at edge i issues its first
 claim at edge i + 12 when nothing waits ahead of it (i + 13 at L = 6), so a
 cascade of s claims issues its last claim at i + 4s + 8 and decides it at
-i + 4s + 11. A later detection that enters the lanes at edge i' issues behind
-that last claim when i' >= i + 4s - 3. Its issue uses the entry states
+i + 4s + 11. A leave at the limit is a retry like any other and counts in
+s. A later detection that enters the lanes at edge i' issues behind that
+last claim when i' >= i + 4s - 3. Its issue uses the entry states
 registered one edge earlier, which include the last decision only when
 i' >= i + 4s. That is needed when an entry can be released, because the
 oldest holding entry may be the very holder that the last claim displaces.
 A cascade of one claim has no retry to overtake, so without releases it
-needs no spacing at all.
+needs no spacing at all. Neither does a cascade of one claim followed by a
+leave, as long as every cascade of the frame is of these two kinds, because
+the leave does not use the table and such a frame has no other retry. In
+any other frame the leave must issue before the next detection's first
+claim, since it could otherwise take a retry slot from that detection's
+cascade, and it counts in s. The bound of 33 claims for a cascade includes
+the leaves, because a leave uses up one of the entry's two retries.
 
 The interface specification states the spacing at acceptance, which is one
 clock before lane entry only when nothing holds the detection in the input.
@@ -205,8 +249,8 @@ The cases that hold it are these.
   the second enters the lanes at a + 5. If it has a cascade of two and a
   third detection is accepted at a + 8, the third's first claim and the
   second's retry fall due at one edge. The new claim goes first, and the
-  retry then displaces the third detection, which leaves at the limit when
-  its next candidate is beyond it.
+  retry then displaces the third detection, which leaves at its retry when
+  its next candidate is beyond the limit.
 * At L = 6 a detection waits while the one before it takes its second lane
   clock. Behind the two-entry input buffer, a detection accepted one clock
   after two others enters the lanes two clocks late.
@@ -249,7 +293,9 @@ The head of the issue FIFO is served as follows.
 * A head with candidates issues its first candidate when there is room and,
   if it keeps more than one candidate, an entry can be reserved.
 * A retry issues only when no new claim issues in that clock. The lowest
-  numbered waiting entry retries.
+  numbered waiting entry retries. In revision 1 it issues as a leave when
+  its displaced flag is set and its next distance fails the limit
+  (section 3.3).
 
 A head that cannot reserve an entry is not ready, so waiting entries retry in
 those clocks. Every retry uses up a candidate, so this cannot deadlock.
@@ -282,8 +328,10 @@ The rules are these.
   120 bits, reset to the order of entry numbers.
 * A displaced holder is found by its detection number among the holding
   entries. Numbers are unique within a frame.
-* In revision 1 a displaced holder whose next distance fails the retry limit
-  frees its entry at edge 16 (section 3.3).
+* In revision 1 a displaced holder's entry waits like any other until its
+  retry issues. A retry that issues as a leave frees the entry at issue
+  (section 3.3). Until then the entry is not free, and a new claim may
+  release the oldest holding entry instead.
 * ``readout_start`` and ``clear_start`` free every entry.
 
 A release at issue and a displacement of the same holder at cycle 16 can fall
@@ -327,9 +375,10 @@ Each kept candidate after the first carries a within-limit bit for the retry
 limit of revision 1, chosen freely when the detection arrives, except that a
 distance of 0 is within half of any gate. The first candidate's bit is never
 read, because it can never be a next candidate. The queue step that takes a
-displacement frees the holder's entry and sends its leave message when the
-holder's next candidate is not within. A constant selects revision 0, in
-which every candidate is within.
+displacement makes the holder's entry wait and marks it displaced. When a
+marked entry retries a candidate that is not within, it frees the entry and
+sends a forced message, which the table answers with a loss without a
+compare. A constant selects revision 0, in which every candidate is within.
 
 7.2 Pipeline model
 ------------------
@@ -342,9 +391,9 @@ address written at the same edge gives no data, and the model fails if the
 compare uses it. The ranking output presents a detection or nothing in each
 clock, and the output FIFO passes a record on or not, so all timings are
 explored. The kept candidates carry the within-limit bit of the message
-model, and the compare at cycle 16 applies the limit: a displaced holder
-whose next candidate is not within leaves with the record of the decision,
-and its entry is freed at the same edge.
+model, and each entry a displaced flag. A retry of a flagged entry whose
+next candidate is not within issues as a leave, frees its entry at issue,
+and loses at cycle 16 with its own record.
 
 7.3 Properties
 --------------
@@ -383,13 +432,13 @@ with four threads. Every run ended within the five minutes.
 ==============================  ================================================  ==========  ===================
 Run                             Sizes and inputs                                  States      Result
 ==============================  ================================================  ==========  ===================
-messages                        2 tracks, 4 detections, 2 entries, d2 0 and 1,    2,838,040   pass, 28 s
+messages                        2 tracks, 4 detections, 2 entries, d2 0 and 1,    3,046,040   pass, 30 s
                                 within-limit bits
-messages_revision0              As above, d2 0 to 2, every candidate within       7,338,250   pass, 101 s
-pipeline_all                    2 tracks, 4 detections, 2 entries, FIFO 2,        4,778,059   pass, 198 s
+messages_revision0              As above, d2 0 to 2, every candidate within       7,338,250   pass, 100 s
+pipeline_all                    2 tracks, 4 detections, 2 entries, FIFO 2,        4,868,813   pass, 196 s
                                 output 6, d2 0 and 1, every kept list and
                                 within-limit bit
-pipeline_r2                     As above, detections 0 and 3 fixed as in R2,      114,987     pass, 6 s
+pipeline_r2                     As above, detections 0 and 3 fixed as in R2,      115,480     pass, 6 s
                                 d2 0 to 2
 pipeline_r3                     5 detections fixed as in R3                       11,095      pass, 1 s
 messages_unordered              Responses to the queue in any order               ---         fails (7.6)
@@ -397,8 +446,8 @@ messages_limit_inverted         messages with the limit's outcome inverted      
 pipeline_r2_two_forwards        R2 with two forwarded decisions                   ---         fails (7.6)
 pipeline_release_unmasked       pipeline_all with the lookup mask of section 5    ---         fails (7.6)
                                 removed
-pipeline_limit_keeps_entry      pipeline_all with the entry of a holder that      ---         fails (7.6)
-                                leaves at the limit kept
+pipeline_limit_keeps_entry      pipeline_all with the entry of a leave kept in    ---         fails (7.6)
+                                flight
 ==============================  ================================================  ==========  ===================
 
 R3 is scaled to the model: one holding and one waiting entry in a two-entry
@@ -409,7 +458,10 @@ candidate left. A release is reachable in that run.
 -----------------------------
 
 The models have two tracks, so a kept list holds at most two candidates, and
-only the second candidate can meet the retry limit. The within-limit bit is
+only the second candidate can meet the retry limit. Every retry of a
+displaced holder is then of its last candidate and frees its entry at issue
+in any case, so the models do not show a leave whose entry keeps a third
+candidate. The negative run keeps the entry of a leave in flight instead. The within-limit bit is
 free for every candidate whose distance is not 0, so the runs cover every
 gate and also patterns that no single gate gives. To stay within five
 minutes with the bit, the message model and the general pipeline run use two
@@ -452,13 +504,14 @@ detection 3, and never leaves. The negative run ``pipeline_release_unmasked``
 finds it again with the within-limit bits in, with detections 2 and 3 one
 clock earlier.
 
-The negative run ``pipeline_limit_keeps_entry`` keeps the entry of a holder
-that leaves at the limit. It fails on ranked detections at clocks 0 (track
-1, d2 0), 1 (tracks 0 and 1, d2 1 and 1, the second not within) and 2 (track
-0, d2 0): detection 2 displaces 1, which leaves while its entry stays holding.
-The entry is therefore freed at the decision (section 3.3). The negative run
-``messages_limit_inverted`` lets a holder leave when its next candidate is
-within the limit, and fails the limit property at readout.
+The negative run ``pipeline_limit_keeps_entry`` keeps the entry of a leave
+in flight. It fails on ranked detections at clocks 0 (track 0, d2 1), 1
+(tracks 0 and 1, d2 0 and 1, the second not within), 2 (tracks 1 and 0, d2
+1 and 1, the second not within) and 3 (track 1, d2 0): detection 3
+displaces 2, whose retry issues as a leave while its entry stays in flight.
+The entry is therefore freed at the issue of the leave (section 3.3). The negative run ``messages_limit_inverted`` lets a displaced
+holder leave when its next candidate is within the limit, and fails the
+limit property at readout.
 
 8. Decisions
 ============
@@ -486,7 +539,8 @@ The points below were settled in writing the models and the RTL.
   that the tracker reads together after the frame-done record.
 * The retry limit compares ``2 * d2`` with the 16-bit gate. This equals
   ``d2 <= gate[15:1]``, so the lowest gate bit takes no part in the decision.
-* The limit is decided with the displacement, not when the holder's retry
-  would issue. The holder's record then comes from the claim that already
-  reserved its output entry, and no waiting entry is created for it, so DRAIN
-  does not wait for it.
+* The limit is decided when the displaced holder's retry issues, not in the
+  compare of the displacing claim. Cycle 16 then keeps the timing of
+  revision 0, and the retry select already reads the distance to compare.
+  The leave costs a claim slot and an output entry reservation, and the
+  holder's entry stays in use until the leave issues.

@@ -14,7 +14,7 @@ alone, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 are serious and M1 to M3 minor. Rows L1 to L4 are cases
 found in later work on the architecture and reviewed in the same way. Rows
 L5 to L9 come from the review of the functional revision's specification,
-made before its RTL patch was written. The fixes are part of the
+made before its RTL patch was written, and row L10 from its implementation. The fixes are part of the
 Track-Gated Detection Selector Specification, the TGS Interface
 Specification and the TGS Claim Unit Specification.
 
@@ -251,8 +251,8 @@ the test or run that covers it and its result.
        a + 1, its read-back at a + 2, detection 1 at a + 3 (A at 0, B at
        4.0), detection 2 at a + 8 (B at 4.0, C at 9.0). The read waits a
        clock after the write, so detection 1 claims a clock late, detection
-       2 takes B first, is displaced by detection 1's retry and leaves
-       (DISPLACED 1) instead of taking C. At L = 6 the input buffer alone
+       2 takes B first, is displaced by detection 1's retry and leaves at
+       its next retry (DISPLACED 1) instead of taking C. At L = 6 the input buffer alone
        delays a detection.
      - major
      - No register packet between the first and the last detection of a
@@ -270,21 +270,21 @@ the test or run that covers it and its result.
        from 16 entries and comparing it is about three times the
        requirements' estimate of about 100 gates and 8 flops.
      - major
-     - The specification states the requirement (decided at cycle 16 in the
-       clock of the compare, no added stage, latency 17) and leaves the
-       structure to the RTL. It records the estimate and the scale of about
-       three times it.
-     - Synthesis, equivalence and timing of the revision 1 netlist
-     - Not run
+     - The specification stated the requirement (decided at cycle 16 in the
+       clock of the compare, no added stage, latency 17) and left the
+       structure to the RTL. Superseded by L10, which moves the decision to
+       the issue of the holder's retry.
+     - See L10
+     - See L10
    * - L7
      - ``displaced_inc`` was described as registered from the decision,
        which reads as a flop behind the decision register. It is loaded at
-       edge 16 with the decision register and counted at edge 17, so the
-       revision adds 9 flops, not the 8 estimated.
+       edge 16 with the decision register and counted at edge 17.
      - minor
      - The claim unit specification (ports and section 3.3) and the
-       interface specification (section 11.2) give the flop, its edges and
-       the count of 9.
+       interface specification (section 11.3) give the flop and its edges.
+       Since L10 it is loaded with the decision of the leave, and section
+       3.3 of the claim unit specification counts 28 added flops.
      - Equivalence of the revision 1 netlist with the patched RTL, and its
        flop count
      - Not run
@@ -306,12 +306,33 @@ the test or run that covers it and its result.
        that meets a release, a reservation or a forwarded decision was not
        checked.
      - minor
-     - A within-limit bit on each kept candidate of both models. A displaced
-       holder whose next candidate is not within leaves, and its entry is
-       freed at the decision. The message model uses two distances to stay
-       within five minutes, and a revision 0 run keeps three.
+     - A within-limit bit on each kept candidate of both models. Since L10
+       a displaced holder's entry waits with a displaced flag, and its retry
+       leaves when its next candidate is not within, freeing the entry at
+       issue. The message model uses two distances to stay within five
+       minutes, and a revision 0 run keeps three.
      - ``make model``: ``messages``, ``messages_revision0``,
        ``pipeline_all``, ``pipeline_r2``, ``pipeline_r3``, and the negative
        runs, among them ``messages_limit_inverted``,
        ``pipeline_release_unmasked`` and ``pipeline_limit_keeps_entry``
      - Run, passed. The five negative runs fail as they must
+   * - L10
+     - The retry limit decided at cycle 16, in the compare of the
+       displacing claim, could not be built within the ECO. Selecting the
+       holder's next distance at cycle 16 missed clk_core by 1.7 to 2.4 ns.
+       Results prepared for each entry took 74 flops and, after timing
+       repair, about 750 cells added, against the limit of 400 cells added
+       or moved (trial implementation of the patch, no run record kept).
+     - major
+     - The limit is applied when the displaced holder's retry issues, by
+       the existing retry select. A displaced flag for each queue entry
+       marks the holder. A retry beyond the limit issues as a claim that is
+       forced to lose, frees its entry at issue and gives the record at
+       cycle 16. The leave counts in the cascade of the spacing rule
+       (interface specification, sections 11.2 and 11.4, claim unit
+       specification, section 3.3).
+     - Synthesis, ECO cell count and timing of the revision 1 netlist.
+       ``tests/test_model.py``, ``make model``, revision 1 bench case
+       ``limit_release`` (gaps 4 and 5)
+     - Synthesis, cell count and timing not run. Model tests and model
+       runs passed. ``limit_release`` not yet run on the revision 1 RTL

@@ -250,7 +250,7 @@ While the retry queue never runs short (section 7.4), the associations of a
 frame are therefore the detection-proposing stable matching of the kept
 candidate lists, whatever the order of processing. This is what the reference
 model computes for revision 0. It does not hold for revision 1, whose result
-can depend on the order of processing (section 11.3).
+can depend on the order of processing (section 11.4).
 
 7.3 Output room
 ---------------
@@ -261,7 +261,9 @@ other source (a detection that passes no gate, a status reply, a cell overflow,
 an association during READOUT, a frame-done record) is written only while the
 free entries exceed the reserved ones by at least two. A claim issues under the
 same condition. No record is ever lost, and backpressure on ``out_ready``
-stops the detection stream instead.
+stops the detection stream instead. A leave at the retry limit of revision 1
+issues as a claim (section 11.1), so it reserves its entry in the same way
+and the rule is the same in both revisions.
 
 7.4 Retry queue
 ---------------
@@ -318,7 +320,7 @@ clocks                                              one that ranks first holds t
 A retry and a new claim on one track                Issue order decides which claim is compared first; the final
                                                     holder is the one that ranks first either way. In revision 1
                                                     the order can also decide whether a displaced holder retries
-                                                    at all (section 11.3).
+                                                    at all (section 11.4).
 A track loaded into a full cell                     Not stored; OVERFLOW increments; a cell overflow record leaves
 Configuration write during a frame                  Acts in stream order; GATE takes effect at the next DETECT
 GATE write, RELEASES or DISPLACED read in the       Order free (section 7.5)
@@ -402,7 +404,8 @@ next kept candidate only if that candidate's distance d2 meets
 compare is exact in integers and is therefore the same as
 ``d2 <= floor(gate / 2)``: an odd gate 2k + 1 limits like the even gate 2k,
 and a distance of k + 1 leaves under both. When the compare fails, H leaves
-with an unassociated record, its entry is freed, and DISPLACED increments.
+at its retry (section 11.2) with an unassociated record, its entry is
+freed, and DISPLACED increments.
 
 No other retry is limited. The outcomes of the two revisions are compared in
 the table below, where d2 is the distance of the detection's next kept
@@ -424,12 +427,34 @@ other. If it loses that retry it goes on to its next candidate without a
 limit. If it wins and is displaced again, the limit applies again to its
 next candidate.
 
-A leave at the limit is decided by the claim that displaces H and produces
-the one unassociated record that this claim has reserved (section 7.3).
+11.2 Timing of a leave
+----------------------
+
+The displacement of H is handled as in revision 0: its entry becomes
+waiting. The limit is applied when that entry is selected for its retry,
+which happens as for any waiting entry (section 7.4), in a clock with no new
+claim ready and under the output room rule (section 7.3). A retry that fails
+the limit issues as a claim that is forced to lose. It does not use the
+claim table, so it neither changes a holder nor displaces one. H's entry is
+freed at that issue, and the claim produces H's unassociated record in the
+output entry that it reserved.
+
+A leave at the limit therefore has the consequences listed below.
+
+* It takes one claim slot. Its record enters the output FIFO four edges
+  after the leave issues, and so at the earliest eight edges after the
+  displacing claim issues, four later than the record of a displaced holder
+  with no entry.
+* DRAIN waits for it like any retry, so the record leaves before the
+  associations of the frame, as section 6.1 requires.
+* Until the leave issues, H's entry is in use and counts in STATUS. A new
+  claim that needs an entry in that time may find none free and release the
+  oldest holding entry, as in revision 0, and RELEASES counts it.
+
 Every detection of a frame still leaves exactly once or holds one track, and
 the record rules of sections 6.1 and 7.3 hold unchanged.
 
-11.2 DISPLACED register
+11.3 DISPLACED register
 -----------------------
 
 DISPLACED (section 9) counts the leaves at the retry limit in the current
@@ -441,11 +466,12 @@ core reset sets it to 0. A read returns the normal status reply. A write is
 ignored. The value is final once the frame-done record has left, until the
 next entry to DETECT.
 
-DISPLACED is an 8-bit counter in the register unit. It counts a one-clock
-increment that the claim unit loads together with the decision of the
-displacing claim, so revision 1 adds nine flops to the block.
+DISPLACED is an 8-bit counter in the register unit. The claim unit loads a
+one-clock increment together with the decision of the leave, and the
+register unit counts it at the next edge, so a leave that issues at edge t
+is counted at edge t + 4.
 
-11.3 Order of processing
+11.4 Order of processing
 ------------------------
 
 In revision 1 the result of a frame can depend on the order in which the
@@ -454,15 +480,15 @@ keep tracks A, B and C at distances 0, 4.0 and 9.0 under a gate of 14.0. In
 arrival order the second and third detections lose A, the second takes B,
 and the third loses B and retries C, which it takes. If the third
 detection's retry of B comes before the second's, the third holds B, is
-displaced from it by the second (equal distance, lower number), and leaves,
-because 9.0 exceeds half the gate. The order of retries depends on the
+displaced from it by the second (equal distance, lower number), and leaves
+at its next retry, because 9.0 exceeds half the gate. The order of retries depends on the
 clocks between detections, on register packets between them, on output
 backpressure and on which queue entries are free.
 
 The reference result of revision 1 takes the detections one at a time in
 arrival order. The first claim of each detection and every retry that it
 causes in turn, its cascade of s claims, are finished before the next
-detection claims. The block gives this result when all of the conditions
+detection claims. A leave at the limit is a retry and counts in s. The block gives this result when all of the conditions
 below hold from the first detection of a frame to its frame end.
 
 * ``out_ready`` is 1.
@@ -478,21 +504,23 @@ below hold from the first detection of a frame to its frame end.
   detection with a gated candidate.
 
 A detection that passes no gate has s = 0. A cascade is one claim when that
-claim causes no retry: it wins a free track, displaces a holder that leaves,
-or loses with no candidate left. A frame of at most 16 claiming detections
-whose cascades are all single claims therefore gives the reference result at
-any rate, under any backpressure and with register packets anywhere. A
-cascade has at most 33 claims (the first claim and two retries for each of
-the 16 entries), so a spacing of 133 clocks covers every frame. The reference
+claim causes no retry: it wins a free track, displaces a holder with no
+entry, or loses with no candidate left. A leave neither reads nor writes the
+claim table. A frame of at most 16 claiming detections, in which every
+cascade is one claim or one claim followed by a leave, therefore gives the
+reference result at any rate, under any backpressure and with register
+packets anywhere. A cascade has at most 33 claims (the first claim and two
+retries for each of the 16 entries, leaves included), so a spacing of 133
+clocks covers every frame. The reference
 model gives s for each detection. The spacings keep one clock beyond the
 claim pipeline's own need, which is derived in the claim unit specification,
 section 3.4.
 
-11.4 Checks in dense traffic
+11.5 Checks in dense traffic
 ----------------------------
 
 A frame of revision 1 is compared record for record when it meets the
-spacing of section 11.3, when every order of claims gives one result, or when
+spacing of section 11.4, when every order of claims gives one result, or when
 the limit cannot act in any order. The limit cannot act when no detection
 keeps a candidate with ``2 * d2 > gate`` right after a candidate on which
 another detection ranks before it. Such a frame has the result of revision 0
@@ -512,6 +540,6 @@ value of 0 does not make such a frame exact in revision 1.
   by a detection that ranks before it.
 * DISPLACED is at most the number of unassociated detections that kept a
   second or third candidate with ``2 * d2 > gate``, up to 255.
-* Inside the block, DISPLACED equals the number of displaced holders that
-  left at the limit in the frame, up to 255. An assertion on the claim unit
-  can check this against its own decisions.
+* Inside the block, DISPLACED equals the number of leaves at the limit in
+  the frame, up to 255. An assertion on the claim unit can check this
+  against its own decisions.

@@ -314,6 +314,8 @@ class ClaimSequence:
         self.stamp = 0
         self.unassociated = set()
         self.cascades = []
+        self.leaves = []
+        self.leaving = None
         self.displaced = 0
         self.releases = 0
 
@@ -324,6 +326,7 @@ class ClaimSequence:
         if not kept:
             self.unassociated.add(number)
             self.cascades.append(0)
+            self.leaves.append(0)
             return 0
         if len(kept) > 1:
             if len(self.reserved) >= self.entries:
@@ -333,12 +336,27 @@ class ClaimSequence:
             self.reserved[number] = self.stamp
             self.stamp += 1
         claims = 0
+        leaves = 0
         proposer = number
         while proposer is not None:
             claims += 1
-            proposer = self._claim(proposer)
+            if proposer == self.leaving:
+                leaves += 1
+                proposer = self._leave(proposer)
+            else:
+                proposer = self._claim(proposer)
         self.cascades.append(claims)
+        self.leaves.append(leaves)
         return claims
+
+    def _leave(self, proposer):
+        """The retry of a holder beyond the limit, a claim that is forced to lose."""
+        self.leaving = None
+        self.position[proposer] += 1
+        del self.reserved[proposer]
+        self.unassociated.add(proposer)
+        self.displaced += 1
+        return None
 
     def _claim(self, proposer):
         """One claim; returns the detection that must retry next, if any."""
@@ -361,10 +379,8 @@ class ClaimSequence:
             return None
         next_d2 = self.kept[displaced][self.position[displaced]][1]
         if self.revision >= REVISION_ECO and not retries_within_half_gate(next_d2, self.gate):
-            del self.reserved[displaced]
-            self.unassociated.add(displaced)
-            self.displaced += 1
-            return None
+            # it waits like any displaced holder, and its retry issues as the leave
+            self.leaving = displaced
         return displaced
 
     def result(self):
@@ -372,7 +388,7 @@ class ClaimSequence:
 
 
 def spaced_claims(gaps, cascades, releases_possible, lanes=LANES_RESET,
-                  registers_inside=False):
+                  registers_inside=False, leaves=None):
     """Each detection claims only after every earlier cascade.
 
     A cascade of s claims issues its last claim 4 (s - 1) clocks after its
@@ -384,10 +400,17 @@ def spaced_claims(gaps, cascades, releases_possible, lanes=LANES_RESET,
     to the lanes in one clock, so no detection may follow the one before it
     sooner than 12 / L clocks, and no register packet may come between two
     detections.
+
+    A leave at the limit is a claim of its cascade. When it is the only
+    retry of every cascade and no entry can be released, the table still
+    sees the first claims alone and in arrival order, because a leave
+    neither reads nor writes it.
     """
-    longest = max(cascades, default=0)
+    if leaves is None:
+        leaves = [0] * len(cascades)
+    longest = max((claims - left for claims, left in zip(cascades, leaves)), default=0)
     if longest <= 1 and not releases_possible:
-        # first claims issue in arrival order, and no cascade has a retry
+        # first claims issue in arrival order, and no cascade has a table retry
         return True
     if registers_inside:
         return False
@@ -430,6 +453,8 @@ def claim_outcomes(kept_lists, gate, revision, limit=50000):
     New detections issue in arrival order and a waiting detection may retry
     at any point after the claim that made it wait. No entry is released,
     so the caller must hold the frame to at most 16 claiming detections.
+    A holder beyond the limit leaves at its displacement here: its retry
+    neither reads nor writes the table, so its place in the order is moot.
     """
     count = len(kept_lists)
     results = set()
@@ -737,7 +762,7 @@ class Model:
         settings = {}
         settings["spaced"] = spaced_claims(frame.gaps, claims.cascades,
                                            frame.claiming > RETRY_ENTRIES, self.lanes,
-                                           frame.registers_inside)
+                                           frame.registers_inside, claims.leaves)
         settings["limit_inert"] = not limit_can_act(frame.kept_lists, claims.gate)
         if settings["spaced"]:
             settings["settled"] = True

@@ -594,8 +594,15 @@ def case_limit_release():
     expect_kept(tracks, winner, gate, [pairs[0][0].track])
     run.write(tm.REG_GATE, gate)
 
-    # spaced: the holder leaves by the limit and frees its entry for the claimant
-    release_frame(run, tracks, holders[:-1], winner, holders[-1], 5)
+    # spaced: the holder leaves at its retry and frees its entry for the claimant
+    release_frame(run, tracks, holders[:-1], winner, holders[-1], 9)
+
+    # The holder waits from the displacement and its leave issues four
+    # clocks after the winner. A claimant at a gap of 5 issues after the
+    # leave and finds the entry free. At a gap of 4 it issues first, so
+    # the waiting entry makes it release the next holding one.
+    release_frame(run, tracks, holders[:-1], winner, holders[-1], 5, counts=(1, 0))
+    release_frame(run, tracks, holders[:-1], winner, holders[-1], 4, counts=(1, 1))
 
     # release at the edge of the displacement, and one clock before it
     release_frame(run, tracks, holders[:-1], winner, holders[-1], 3, counts=(0, 1))

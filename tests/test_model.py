@@ -265,7 +265,9 @@ def test_displaced_holder_retries_within_half_gate(gate, retries):
         assert (left, sequence.displaced, sequence.cascades) == (set(), 0, [1, 2])
     else:
         assert holder == {1: (256, 1)}
-        assert (left, sequence.displaced, sequence.cascades) == ({0}, 1, [1, 1])
+        # the leave is the holder's retry, one more claim of the cascade
+        assert (left, sequence.displaced, sequence.cascades) == ({0}, 1, [1, 2])
+        assert sequence.leaves == [0, 1]
 
 
 def test_revision_0_ignores_the_limit():
@@ -382,6 +384,29 @@ def test_spacing_covers_every_cascade():
     assert not tm.spaced_claims([1, 1, 6, 1], [0, 0, 2, 1], False, lanes=6)
     assert tm.spaced_claims([2, 2, 6, 1], [0, 0, 2, 1], False, lanes=6)
     assert tm.spaced_claims([1, 1, 6, 1], [0, 0, 2, 1], False, lanes=12)
+
+    # a leave at the limit counts in s, and is the only retry that needs no
+    # spacing, while no entry can be released
+    assert tm.spaced_claims([1], [2, 1], False, leaves=[1, 0])
+    assert not tm.spaced_claims([1], [2, 1], False, leaves=[0, 0])
+    assert not tm.spaced_claims([1], [2, 1], True, leaves=[1, 0])
+    assert not tm.spaced_claims([8], [2, 1], True, leaves=[1, 0])
+    assert tm.spaced_claims([9], [2, 1], True, leaves=[1, 0])
+
+    # with a table retry anywhere in the frame every leave counts
+    assert not tm.spaced_claims([5, 10], [2, 3, 1], False, leaves=[1, 0, 0])
+    assert tm.spaced_claims([6, 10], [2, 3, 1], False, leaves=[1, 0, 0])
+
+def test_leave_at_the_limit_is_a_claim_of_the_cascade():
+    # the holder wins a retry within the limit, is displaced again, and its
+    # third candidate is beyond it: four claims, the last one the leave
+    kept = [[(1, 1024), (2, 2304), (3, 4608)], [(1, 512)], [(2, 0)]]
+    sequence = claim_in_order(kept, 4608)
+    assert sequence.cascades == [1, 2, 2]
+    assert sequence.leaves == [0, 0, 1]
+    # a loser's own retry is never limited and never a leave
+    sequence = claim_in_order(HOLDER_THEN_WINNER[::-1], 2 * NEXT_D2 - 2)
+    assert (sequence.cascades, sequence.leaves) == ([1, 2], [0, 0])
 
 
 SPACING_GATE = 14 * 256

@@ -18,12 +18,12 @@ const
   -- run sets this to 0 to show that the order is needed.
   ORDERED    : 1;
 
-  -- 1: a displaced holder retries only a next candidate within the limit.
-  -- 0: revision 0, every candidate is within.
+  -- 1: the retry of a displaced holder whose next candidate is beyond the
+  -- limit is forced to lose. 0: revision 0, every candidate is within.
   REVISION   : 1;
 
-  -- The negative run sets this to 0, so that a holder leaves when its next
-  -- candidate is within the limit and retries when it is not.
+  -- The negative run sets this to 0, so that a displaced holder leaves when
+  -- its next candidate is within the limit and retries when it is not.
   LIMIT_RULE : 1;
 
 -- ----------------------------------------------------------------------------
@@ -53,7 +53,8 @@ type
     candidate : array [position_t] of candidate_t;
   end;
 
-  kind_t : enum { CLAIM, RETRY, WIN, LOSE, DISPLACE, LEAVE };
+  -- FORCED: the retry of a displaced holder beyond the limit
+  kind_t : enum { CLAIM, RETRY, FORCED, WIN, LOSE, DISPLACE, LEAVE };
 
   message_t : record
     kind      : kind_t;
@@ -75,10 +76,13 @@ type
 
   entry_state_t : enum { FREE, FLIGHT, HOLDING, WAITING };
 
+  -- displaced: a waiting entry whose detection was displaced, defined
+  -- only while the entry waits
   entry_record_t : record
     state     : entry_state_t;
     detection : detection_t;
     next      : position_t;
+    displaced : boolean;
   end;
 
   phase_t  : enum { RUN, DONE };
@@ -194,6 +198,7 @@ begin
   entry[e].state := FREE;
   undefine entry[e].detection;
   undefine entry[e].next;
+  undefine entry[e].displaced;
 end;
 
 function held_tracks(d : detection_t) : 0..TRACKS;
@@ -400,40 +405,46 @@ var m : message_t;
 begin
   m := to_table.slot[0];
   remove(to_table, 0);
-  if m.kind != CLAIM & m.kind != RETRY then
+  if m.kind != CLAIM & m.kind != RETRY & m.kind != FORCED then
     error "table: unexpected message";
   end;
   if status[m.detection] != CLAIMING then
     error "table: claim from a detection that is not claiming";
   end;
 
-  if !best[m.track].valid then
-    best[m.track].valid := true;
-    best[m.track].detection := m.detection;
-    best[m.track].d2 := m.d2;
-  elsif ranks_before(m.detection, m.d2, best[m.track].detection, best[m.track].d2) then
-    best[m.track].detection := m.detection;
-    best[m.track].d2 := m.d2;
-  end;
-
-  win := !table[m.track].valid;
-  if !win then
-    win := ranks_before(m.detection, m.d2, table[m.track].detection, table[m.track].d2);
-  end;
-
-  if win then
-    if table[m.track].valid then
-      displaced := table[m.track].detection;
-    end;
-    send(to_queue, WIN, m.detection, m.track, m.d2);
-    if table[m.track].valid then
-      send(to_queue, DISPLACE, displaced, m.track, table[m.track].d2);
-    end;
-    table[m.track].valid := true;
-    table[m.track].detection := m.detection;
-    table[m.track].d2 := m.d2;
-  else
+  -- a forced retry loses without a look at the table
+  if m.kind = FORCED then
+    limited := limited + 1;
     send(to_queue, LOSE, m.detection, m.track, m.d2);
+  else
+    if !best[m.track].valid then
+      best[m.track].valid := true;
+      best[m.track].detection := m.detection;
+      best[m.track].d2 := m.d2;
+    elsif ranks_before(m.detection, m.d2, best[m.track].detection, best[m.track].d2) then
+      best[m.track].detection := m.detection;
+      best[m.track].d2 := m.d2;
+    end;
+
+    win := !table[m.track].valid;
+    if !win then
+      win := ranks_before(m.detection, m.d2, table[m.track].detection, table[m.track].d2);
+    end;
+
+    if win then
+      if table[m.track].valid then
+        displaced := table[m.track].detection;
+      end;
+      send(to_queue, WIN, m.detection, m.track, m.d2);
+      if table[m.track].valid then
+        send(to_queue, DISPLACE, displaced, m.track, table[m.track].d2);
+      end;
+      table[m.track].valid := true;
+      table[m.track].detection := m.detection;
+      table[m.track].d2 := m.d2;
+    else
+      send(to_queue, LOSE, m.detection, m.track, m.d2);
+    end;
   end;
 end;
 
@@ -484,6 +495,7 @@ ruleset i : slot_t do
           error "queue: loss for an entry that is not in flight";
         end;
         entry[e].state := WAITING;
+        entry[e].displaced := false;
         status[d] := RETRYING;
       else
         status[d] := LEAVING;
@@ -497,15 +509,9 @@ ruleset i : slot_t do
         if entry[e].state != HOLDING then
           error "queue: displacement of an entry that is not holding";
         end;
-        if list[d].candidate[entry[e].next].within = (LIMIT_RULE = 1) then
-          entry[e].state := WAITING;
-          status[d] := RETRYING;
-        else
-          free_entry(e);
-          limited := limited + 1;
-          status[d] := LEAVING;
-          send(to_output, LEAVE, d, 0, 0);
-        end;
+        entry[e].state := WAITING;
+        entry[e].displaced := REVISION = 1;
+        status[d] := RETRYING;
       else
         status[d] := LEAVING;
         send(to_output, LEAVE, d, 0, 0);
@@ -525,14 +531,21 @@ ruleset e : entry_t do
   begin
     d := entry[e].detection;
     p := entry[e].next;
-    if p + 1 = list[d].count then
-      free_entry(e);
-    else
-      entry[e].next := p + 1;
-      entry[e].state := FLIGHT;
-    end;
     status[d] := CLAIMING;
-    send(to_table, RETRY, d, list[d].candidate[p].track, list[d].candidate[p].d2);
+    if entry[e].displaced
+       & list[d].candidate[p].within != (LIMIT_RULE = 1) then
+      free_entry(e);
+      send(to_table, FORCED, d, list[d].candidate[p].track, list[d].candidate[p].d2);
+    else
+      if p + 1 = list[d].count then
+        free_entry(e);
+      else
+        entry[e].next := p + 1;
+        entry[e].state := FLIGHT;
+        undefine entry[e].displaced;
+      end;
+      send(to_table, RETRY, d, list[d].candidate[p].track, list[d].candidate[p].d2);
+    end;
   end;
 end;
 

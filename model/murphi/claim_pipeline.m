@@ -27,8 +27,8 @@ const
   -- leaves. The negative run sets 0, which gave the release counterexample.
   LOOKUP_MASK   : 1;
 
-  -- 1: a holder that leaves at the retry limit frees its entry at the
-  -- decision. The negative run sets 0 and keeps the entry.
+  -- 1: the retry of a displaced holder beyond the limit frees its entry at
+  -- issue. The negative run sets 0 and keeps the entry in flight.
   LIMIT_FREES   : 1;
 
 -- ----------------------------------------------------------------------------
@@ -59,9 +59,11 @@ type
     candidate : array [position_t] of candidate_t;
   end;
 
-  -- Claim in cycles 13 to 15, with the table word read at cycle 14
+  -- Claim in cycles 13 to 15, with the table word read at cycle 14.
+  -- forced: the retry of a displaced holder beyond the limit, which loses
   claim_t : record
     valid          : boolean;
+    forced         : boolean;
     detection      : detection_t;
     track          : track_t;
     d2             : d2_t;
@@ -100,10 +102,13 @@ type
 
   entry_state_t : enum { FREE, FLIGHT, HOLDING, WAITING };
 
+  -- displaced: set when a displacement makes the entry wait, defined only
+  -- while it waits
   entry_record_t : record
     state     : entry_state_t;
     detection : detection_t;
     next      : position_t;
+    displaced : boolean;
   end;
 
   status_t : enum { ABSENT, QUEUED, CLAIMING, HELD, RETRYING, LEAVING, LEFT };
@@ -477,7 +482,21 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
     claim_update := false;
     holder_update := false;
     undefine holder;
-    if capture.valid then
+    if capture.valid & capture.forced then
+      if status[capture.detection] != CLAIMING then
+        error "compare: claim of a detection that is not claiming";
+      end;
+      win := false;
+      next_decision.valid := true;
+      next_decision.write := false;
+      next_decision.track := capture.track;
+      next_decision.detection := capture.detection;
+      next_decision.d2 := capture.d2;
+      next_decision.record_valid := true;
+      next_decision.record_number := capture.detection;
+      status[capture.detection] := LEAVING;
+      limited := limited + 1;
+    elsif capture.valid then
       holder.valid := false;
       found := false;
       if FORWARD_DEPTH >= 1 & decision.valid then
@@ -606,6 +625,7 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
         head_taken := true;
         new_issued := true;
         next_issue.valid := true;
+        next_issue.forced := false;
         next_issue.detection := head;
         next_issue.track := list[head].candidate[0].track;
         next_issue.d2 := list[head].candidate[0].d2;
@@ -644,11 +664,12 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
       d := entry[retry_entry].detection;
       p := entry[retry_entry].next;
       next_issue.valid := true;
+      next_issue.forced := entry[retry_entry].displaced & !list[d].candidate[p].within;
       next_issue.detection := d;
       next_issue.track := list[d].candidate[p].track;
       next_issue.d2 := list[d].candidate[p].d2;
-      next_issue.has_entry := p + 1 < list[d].count;
-      if p + 1 < list[d].count then
+      next_issue.has_entry := p + 1 < list[d].count & !next_issue.forced;
+      if next_issue.has_entry then
         next_issue.entry := retry_entry;
       end;
       if status[d] != RETRYING then
@@ -666,22 +687,16 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
     end;
     if claim_update then
       entry[claim_target].state := claim_state;
+      if claim_state = WAITING then
+        entry[claim_target].displaced := false;
+      end;
     end;
-    if capture.valid then
+    if capture.valid & !capture.forced then
       if win & holder.valid then
         if holder_update then
-          if list[holder.detection].candidate[entry[holder_entry].next].within then
-            entry[holder_entry].state := WAITING;
-            status[holder.detection] := RETRYING;
-          else
-            if LIMIT_FREES = 1 then
-              free_entry(holder_entry);
-            end;
-            limited := limited + 1;
-            status[holder.detection] := LEAVING;
-            next_decision.record_valid := true;
-            next_decision.record_number := holder.detection;
-          end;
+          entry[holder_entry].state := WAITING;
+          entry[holder_entry].displaced := true;
+          status[holder.detection] := RETRYING;
         else
           status[holder.detection] := LEAVING;
           next_decision.record_valid := true;
@@ -702,6 +717,10 @@ ruleset arrive : boolean; n : count_t; t0 : track_t; t1 : track_t;
       if next_issue.has_entry then
         entry[retry_entry].next := p + 1;
         entry[retry_entry].state := FLIGHT;
+        undefine entry[retry_entry].displaced;
+      elsif next_issue.forced & LIMIT_FREES = 0 then
+        entry[retry_entry].state := FLIGHT;
+        undefine entry[retry_entry].displaced;
       else
         free_entry(retry_entry);
       end;

@@ -256,6 +256,79 @@ foreach inst $registers {
 }
 
 # ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Each new register takes its reset from the net of the reset buffer tree
+# that is nearest to it and has fanout room, as the tree builder left it.
+proc buffer_tree {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_with_room {nets inst limit} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [expr {[$net getITermCount] - 1}] >= $limit} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach inst $registers {
+  set tree [buffer_tree [[$inst findITerm RESET_B] getNet]]
+  set best [nearest_with_room $tree $inst $scan_enable_fanout]
+  if {$best ne ""} {
+    attach $inst RESET_B $best
+  }
+}
+
+# Likewise every other input of a new cell that an existing net of a buffer
+# tree feeds takes the tree's nearest net with room.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [string match eco_* [$net getName]] || [[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} {
+      continue
+    }
+    set tree [buffer_tree $net]
+    if {[llength $tree] < 2} {
+      continue
+    }
+    set best [nearest_with_room $tree $inst $scan_enable_fanout]
+    if {$best ne "" && $best ne $net} {
+      attach $inst [[$iterm getMTerm] getName] $best
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chain
 # ----------------------------------------------------------------------------
 

@@ -675,7 +675,54 @@ def main():
                 extra_loads[register[pin][1]] += 1
         registers.append(register)
 
-    # The routed netlist with the edits
+    # Pins that all take one new net and are all the loads of one routed
+    # buffer tree are fed at the tree's root instead, so that the new net
+    # keeps the tree's fan-out and places.
+    def tree_root(net):
+        """Root net of the buffer tree that net belongs to, and the tree's nets."""
+        while True:
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] == "port" or not TRANSPARENT.match(routed.masters[driver[0]]):
+                return net
+            net = routed.insts[driver[0]]["A"]
+
+    def tree_loads(root):
+        loads, nets, frontier = set(), [root], [root]
+        while frontier:
+            net = frontier.pop()
+            for name, pin in routed.loads.get(net, []):
+                if name != "port" and TRANSPARENT.match(routed.masters[name]):
+                    output = routed.insts[name]["X"]
+                    nets.append(output)
+                    frontier.append(output)
+                elif name == "port" or not IGNORED.match(routed.masters[name]):
+                    loads.add((name, pin))
+        return loads, nets
+
+    by_source = collections.defaultdict(list)
+    for point, source in rewires.items():
+        if source[0] == "new":
+            by_source[source].append(point)
+    for source, points in by_source.items():
+        roots = collections.defaultdict(list)
+        for point in points:
+            current = routed.insts[point[0]][point[1]]
+            root = tree_root(current)
+            if root != current or len(routed.loads.get(root, [])) > 1:
+                roots[root].append(point)
+        for root, members in roots.items():
+            loads, nets = tree_loads(root)
+            driver = routed.driver.get(root)
+            if len(members) < 2 or loads != set(members) or driver is None or driver[0] == "port":
+                continue
+            first_buffers = [(name, pin) for name, pin in routed.loads[root]
+                             if name != "port" and TRANSPARENT.match(routed.masters[name])]
+            direct = [(name, pin) for name, pin in routed.loads[root] if (name, pin) in loads]
+            for point in members:
+                del rewires[point]
+            for point in first_buffers + direct:
+                rewires[point] = source
+
     result = Netlist.__new__(Netlist)
     result.directions = directions
     result.ports = dict(routed.ports)

@@ -32,8 +32,10 @@ gds   = "$eco/final/tgs.gds"
 start  = "build/final/tgs.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_claim.displaced_count*"]
-reason = "the eight registers of the DISPLACED counter are new sinks of existing clock leaves"
+except = ["u_claim.entry_displaced*", "u_claim.entry_was_holding*", "u_claim.half_gate*",
+          "u_claim.reading_leaves*", "u_claim.captured_leaves*", "u_claim.displaced_inc*",
+          "u_csr.displaced_count*"]
+reason = "the revision's new registers are new sinks of existing clock leaves"
 
 # ------------------------------------------------------------------------------
 # Disturbance

@@ -152,63 +152,66 @@ A claim produces at most one record, at the decision register, which
 ---------------
 
 The retry limit of revision 1 (interface specification, section 11.1) is
-applied when the displaced holder's entry comes up for its retry, by the
-retry select of section 4.2. The displacement itself at cycle 16 is that of
-revision 0, and the compare, forwarding and holder lookup of cycle 16 are
-not changed.
+applied to the retry of a displaced holder's entry, one clock after that
+retry issues. The displacement at cycle 16 is that of revision 0, and the
+compare, forwarding, holder lookup, entry states and table paths of the base
+are not changed.
 
-Each queue entry has a displaced flag. It is set at edge 16 when a
-displacement makes the entry waiting, and cleared when the entry issues its
-retry and by ``clear_start``, ``readout_start`` and reset. The flag is
-therefore only ever set on a waiting entry, and an entry that waits because
-its own claim lost has it clear.
+Each queue entry has a displaced flag, derived from the entry states alone.
+Only a displacement turns a holding entry into a waiting one, so a second
+flop for each entry remembers that it was holding, and the flag is set in
+the first clock of such a wait. The flag holds while the entry waits and for
+one clock after its retry issues, and then clears. In that clock the flag of
+the issue register's entry is set only for the retry of a displaced entry,
+because a new claim never takes a waiting entry.
 
-A retry issues from the lowest waiting entry, in a clock with no new claim
-ready, under the output room rule. When the entry's flag is set and its next
-distance gives ``2 * d2 > gate_active``, the retry issues as a leave (equal
-values retry). A leave issues with no entry, whatever candidates the entry
-keeps, so the entry is freed at the issue edge, and a leave bit goes with it
-through cycles 13 to 15. The table is read at cycle 14 as for any claim, but
-at cycle 16 the leave loses without a compare. It writes nothing, displaces
-no holder and is no forwarding source for the claims behind it. The decision
-register takes its unassociated record as for "X loses and has no entry", in
-the output entry that its issue reserved, so the output room rule does not
-change. ``displaced_inc`` is a flop loaded at edge 16 with the decision
-register of the leave, and ``tgs_csr`` counts it into the 8-bit DISPLACED
-counter at edge 17. A retry within the limit issues as in revision 0 and
-clears the flag, and if it wins and is displaced again the flag is set
-again.
+One clock after the issue the unit compares the issue register's distance
+with a copy of half the gate, ``d2 > gate_active[15:1]``, which is exactly
+``2 * d2 > gate``. The copy is taken every clock beside the claim unit,
+because the gate register lies about 0.9 mm away. The gate changes only at
+the entry to DETECT, many clocks before the first retry of a frame. When the
+flag is set and the compare holds, the retry is a leave, and a leave bit goes
+with it through cycles 14 and 15.
 
-The compare takes the distance that the retry select already reads for the
-issue register (``retry_d2``) and ``gate_active``, which is fixed from the
-entry to DETECT to the end of the frame. It lies in the issue cycle, after
-the retry select, and decides the issue register's has-entry bit and the
-next state of the selected entry. Cycle 16 gains only the leave bit as a
-select on the write enable, the record and the queue update.
+At edge 15 the leave bit sets the claim's forward-from-written1 register and
+clears its two forwarded ranks, so at cycle 16 the leave loses its compare
+against the forwarded history entry, whatever the table holds. It therefore
+writes nothing, displaces no holder and is no forwarding source for the
+claims behind it. A leave without an entry produces the unassociated record
+of "X loses and has no entry" in the output entry that its issue reserved,
+and ``displaced_inc``, a flop loaded at edge 16, is counted by ``tgs_csr``
+into the 8-bit DISPLACED counter at edge 17. A leave that still keeps an
+entry (the holder had two candidates left) loses as "X loses and has an
+entry": the entry waits again, its flag is set again at edge 16, and its
+last candidate, which lies at least as far, leaves the same way at its next
+retry, where the entry is freed at issue as for any retry of a last
+candidate. Such a holder makes two claims before it leaves and is counted
+once.
 
-The flops that revision 1 adds are listed in the table below. With the
-flag updates, the flag select, the 16-bit compare and the changes at cycle
-16, the logic is estimated at about 100 to 150 gates, before synthesis of
-the patched RTL.
+The flops that revision 1 adds are listed in the table below.
 
 ==============================================  =====
 Item                                            Flops
 ==============================================  =====
 Displaced flags, one for each queue entry       16
-Leave bit, cycles 13 to 15                      3
+Holding in the last clock, one for each entry   16
+Copy of half the gate                           15
+Leave bit, cycles 14 and 15                     2
 ``displaced_inc``                               1
 DISPLACED counter in ``tgs_csr``                8
-Total                                           28
+Total                                           58
 ==============================================  =====
 
-The requirements estimate about 100 gates and 8 flops. The flags and the
-leave bit are the price of deciding at issue. Deciding the limit in the
-displacing claim's compare needs the holder's next distance, selected from
-16 entries by the holder lookup, and a 16-bit compare in cycle 16, which
-already holds the slowest compare of the unit. Results prepared for each
-entry before cycle 16 avoid that path, but need a compare or a result flop
-for every entry and did not fit the limit of 400 cells added or moved in the
-physical ECO.
+The requirements estimate about 100 gates and 8 flops. The patched RTL,
+synthesized and put into the routed base by the ECO stage, added 245 logic
+cells and its 58 flops, and the ECO stage added 448 cells in all with timing
+repair (``runs/eco_revision.rst``). Deciding the limit in the displacing
+claim's compare needs the holder's next distance, selected from 16 entries
+by the holder lookup, and a 16-bit compare in cycle 16, which already holds
+the slowest compare of the unit. Results prepared for each entry before
+cycle 16 avoid that path but need a compare or a result flop for every entry
+and candidate. Both were tried and added far more cells
+(``runs/eco_trials.rst``).
 
 A release at issue and the displacement of the same holder on one edge keep
 the rule of section 5: the release takes precedence, the holder leaves
@@ -224,7 +227,7 @@ claim ready. A detection that enters the lanes at edge i issues its first
 claim at edge i + 12 when nothing waits ahead of it (i + 13 at L = 6), so a
 cascade of s claims issues its last claim at i + 4s + 8 and decides it at
 i + 4s + 11. A leave at the limit is a retry like any other and counts in
-s. A later detection that enters the lanes at edge i' issues behind that
+s, once for each candidate that the holder still keeps. A later detection that enters the lanes at edge i' issues behind that
 last claim when i' >= i + 4s - 3. Its issue uses the entry states
 registered one edge earlier, which include the last decision only when
 i' >= i + 4s. That is needed when an entry can be released, because the
@@ -293,9 +296,9 @@ The head of the issue FIFO is served as follows.
 * A head with candidates issues its first candidate when there is room and,
   if it keeps more than one candidate, an entry can be reserved.
 * A retry issues only when no new claim issues in that clock. The lowest
-  numbered waiting entry retries. In revision 1 it issues as a leave when
-  its displaced flag is set and its next distance fails the limit
-  (section 3.3).
+  numbered waiting entry retries. In revision 1 the retry becomes a leave
+  one clock later when the entry's displaced flag is set and its distance
+  fails the limit (section 3.3).
 
 A head that cannot reserve an entry is not ready, so waiting entries retry in
 those clocks. Every retry uses up a candidate, so this cannot deadlock.
@@ -329,9 +332,10 @@ The rules are these.
 * A displaced holder is found by its detection number among the holding
   entries. Numbers are unique within a frame.
 * In revision 1 a displaced holder's entry waits like any other until its
-  retry issues. A retry that issues as a leave frees the entry at issue
-  (section 3.3). Until then the entry is not free, and a new claim may
-  release the oldest holding entry instead.
+  retry issues. A leave of its last candidate frees the entry at issue, and
+  a leave that keeps a candidate returns the entry to waiting (section 3.3).
+  Until then the entry is not free, and a new claim may release the oldest
+  holding entry instead.
 * ``readout_start`` and ``clear_start`` free every entry.
 
 A release at issue and a displacement of the same holder at cycle 16 can fall
@@ -539,8 +543,10 @@ The points below were settled in writing the models and the RTL.
   that the tracker reads together after the frame-done record.
 * The retry limit compares ``2 * d2`` with the 16-bit gate. This equals
   ``d2 <= gate[15:1]``, so the lowest gate bit takes no part in the decision.
-* The limit is decided when the displaced holder's retry issues, not in the
-  compare of the displacing claim. Cycle 16 then keeps the timing of
-  revision 0, and the retry select already reads the distance to compare.
-  The leave costs a claim slot and an output entry reservation, and the
-  holder's entry stays in use until the leave issues.
+* The limit is decided one clock after the displaced holder's retry issues,
+  not in the compare of the displacing claim. Cycle 16 then keeps the timing
+  of revision 0, the distance to compare is already in the issue register,
+  and the loss is forced through the forwarding registers of cycle 15, so
+  that no entry state, table path or compare of the base changes. The leave
+  costs a claim slot and an output entry reservation, and the holder's entry
+  stays in use until the leave of its last candidate issues.

@@ -14,7 +14,8 @@ alone, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 are serious and M1 to M3 minor. Rows L1 to L4 are cases
 found in later work on the architecture and reviewed in the same way. Rows
 L5 to L9 come from the review of the functional revision's specification,
-made before its RTL patch was written, and row L10 from its implementation. The fixes are part of the
+made before its RTL patch was written, and rows L10 and L11 from its
+implementation and a second review. The fixes are part of the
 Track-Gated Detection Selector Specification, the TGS Interface
 Specification and the TGS Claim Unit Specification.
 
@@ -322,17 +323,29 @@ the test or run that covers it and its result.
        holder's next distance at cycle 16 missed clk_core by 1.7 to 2.4 ns.
        Results prepared for each entry took 74 flops and, after timing
        repair, about 750 cells added, against the limit of 400 cells added
-       or moved (trial implementation of the patch, no run record kept).
+       or moved (``runs/eco_trials.rst``, T1 to T3b).
      - major
-     - The limit is applied when the displaced holder's retry issues, by
-       the existing retry select. A displaced flag for each queue entry
-       marks the holder. A retry beyond the limit issues as a claim that is
-       forced to lose, frees its entry at issue and gives the record at
-       cycle 16. The leave counts in the cascade of the spacing rule
-       (interface specification, sections 11.2 and 11.4, claim unit
-       specification, section 3.3).
-     - Synthesis, ECO cell count and timing of the revision 1 netlist.
-       ``tests/test_model.py``, ``make model``, revision 1 bench case
-       ``limit_release`` (gaps 4 and 5)
-     - Synthesis, cell count and timing not run. Model tests and model
-       runs passed. ``limit_release`` not yet run on the revision 1 RTL
+     - The limit is applied to the displaced holder's retry, one clock
+       after it issues. A displaced flag for each queue entry marks the
+       holder. A retry beyond the limit is forced to lose through the
+       cycle-15 forwarding registers and gives the record at cycle 16; a
+       holder with a further candidate leaves at its last one. The leave
+       counts in the cascade of the spacing rule (interface specification,
+       sections 11.2 and 11.4, claim unit specification, section 3.3).
+     - ``runs/eco_revision.rst``. ``tests/test_model.py``, ``make model``,
+       revision 1 bench case ``limit_release`` (gaps 4 and 5)
+     - Run. Timing met (+0.300 ns). 448 cells added and none moved, over
+       the limit of 400, listed in ``signoff/pending``. Model tests, model
+       runs and the revision 1 bench passed
+   * - L11
+     - A review of the retry-issue rule found the issue path (lowest waiting
+       entry, distance select, 16-bit compare, entry next state) 0.080 ns
+       over in a placed trial of the claim unit alone, and the rule's flop
+       and gate estimate left out the register side.
+     - medium
+     - The compare moved one clock after the issue, onto the issue
+       register's distance and a copy of half the gate beside the claim
+       unit. The claim unit specification, section 3.3, gives the 58 flops
+       and the synthesized and laid-out counts.
+     - ``runs/eco_revision.rst``
+     - Run, met (+0.300 ns at the slow corner)

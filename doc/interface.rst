@@ -434,15 +434,19 @@ The displacement of H is handled as in revision 0: its entry becomes
 waiting. The limit is applied when that entry is selected for its retry,
 which happens as for any waiting entry (section 7.4), in a clock with no new
 claim ready and under the output room rule (section 7.3). A retry that fails
-the limit issues as a claim that is forced to lose. It does not use the
-claim table, so it neither changes a holder nor displaces one. H's entry is
-freed at that issue, and the claim produces H's unassociated record in the
-output entry that it reserved.
+the limit issues as a claim that is forced to lose, a leave. It does not
+change the claim table, so it neither changes a holder nor displaces one.
+When it is the retry of H's last candidate, H's entry is freed at that issue
+as for any such retry, and the claim produces H's unassociated record in the
+output entry that it reserved. When H still keeps a further candidate, the
+forced loss returns H's entry to waiting, and that candidate, which lies at
+least as far, leaves the same way at H's next retry. H then makes two claims
+before it leaves, and is counted once.
 
 A leave at the limit therefore has the consequences listed below.
 
-* It takes one claim slot. Its record enters the output FIFO four edges
-  after the leave issues, and so at the earliest eight edges after the
+* It takes one claim slot for each candidate that H still keeps. Its record
+  enters the output FIFO four edges after the last leave issues, and so at the earliest eight edges after the
   displacing claim issues, four later than the record of a displaced holder
   with no entry.
 * DRAIN waits for it like any retry, so the record leaves before the
@@ -488,7 +492,8 @@ backpressure and on which queue entries are free.
 The reference result of revision 1 takes the detections one at a time in
 arrival order. The first claim of each detection and every retry that it
 causes in turn, its cascade of s claims, are finished before the next
-detection claims. A leave at the limit is a retry and counts in s. The block gives this result when all of the conditions
+detection claims. A leave at the limit is a retry and counts in s, once for
+each candidate that the holder still keeps. The block gives this result when all of the conditions
 below hold from the first detection of a frame to its frame end.
 
 * ``out_ready`` is 1.

@@ -341,7 +341,12 @@ class ClaimSequence:
         while proposer is not None:
             claims += 1
             if proposer == self.leaving:
-                leaves += 1
+                # A leave that still keeps its last candidate waits again, and
+                # that candidate, which is at least as far, leaves at the
+                # next retry: one forced loss for each candidate kept.
+                remaining = len(self.kept[proposer]) - self.position[proposer]
+                claims += remaining - 1
+                leaves += remaining
                 proposer = self._leave(proposer)
             else:
                 proposer = self._claim(proposer)

@@ -1,23 +1,25 @@
 diff -ruN a/rtl/tgs.sv b/rtl/tgs.sv
 --- a/rtl/tgs.sv	2026-12-23 03:54:43.672773033 +0000
-+++ b/rtl/tgs.sv	2026-12-23 03:54:43.856774224 +0000
-@@ -141,6 +141,7 @@
++++ b/rtl/tgs.sv	2026-12-23 04:18:40.266959554 +0000
+@@ -141,6 +141,8 @@
    logic                                claim_clear_done;
    logic                                readout_done;
    logic                                release_inc;
 +  logic                                displaced_inc;
++  logic [7:0]                          displaced_count;
    logic [4:0]                          queue_used;
    logic                                claim_record_valid;
    logic [RECORD_W-1:0]                 claim_record_data;
-@@ -208,6 +209,7 @@
+@@ -208,6 +210,8 @@
      .frame_done   (frame_done),
      .overflow_inc (overflow_inc),
      .release_inc  (release_inc),
 +    .displaced_inc(displaced_inc),
++    .displaced_count(displaced_count),
      .phase        (phase),
      .queue_used   (queue_used),
      .gate_active  (gate_active),
-@@ -431,6 +433,7 @@
+@@ -431,6 +435,7 @@
      .clear_done        (claim_clear_done),
      .readout_done      (readout_done),
      .release_inc       (release_inc),
@@ -25,9 +27,17 @@ diff -ruN a/rtl/tgs.sv b/rtl/tgs.sv
      .queue_used        (queue_used),
      .claim_rec_valid   (claim_record_valid),
      .claim_rec_data    (claim_record_data),
+@@ -461,6 +466,7 @@
+     .reply_valid        (reply_valid),
+     .reply_data         (reply_record),
+     .reply_grant        (reply_grant),
++    .displaced_count    (displaced_count),
+     .overflow_valid     (overflow_valid),
+     .overflow_data      (overflow_data),
+     .overflow_grant     (overflow_grant),
 diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
 --- a/rtl/tgs_claim.sv	2026-12-23 03:54:43.673139609 +0000
-+++ b/rtl/tgs_claim.sv	2026-12-23 03:58:00.329701919 +0000
++++ b/rtl/tgs_claim.sv	2026-12-23 04:23:45.819762247 +0000
 @@ -37,6 +37,7 @@
    input  logic                         side_grant,
  
@@ -71,7 +81,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
  
    // Cycle 15: matches against the claims ahead, for the compare
    logic                                forward_written1_next;
-@@ -476,16 +484,41 @@
+@@ -476,16 +484,42 @@
    end
  
    // ==========================================================================
@@ -97,7 +107,8 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
 +
 +  // The flag of the issued entry is still set in the clock after its retry
 +  // issues, and only a displaced entry's retry can find it set. Beyond half
-+  // the gate the retry becomes a leave.
++  // the gate the retry becomes a leave. The leave bit implies a valid claim
++  // in every later stage.
 +  assign issued_leaves = issued_valid && entry_displaced[issued_entry] && (issued_d2 > {1'b0, half_gate});
 +
 +  // ==========================================================================
@@ -118,7 +129,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
      end
    end
  
-@@ -523,7 +556,7 @@
+@@ -523,7 +557,7 @@
        forward_written1 <= 1'b0;
        forward_written2 <= 1'b0;
      end else begin
@@ -127,7 +138,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
        forward_written2 <= forward_written2_next;
      end
    end
-@@ -533,8 +566,8 @@
+@@ -533,8 +567,8 @@
    // for three clocks, so a stale match is always masked by the holding state.
    always_ff @(posedge clk) begin
      decision_same_track  <= (captured_track == reading_track);
@@ -138,7 +149,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
      wins_over_written2   <= {reading_d2, reading_number} < {written1_d2, written1_number};
      decision_entry_match <= captured_entry_match;
      written1_entry_match <= decision_entry_match;
-@@ -646,9 +679,6 @@
+@@ -646,9 +680,6 @@
    // Retry queue update
    // ==========================================================================
  
@@ -148,7 +159,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        entry_state <= '0;
-@@ -704,6 +734,26 @@
+@@ -704,6 +735,25 @@
      end
    end
  
@@ -157,8 +168,7 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
 +  // while the entry waits and for one clock after its retry issues.
 +  always_comb begin
 +    for (int i = 0; i < ENTRIES; i++) begin
-+      leave_waits[i] = captured_valid && captured_leaves && captured_has_entry
-+                       && (captured_entry == ENTRY_W'(i));
++      leave_waits[i] = captured_leaves && captured_has_entry && (captured_entry == ENTRY_W'(i));
 +    end
 +  end
 +
@@ -189,30 +199,23 @@ diff -ruN a/rtl/tgs_claim.sv b/rtl/tgs_claim.sv
 +      queue_used    <= '0;
 +    end else begin
 +      release_inc   <= |release_select;
-+      displaced_inc <= captured_valid && captured_leaves && !captured_has_entry;
++      displaced_inc <= captured_leaves && !captured_has_entry;
 +      queue_used    <= entries_used;
      end
    end
  
 diff -ruN a/rtl/tgs_csr.sv b/rtl/tgs_csr.sv
 --- a/rtl/tgs_csr.sv	2026-12-23 03:54:43.673292275 +0000
-+++ b/rtl/tgs_csr.sv	2026-12-23 03:54:43.855649598 +0000
-@@ -26,6 +26,7 @@
++++ b/rtl/tgs_csr.sv	2026-12-23 04:18:36.796621624 +0000
+@@ -26,6 +26,8 @@
    input  logic                frame_done,
    input  logic                overflow_inc,
    input  logic                release_inc,
 +  input  logic                displaced_inc,
++  output logic [7:0]          displaced_count,
    input  logic [2:0]          phase,
    input  logic [4:0]          queue_used,
    output logic [DIST_W-1:0]   gate_active,
-@@ -35,6 +36,7 @@
-   logic [DIST_W-1:0] gate_pending;
-   logic [7:0]        overflow_count;
-   logic [15:0]       release_count;
-+  logic [7:0]        displaced_count;
-   logic [31:0]       read_data;
- 
-   // ==========================================================================
 @@ -91,6 +93,16 @@
      end
    end
@@ -230,17 +233,67 @@ diff -ruN a/rtl/tgs_csr.sv b/rtl/tgs_csr.sv
    // ==========================================================================
    // Read data and reply
    // ==========================================================================
-@@ -104,6 +116,7 @@
-       REG_FRAME:    read_data[15:0]  = frame_number;
-       REG_OVERFLOW: read_data[7:0]   = overflow_count;
-       REG_RELEASES: read_data[15:0]  = release_count;
-+      REG_DISPLACED: read_data[7:0]  = displaced_count;
-       default:      read_data        = '0;
-     endcase
+diff -ruN a/rtl/tgs_out.sv b/rtl/tgs_out.sv
+--- a/rtl/tgs_out.sv	2026-12-23 03:54:43.673657048 +0000
++++ b/rtl/tgs_out.sv	2026-12-23 04:18:40.266551139 +0000
+@@ -27,6 +27,7 @@
+   output logic                  claim_side_grant,
+   input  logic                  reply_valid,
+   input  logic [RECORD_W-1:0]   reply_data,
++  input  logic [7:0]            displaced_count,
+   output logic                  reply_grant,
+   input  logic                  overflow_valid,
+   input  logic [RECORD_W-1:0]   overflow_data,
+@@ -48,7 +49,10 @@
+ 
+   logic                           room;
+   logic                           side_write;
++  logic [RECORD_W-1:0]            side_data_choice;
+   logic [RECORD_W-1:0]            side_data;
++  (* keep *) logic [7:0]          side_low_base;
++  (* keep *) logic [7:0]          side_low;
+   logic                           first_write;
+   logic [RECORD_W-1:0]            first_data;
+   logic                           second_write;
+@@ -69,23 +73,31 @@
+     reply_grant      = 1'b0;
+     overflow_grant   = 1'b0;
+     done_grant       = 1'b0;
+-    side_data        = claim_side_data;
++    side_data_choice = claim_side_data;
+     if (room) begin
+       if (claim_side_valid) begin
+         claim_side_grant = 1'b1;
+       end else if (reply_valid) begin
+         reply_grant = 1'b1;
+-        side_data   = reply_data;
++        side_data_choice = reply_data;
+       end else if (overflow_valid) begin
+         overflow_grant = 1'b1;
+-        side_data      = overflow_data;
++        side_data_choice = overflow_data;
+       end else if (done_valid) begin
+         done_grant = 1'b1;
+-        side_data  = done_data;
++        side_data_choice = done_data;
+       end
+     end
    end
+ 
++  // A reply to DISPLACED takes the count into the low byte. The low byte of
++  // the chosen record is kept whole, so that the revision changes one net
++  // for each of those bits.
++  assign side_low_base = side_data_choice[7:0];
++  assign side_low      = side_low_base
++                         | ((reply_grant && reply_data[39:32] == REG_DISPLACED) ? displaced_count : '0);
++  assign side_data     = {side_data_choice[RECORD_W-1:8], side_low};
++
+   assign side_write = claim_side_grant || reply_grant || overflow_grant || done_grant;
+ 
+   // ==========================================================================
 diff -ruN a/rtl/tgs_pkg.sv b/rtl/tgs_pkg.sv
 --- a/rtl/tgs_pkg.sv	2026-12-23 03:54:43.673706380 +0000
-+++ b/rtl/tgs_pkg.sv	2026-12-23 03:54:43.848173137 +0000
++++ b/rtl/tgs_pkg.sv	2026-12-23 04:18:31.838727199 +0000
 @@ -89,6 +89,7 @@
    localparam logic [7:0] REG_FRAME    = 8'h03;
    localparam logic [7:0] REG_OVERFLOW = 8'h04;

@@ -611,8 +611,63 @@ def main():
                 return driver
             net = patched.insts[driver[0]]["A"]
 
+    def tree_root(net):
+        """Root net of the buffer tree that net belongs to, and the tree's nets."""
+        while True:
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] == "port" or not TRANSPARENT.match(routed.masters[driver[0]]):
+                return net
+            net = routed.insts[driver[0]]["A"]
+
+    def tree_loads(root):
+        loads, nets, frontier = set(), [root], [root]
+        while frontier:
+            net = frontier.pop()
+            for name, pin in routed.loads.get(net, []):
+                if name != "port" and TRANSPARENT.match(routed.masters[name]):
+                    output = routed.insts[name]["X"]
+                    nets.append(output)
+                    frontier.append(output)
+                elif name == "port" or not IGNORED.match(routed.masters[name]):
+                    loads.add((name, pin))
+        return loads, nets
+
+    # Cut points: a patched net NAME_base, kept by the RTL, holds the old
+    # function of the kept net NAME. The routed net equal to NAME_base is
+    # fed from NAME at its root, so that all its loads, buffer tree and
+    # places included, take the new function at once.
+    substituted = {}
+    for base_name in sorted(patched.driver):
+        match = re.match(r"^(.*)_base(\[\d+\])?$", base_name)
+        if not match:
+            continue
+        new_name = match.group(1) + (match.group(2) or "")
+        if new_name not in patched.driver:
+            continue
+        number = patched_values.of(base_name)
+        candidates = [net for net in by_number.get(number, [])
+                      if exact.equal(patched, base_name, routed, net)]
+        roots = sorted({tree_root(net) for net in candidates})
+        if not roots or any(name == "port" for root in roots for name, _ in routed.loads.get(root, [])):
+            continue
+        # Synthesis or repair may have built the old function more than once.
+        # The new net is built on one copy and feeds the loads of all of them.
+        realized[base_name] = ("routed", roots[0])
+        source = realize(new_name)
+        if source[0] == "routed":
+            continue
+        for root in roots:
+            for load in routed.loads.get(root, []):
+                rewires[load] = source
+            _, nets = tree_loads(root)
+            for net in nets:
+                substituted[net] = new_name
+
     def mend(instance, pin, target):
         """Make the routed pin instance/pin carry the patched net target."""
+        current = routed.insts[instance][pin]
+        if current in substituted and exact.equal(patched, target, patched, substituted[current]):
+            return
         if (instance, pin) in strict:
             source = realize_strict(target)
             rewires[(instance, pin)] = source
@@ -678,27 +733,6 @@ def main():
     # Pins that all take one new net and are all the loads of one routed
     # buffer tree are fed at the tree's root instead, so that the new net
     # keeps the tree's fan-out and places.
-    def tree_root(net):
-        """Root net of the buffer tree that net belongs to, and the tree's nets."""
-        while True:
-            driver = routed.driver.get(net)
-            if driver is None or driver[0] == "port" or not TRANSPARENT.match(routed.masters[driver[0]]):
-                return net
-            net = routed.insts[driver[0]]["A"]
-
-    def tree_loads(root):
-        loads, nets, frontier = set(), [root], [root]
-        while frontier:
-            net = frontier.pop()
-            for name, pin in routed.loads.get(net, []):
-                if name != "port" and TRANSPARENT.match(routed.masters[name]):
-                    output = routed.insts[name]["X"]
-                    nets.append(output)
-                    frontier.append(output)
-                elif name == "port" or not IGNORED.match(routed.masters[name]):
-                    loads.add((name, pin))
-        return loads, nets
-
     by_source = collections.defaultdict(list)
     for point, source in rewires.items():
         if source[0] == "new":
@@ -885,6 +919,7 @@ def main():
         handle.write(f"added cells        {len(new_cells)}\n")
         handle.write(f"rewired pins       {len(rewires)}\n")
         handle.write(f"cells mended       {len(edited)}\n")
+        handle.write(f"nets cut           {len(set(substituted.values()))}\n")
         handle.write(f"dead cells         {len(dead)}\n")
         handle.write(f"anchor             {anchor[0]:.1f} {anchor[1]:.1f} um\n")
         if scan:

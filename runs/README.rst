@@ -29,6 +29,11 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 7     d716d20   sign-off            ---       ---      ---      ---       3      ---              signoff_first_pass.rst
 8     cd9cc26   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_first_pass.rst
 9     4a59349   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_base_clean.rst
+10    b64fd4f   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    signoff_base_release.rst
+T1-3  (tree)    GDS, revision 1     -2.025    ---      ---      ---       0      ---              eco_trials.rst
+11    32268ab   GDS, revision 1     +0.299    0.000    +0.063   ---       0      1.727 + 1.785    eco_revision.rst
+12    40e7979   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    signoff_eco.rst
+13    40e7979   @RUN13@
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -59,3 +64,13 @@ Notes on the table:
   24 min 39 s of wall time. It gives the same layout as run 8, since the RTL
   and the flow are unchanged, and adds the claim latency run, the planted
   faults of the own checks and the two new locked goals.
+* Run 10 is the base's whole sign-off with the release bars, from a fresh
+  clone with an empty build folder, in 28 min 53 s with 10 threads while
+  other runs shared the machine. It gives the same layout as runs 8 and 9.
+* Runs T1 to T3b are the trial structures of revision 1 on the base's
+  database, made on working trees and not committed; the row gives the
+  worst of them (T1). None fitted the limit of 400 cells added or moved.
+* Run 11 is the ECO stage of revision 1 (``make eco``) on the base's routed
+  database, with the flow's own extraction. Run 12 is its whole sign-off,
+  recorded in ``runs/signoff.csv`` (22 min 27 s, 10 threads), and run 13 the
+  same with the release bars.

@@ -16,47 +16,88 @@ L-shaped outline.
 
 ## Status
 
-Signed off: the whole sign-off run on commit cd9cc26 ended `SIGNOFF PASS
-tgs: 28 passed` (run 8 of `runs/README.rst`, record in
-`runs/signoff_first_pass.rst`, figures in `runs/signoff.csv`). RTL freeze is
-declared at commit cd9cc26; the RTL has not changed since commit 75f77ad.
-From now on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message. The functional ECO has not been
-started.
+Two revisions are built from this repository. Revision 0 (the base) ships
+for the current tracker. Revision 1 adds the functional ECO, a limit on the
+retries of displaced detections with the DISPLACED counter at register 0x06
+(interface specification, section 11), as a patch applied by `make` to the
+routed base database.
 
-The targets of the specification are compared with the results of that run
-in the table below, unless the row names another run.
+- Revision 0: `SIGNOFF PASS tgs: 30 passed; not applicable: lock, frozen,
+  rebuilt, levels` with `--release`, run 10 of `runs/README.rst` (commit
+  b64fd4f, record `runs/signoff_base_release.rst`). Run 9 (commit 4a59349,
+  `runs/signoff_base_clean.rst`) was the first whole run from a clean
+  checkout and is the one recorded in `runs/signoff.csv`.
+- Revision 1: `SIGNOFF PASS tgs_eco: 29 passed; not applicable: lock, rebuilt,
+  levels, faults, record`, run 12 (commit 40e7979, record
+  `runs/signoff_eco.rst`, figures in `runs/signoff.csv`), and with the release
+  bars in run 13 (see the run table). The ECO stage is recorded in
+  `runs/eco_revision.rst`, its earlier structures in `runs/eco_trials.rst`.
 
-| Target | Limit | Measured | Run |
+The figures below come from those runs unless a row names another. The
+design and the layout of revision 0 have not changed since the RTL freeze at
+commit cd9cc26, and run 10 reproduces run 8's database exactly.
+
+| Target | Limit | Revision 0 | Revision 1 |
 |---|---|---|---|
-| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow corner) | sign-off, run 8 |
-| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast corner) | sign-off, run 8 |
-| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | sign-off, run 8 |
-| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | sign-off, run 8 |
-| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations, antenna, DRC and LVS PASS | sign-off, run 8 |
-| Synthesized cells | 210,000 | 84,535 (12,316 registers, L = 12) | sign-off, run 8 |
-| Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | bench `test=workload` |
-| Dense cluster interval | recorded | 1.322 clocks a detection | bench `test=queue` |
-| Claim written after acceptance | 18 clocks | 17 clocks by the claim pipeline; not timed by the bench | `doc/claim.rst` |
-| Outline | 7 mm2 | 5.989 mm2 L (3.150 x 2.264 mm, notch 1.260 x 0.907 mm); sign-off reads the bounding box, 7.132 mm2 | run 8 |
-| Utilization at placement | 60% | 60.0% at floorplan, 61.7% placed | run 4 |
-| Macro area | 1,785,000 um2 | 1,785,109 um2 | sign-off, run 8 |
-| Coverage, lines and branches | 90% | PASS | sign-off, run 8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20, PASS | sign-off, run 8 |
-| Scan chains, shift simulation | 8 chains, none crossing a clock | 8 chains (7 x 1,632 or 1,633 clk_core, 887 clk_trk), SCAN PASS | `make scan-shift`, run 8's flow |
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow) | +0.346 ns (func, slow) |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast) | +0.050 ns (fast) |
+| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | 2.462 ns, 0.383 ns, 129 ps; port skew 0.173 ns |
+| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | 0.38% (4.6 mV) at 115.8 mW |
+| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS |
+| Synthesized cells | 210,000 | 84,535 (12,316 registers) | 84,834 (12,374 registers) |
+| Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 |
+| Claim written after acceptance, alone | 18 clocks | 17 (bench `test=claim_latency`) | 17 (bench `test=claim_latency`) |
+| Outline, L shape (floorplan check) | 7 mm2 | 5.989 mm2 (3.150 x 2.264 mm less 1.260 x 0.907 mm) | same outline |
+| Outline, bounding rectangle (sign-off) | 7,132,000 um2 | 7,131,750 um2 | 7,131,750 um2 |
+| Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 16 of 20 |
+| Scan chains, shift simulation | 8 chains, none crossing a clock | 7 x 1,632 or 1,633 clk_core, 887 clk_trk, SCAN PASS | chain 5 at 1,690, SCAN PASS |
+| ECO cells added or moved (own goal) | 400 | - | 385 added, 0 moved (27 removed, 0 resized) |
+| Pin order | unchanged | `doc/pin_order.csv` | equal (`make views`) |
 
-The block is one flat level, so sign-off's timing is already flat and no
-flat-timing script is needed.
+Utilization was 60.0% at the floorplan and 61.7% placed (run 4). The dense
+cluster interval is 1.322 clocks a detection (bench `test=queue`). The block
+is one flat level, so sign-off's timing is already flat and no flat-timing
+script is needed.
 
-Closed: the specification and its review table, the protocol models, the
-full RTL at L = 12, the testbench with its ten runs, coverage and mutants,
-the constraints of both modes, the layout from floorplan to GDS with scan
-chains, and the whole sign-off of the base revision.
+## Closed and open
 
-Open: the functional ECO and its own sign-off, the hand-off views (LEF,
-Liberty, SPEF) from `make`, and the survivors of the mutant draw listed in
-`runs/mutants_yosys_read.rst`. The bounding box of the L-shaped die is over
-7 mm2, although the outline itself is 5.989 mm2.
+Closed: the specification, its review table and the review of the
+functional revision; the protocol models with the retry limit; the RTL at
+L = 12 and its revision patch; the testbench with twelve runs on each
+revision, the probed bench of the SRAM enables and synchronizer variation,
+coverage and mutants; constraints of both modes; the layout from floorplan to
+GDS; the ECO stage; the hand-off views of both revisions; the release
+sign-off of revision 0.
+
+Open, and left as they are:
+
+- Revision 1: the new registers raised the worst clock-pin slew from 65 to
+  129 ps (limit 150 ps), since they load leaves that the tree built for
+  fewer sinks; the ECO stage does not rebuffer the frozen tree.
+- Mutant survivors 14, 16, 28, 91, 101 and 104 of the base draw (and 100 of
+  the revision's draw) have no test that sign-off's port-level bench can
+  count; 14, 16 and 101 fail the probed bench, 104 and 100 are equivalent at
+  the ports (`runs/mutants_yosys_read.rst`, `runs/eco_bench.rst`).
+- The LEF abstract blocks the notch on every layer, and the SPEF views are
+  extracted with nominal RC at both corners (`doc/integration.rst`).
+- L = 6 elaborates and passes the unit tests but was never synthesized.
+- SRAM clock leads spread from 0.63 to 1.86 ns at the slow corner against
+  the 0.8 ns aim (`runs/signoff_base_release.rst`).
+
+## Release 1.0
+
+Release 1.0 is built from commit 40e7979: RTL, bench, constraints, flow,
+the revision's patches and the ECO stage. Later commits change documents and
+run records only. Both revisions end SIGNOFF PASS with the release bars
+(runs 10 and 13), CI passes on that commit (23 steps in 29 minutes, from a
+clean clone with an empty HOME), `make signoff` rebuilds both revisions from
+a clean checkout and runs both sign-offs, and `make views` writes their
+hand-off views: database, GDS, LEF, Liberty at the slow and fast corners,
+netlists, SPEF and the SDC of both modes (`doc/integration.rst`). The
+delivered pin order is `doc/pin_order.csv`; revision 1 adds 385 cells,
+moves none, removes 27 and resizes none.
 
 ## Use
 
@@ -70,7 +111,14 @@ step.
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
 | `make flow` | Floorplan, scan swap, macros, pins, power grid, placement, scan chains, clock trees, routing, fill, GDS |
-| `make signoff` | The whole sign-off run, outside CI (about 21 minutes with 12 cores) |
+| `make signoff` | Both revisions from a clean checkout and both whole sign-offs, outside CI (about an hour with 12 cores) |
+| `make eco` | The functional revision on the routed base: patched RTL, synthesis, netlist patch, layout, GDS into `build/eco/` |
+| `make eco-bench`, `make eco-test` | The revision's bench, and its bench, coverage and mutants |
+| `make eco-equiv` | Patched synthesis against the patched RTL, routed revision against the patched synthesis |
+| `make eco-check-layout` | Sign-off's layout, timing and frozen checks on the revision |
+| `make views` | Hand-off views of both revisions into `build/views/` |
+| `make pin-order-check` | The routed pin order against `doc/pin_order.csv` |
+| `make clock-leads` | SRAM clock leads on the routed database |
 | `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
 | `make early` | Sign-off's early check on the placed DEF |
 | `make check-floorplan` | Placed design held to the floorplan and scan targets |
@@ -79,8 +127,25 @@ step.
 | `make model` | The claim protocol models (needs the Debian package `rumur`), outside CI |
 | `make model-test`, `make sim-xcheck` | Reference-model self-test, four-state check after reset |
 
-`.ci/run` runs these in order. `build/` holds every result and is rebuilt
-from the committed files.
+`.ci/run` runs these in order (about 29 minutes). `build/` holds every
+result and is rebuilt from the committed files. The ECO stage imports the
+Python package `python-sat`, which CI installs.
+
+The project's own checks and their failing cases are these. The floorplan
+check, the scan shift simulation and the feed-point check each have a
+planted fault in `signoff/tgs.toml` that sign-off runs (a macro one site off,
+`out_valid` on the north edge, a scan flop that skips its predecessor, a
+missing feed point). The view comparison and the pin-order check fail on a
+bad input under `make views-compare-fault` and `make pin-order-fault`, the
+four-state check under `make sim-xcheck-fault`, the scan shift simulation
+also on its own broken copy, and the reference model's tests plant their own
+faults. The equivalence of each ECO round is seen to fail in every run of
+the netlist patch, whose first round finds the inputs that changed too
+rarely for its signatures. The protocol models have negative runs. The
+macro-enable and synchronizer checks of `make bench-probes` were seen to
+fail on mutated copies of the RTL (`runs/mutants_yosys_read.rst`); they have
+no planted fault in sign-off, because sign-off's bench must not reach inside
+the design.
 
 ## Documents
 
@@ -90,4 +155,7 @@ from the committed files.
   resets
 - `doc/units.rst`, `doc/claim.rst`: unit boundaries and the claim unit
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: both revisions, views, pins, clocks, scan, power
+  and what the chip must supply
+- `doc/pin_order.csv`: the pin order, generated by `scripts/pin_order.py`
 - `runs/README.rst`: the table of runs and their records

@@ -231,3 +231,13 @@ not expect exactly.
   gate-level simulation were not run on the revision. As in the base, the
   design description's bench holds only the testbench, which sees the ports
   alone.
+
+Final patch
+===========
+
+The RTL patch changed after the figures above were taken. On the patch of
+commit 32268ab, ``make eco-bench`` passed all twelve runs, and ``make
+eco-test`` gave 100% of lines and branches and mutants 27 of 30 (all) and
+16 of 20 (control), with the survivors 14, 16, 28, 91, 100, 101 and 104, all
+in base logic. The whole sign-off of the revision (run 12) gave the same
+figures.

@@ -66,6 +66,7 @@ def main():
     lines += ["", "The notes of the report follow, by check.", ""]
     for name, check in report["checks"].items():
         for note in check.get("notes", []):
+            note = re.sub(r"\.\./\S+/lock\b", "lock folder beside the checkout", note)
             note = note.replace("\\", "\\\\").replace("*", "\\*").replace("`", "'").replace("|", "\\|")
             lines.append(f"- {name}: {note}")
     lines.append("")

@@ -33,7 +33,7 @@ Run   Commit    Stage reached       WNS (ns)  TNS      Hold     Overflow  DRC   
 T1-3  (tree)    GDS, revision 1     -2.025    ---      ---      ---       0      ---              eco_trials.rst
 11    32268ab   GDS, revision 1     +0.299    0.000    +0.063   ---       0      1.727 + 1.785    eco_revision.rst
 12    40e7979   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    signoff_eco.rst
-13    40e7979   @RUN13@
+13    40e7979   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    signoff_eco.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -73,4 +73,6 @@ Notes on the table:
 * Run 11 is the ECO stage of revision 1 (``make eco``) on the base's routed
   database, with the flow's own extraction. Run 12 is its whole sign-off,
   recorded in ``runs/signoff.csv`` (22 min 27 s, 10 threads), and run 13 the
-  same with the release bars.
+  same with the release bars: ``SIGNOFF PASS tgs_eco: 30 passed; not
+  applicable: lock, rebuilt, levels, faults``, its record check within 2% of
+  run 12 (24 min 10 s, 10 threads).

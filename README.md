@@ -29,8 +29,9 @@ routed base database.
   checkout and is the one recorded in `runs/signoff.csv`.
 - Revision 1: `SIGNOFF PASS tgs_eco: 29 passed; not applicable: lock, rebuilt,
   levels, faults, record`, run 12 (commit 40e7979, record
-  `runs/signoff_eco.rst`, figures in `runs/signoff.csv`), and with the release
-  bars in run 13 (see the run table). The ECO stage is recorded in
+  `runs/signoff_eco.rst`, figures in `runs/signoff.csv`), and `SIGNOFF PASS
+  tgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults` with
+  `--release` in run 13 (commit 40e7979). The ECO stage is recorded in
   `runs/eco_revision.rst`, its earlier structures in `runs/eco_trials.rst`.
 
 The figures below come from those runs unless a row names another. The

@@ -23,12 +23,16 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The two clocks are asynchronous. Every path between them is bounded to one
-# clk_core period (6.666 ns) instead of being cut. The Gray pointer bits then
-# land within one period of the faster clock, so no synchronizer sees two
-# bits of one count step in different cycles. A FIFO word arrives at least one
-# clk_core period before the two-flop synchronized write pointer lets the core
-# read it. The flush request and acknowledge levels take the same bound.
-set crossing_bound 6.666
+# clk_core period (6.666 ns in the base, a speed grade's own period there)
+# instead of being cut. The Gray pointer bits then land within one period of
+# the faster clock, so no synchronizer sees two bits of one count step in
+# different cycles. A FIFO word arrives at least one clk_core period before
+# the two-flop synchronized write pointer lets the core read it. The flush
+# request and acknowledge levels take the same bound.
+if {![info exists ::tgs_core_period]} {
+  set ::tgs_core_period 6.666
+}
+set crossing_bound $::tgs_core_period
 
 # Hold is cut only on these crossings, because every receiving flop is either
 # a synchronizer first stage or holds a word that is read two cycles later.

@@ -6,7 +6,12 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 6.666 [get_ports clk_core]
+# The base's clk_core period. A speed grade's constraints set
+# ::tgs_core_period before they read this file.
+if {![info exists ::tgs_core_period]} {
+  set ::tgs_core_period 6.666
+}
+create_clock -name clk_core -period $::tgs_core_period [get_ports clk_core]
 create_clock -name clk_trk  -period 10.0  [get_ports clk_trk]
 
 set_clock_uncertainty -setup 0.20 [get_clocks clk_core]

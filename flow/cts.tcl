@@ -160,13 +160,14 @@ dict for {name pins} $macro_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-set macro_rounds 3
-for {set round 1} {$round <= $macro_rounds} {incr round} {
+set tried [dict create]
+for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
   set moved 0
   dict for {name feed} $macro_feeds {
     lassign $feed buffer tap estimate pin_x pin_y
     set pin [lindex [dict get $macro_clock_pins $name] 0]
     set arrival [lindex [rise_arrival [get_pins $name/$pin] slow] 1]
+    dict set tried $name $tap $arrival
     set error [expr {$arrival - $estimate}]
     if {abs($arrival - $macro_target) < 0.1} {
       continue
@@ -188,6 +189,44 @@ for {set round 1} {$round <= $macro_rounds} {incr round} {
   if {!$moved} {
     break
   }
+}
+
+# Each round measures the tap that it leaves, so the last choice may be worse
+# than one tried before. With macro_clock_keep_best, every macro goes back to
+# the tried tap whose measured arrival came nearest the target, where no
+# other macro holds that tap now.
+if {$macro_clock_keep_best} {
+  set holders [dict create]
+  dict for {name feed} $macro_feeds {
+    lassign $feed buffer tap
+    set pin [lindex [dict get $macro_clock_pins $name] 0]
+    dict set tried $name $tap [lindex [rise_arrival [get_pins $name/$pin] slow] 1]
+    dict set holders $tap $name
+  }
+  set returned 0
+  dict for {name feed} $macro_feeds {
+    lassign $feed buffer tap estimate pin_x pin_y
+    set best $tap
+    set best_error [expr {abs([dict get $tried $name $tap] - $macro_target)}]
+    dict for {candidate arrival} [dict get $tried $name] {
+      set error [expr {abs($arrival - $macro_target)}]
+      if {$error < $best_error && ![dict exists $holders $candidate]} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best ne $tap} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [[$best findITerm X] getNet]
+      dict unset holders $tap
+      dict set holders $best $name
+      dict set macro_feeds $name [list $buffer $best $estimate $pin_x $pin_y]
+      incr returned
+    }
+  }
+  estimate_parasitics -placement
+  puts "macro clocks returned to their best tried tap: $returned"
 }
 
 # Lead of every macro clock over the register mean, at both corners

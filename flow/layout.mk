@@ -45,7 +45,10 @@ export FLOW_SDC  ?= $(ROOT)/constraints/tgs_func.sdc
 MODULE_AREAS     ?= $(dir $(NETLIST))area_by_module.txt
 
 SETTINGS   := $(FLOW_DIR)/settings.tcl
-COMMON     := $(FLOW_DIR)/common.tcl $(SETTINGS)
+
+# A layout variant's own settings, read after the base's (settings.tcl)
+export LAYOUT_SETTINGS ?=
+COMMON     := $(FLOW_DIR)/common.tcl $(SETTINGS) $(LAYOUT_SETTINGS)
 LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 # Run one stage script, keeping its log beside its database.
@@ -72,11 +75,23 @@ place:     $(BUILD_DIR)/place/tgs.odb
 detail:    $(BUILD_DIR)/detail/tgs.odb
 layout:    detail
 
+# A layout that must fit the base's footprint (a speed grade) takes the
+# base's outline, channels, macro sites and pin places as they are, named by
+# FOOTPRINT_FROM, the base's build folder.
+FOOTPRINT_FROM ?=
+
+ifeq ($(FOOTPRINT_FROM),)
 $(BUILD_DIR)/floorplan/geometry.tcl: $(NETLIST) $(SETTINGS) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/flowlib.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --settings $(SETTINGS) --netlist $(NETLIST) \
 	  $(if $(wildcard $(MODULE_AREAS)),--module-areas $(MODULE_AREAS)) \
 	  --lef $(LEFS) --tcl $@ --json $(@D)/geometry.json
+else
+$(BUILD_DIR)/floorplan/geometry.tcl: $(FOOTPRINT_FROM)/floorplan/geometry.tcl $(FOOTPRINT_FROM)/floorplan/geometry.json
+	@mkdir -p $(@D)
+	cp -f $(FOOTPRINT_FROM)/floorplan/geometry.json $(@D)/geometry.json
+	cp -f $(FOOTPRINT_FROM)/floorplan/geometry.tcl $@
+endif
 
 $(BUILD_DIR)/floorplan/tgs.odb: $(BUILD_DIR)/floorplan/geometry.tcl $(FLOW_DIR)/floorplan.tcl $(COMMON)
 	$(call run_stage,floorplan)
@@ -87,10 +102,16 @@ $(BUILD_DIR)/scan/tgs.odb: $(BUILD_DIR)/floorplan/tgs.odb $(FLOW_DIR)/scan.tcl
 $(BUILD_DIR)/macros/tgs.odb: $(BUILD_DIR)/scan/tgs.odb $(FLOW_DIR)/macros.tcl
 	$(call run_stage,macros)
 
+ifeq ($(FOOTPRINT_FROM),)
 $(BUILD_DIR)/pins/pin_places.tcl: $(BUILD_DIR)/floorplan/geometry.tcl $(FLOW_DIR)/pins.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_DIR)/pins.py --settings $(SETTINGS) --netlist $(NETLIST) \
 	  --geometry $(BUILD_DIR)/floorplan/geometry.json --lef $(LEFS) --tcl $@
+else
+$(BUILD_DIR)/pins/pin_places.tcl: $(FOOTPRINT_FROM)/pins/pin_places.tcl
+	@mkdir -p $(@D)
+	cp -f $< $@
+endif
 
 $(BUILD_DIR)/pins/tgs.odb: $(BUILD_DIR)/macros/tgs.odb $(BUILD_DIR)/pins/pin_places.tcl $(FLOW_DIR)/pins.tcl
 	$(call run_stage,pins)
@@ -116,6 +137,7 @@ congestion: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/congestion.tcl
 # ----------------------------------------------------------------------------
 
 CHECK_FLOORPLAN_DEF ?= $(BUILD_DIR)/detail/tgs.def
+FLOORPLAN_LIMITS    ?= signoff/tgs.limits.toml
 
 check_floorplan: $(BUILD_DIR)/detail/tgs.odb
 	@$(MAKE) --no-print-directory check_floorplan_built
@@ -125,7 +147,7 @@ check_floorplan: $(BUILD_DIR)/detail/tgs.odb
 check_floorplan_built:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --settings $(SETTINGS) \
 	  --geometry $(BUILD_DIR)/floorplan/geometry.json --def $(CHECK_FLOORPLAN_DEF) \
-	  --lef $(LEFS) --limits $(ROOT)/signoff/tgs.limits.toml --negative
+	  --lef $(LEFS) --limits $(ROOT)/$(FLOORPLAN_LIMITS) --negative
 
 layout_picture: $(BUILD_DIR)/detail/tgs.png
 

@@ -151,6 +151,11 @@ set small_clock_registers 10
 set macro_clock_lead_ns   0.8
 set macro_clock_buffer    sg13g2_buf_8
 
+# Rounds in which each macro's feed is measured and moved to a better tap,
+# and whether each macro then goes back to the best tap that it tried
+set macro_clock_rounds    3
+set macro_clock_keep_best 0
+
 # Hold into the SRAMs is measured from their own clock edge. A margin of
 # 0.1 ns at the fast corner covers the spread of the macro's hold tables.
 set hold_margin_ns        0.10
@@ -168,3 +173,13 @@ set fill_cells            {sg13g2_fill_1 sg13g2_fill_2}
 set route_congestion_rounds 100
 set route_entry_slack_ns  0.2
 set route_seed            1
+
+# ----------------------------------------------------------------------------
+# Variant settings
+# ----------------------------------------------------------------------------
+
+# A layout variant, such as a speed grade, names a file of its own settings,
+# read last so that they take precedence over the ones above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

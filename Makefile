@@ -66,6 +66,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -23,6 +23,10 @@ SIM_FLAGS    ?=
 EQUIV        ?= eqcheck
 EQUIV_FLAGS  ?=
 
+# The layout tool's repair on routed wires, as a hook of the route_repair
+# stage (flow/route_repair.tcl)
+export ROUTE_REPAIR_HOOK := $(abspath tools/route_repair.tcl)
+
 # Versions go into the content stamps, so a new tool rebuilds its results
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)

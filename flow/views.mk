@@ -11,13 +11,39 @@ VIEWS_DIR       ?= $(BUILD_DIR)/views/base
 ECO_VIEWS_INPUT ?= $(BUILD_DIR)/eco/final
 ECO_VIEWS_DIR   ?= $(BUILD_DIR)/views/eco
 
+GRADE_VIEWS_INPUT ?= $(BUILD_DIR)/g180/final
+GRADE_VIEWS_DIR   ?= $(BUILD_DIR)/views/g180
+
+# Whole sign-off runs whose timing tables the models are compared with; CI
+# passes the folders of its layout checks, which time the same way.
+VIEWS_SIGNOFF       ?= $(BUILD_DIR)/signoff/tgs
+ECO_VIEWS_SIGNOFF   ?= $(BUILD_DIR)/signoff/tgs_eco
+GRADE_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/tgs_180
+
 VIEWS_SCRATCH   ?= $(BUILD_DIR)/views-scratch
 READBACK        ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Extraction as sign-off extracts: the open layout tool on the DEF, with the
+# kit's rules and the technology LEF's via resistances. The layout tool's own
+# extraction read a median 6.5% more capacitance than sign-off's on release
+# 1.0's base (runs/views.rst), so it does not serve here.
+EXTRACT         ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off times the slow corner at maximum RC and the fast corner at
+# minimum RC: its note gives them as the nominal capacitance times 1.12 and
+# 0.88, resistance unchanged.
+CAP_FACTOR_slow := 1.12
+CAP_FACTOR_fast := 0.88
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 PIN_ORDER       := $(ROOT)/doc/pin_order.csv
 PIN_PLACES      := $(BUILD_DIR)/pins/pin_places.tcl
 
 VIEWS_SCRIPTS   := $(FLOW_DIR)/views.tcl $(COMMON)
-MODEL_SDC_FILES := $(ROOT)/constraints/tgs_func.sdc $(ROOT)/constraints/tgs_common.sdc
+FUNC_SDC        := $(ROOT)/constraints/tgs_func.sdc
+GRADE_FUNC_SDC  := $(ROOT)/constraints/tgs_180_func.sdc
+SHIFT_SDC       := $(ROOT)/constraints/tgs_shift.sdc
 
 # The views follow the content of the routed database, never its rule, so
 # that they cannot start the flow again.
@@ -39,7 +65,8 @@ define run_view
 endef
 
 # ----------------------------------------------------------------------------
-# Views of one revision: input folder $(1), output folder $(2)
+# Views of one layout: input folder $(1), output folder $(2), functional
+# constraints $(3), sign-off run folder $(4)
 # ----------------------------------------------------------------------------
 
 define view_rules
@@ -54,26 +81,50 @@ $(2)/tgs.gds: $(2)/input.sha256
 	ln -f $(1)/tgs.gds $$@ 2>/dev/null || cp -f $(1)/tgs.gds $$@
 
 # The model's constraints are the functional ones without set_driving_cell.
-$(2)/model_sdc/tgs_func.sdc: $(MODEL_SDC_FILES)
+$(2)/model_sdc/$(notdir $(3)): $(sort $(3) $(FUNC_SDC) $(ROOT)/constraints/tgs_common.sdc)
 	@mkdir -p $$(@D)
-	for file in $(MODEL_SDC_FILES); do \
+	for file in $$^; do \
 	  sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); \
 	done
 	@! grep -n set_driving_cell $$(@D)/*.sdc
-	@grep -q set_driving_cell $(MODEL_SDC_FILES)
+	@grep -q set_driving_cell $$^
 
-$(2)/tgs_%.lib $(2)/tgs_%.spef: $(2)/input.sha256 $(2)/model_sdc/tgs_func.sdc \
-                                 $(FLOW_DIR)/views_corner.tcl $(VIEWS_SCRIPTS)
-	$$(call run_view,$(1),$(2),CORNER=$$* MODEL_SDC=$(2)/model_sdc/tgs_func.sdc,views_corner,corner_$$*)
+# Nominal extraction, then each corner's capacitance
+$(2)/parasitics/nominal.spef: $(2)/input.sha256 $(FLOW_DIR)/views_extract.tcl
+	@mkdir -p $$(@D) $(2)/logs
+	VIEWS_DEF=$(1)/tgs.def VIEWS_SPEF=$$@.new VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	  $(EXTRACT) $(FLOW_DIR)/views_extract.tcl > $(2)/logs/extract.log 2>&1 \
+	  || (tail -n 30 $(2)/logs/extract.log; exit 1)
+	@mv -f $$@.new $$@
 
-$(2)/tgs.lef $(2)/tgs.v $(2)/tgs_pg.v &: $(2)/input.sha256 $(FLOW_DIR)/views_layout.tcl $(VIEWS_SCRIPTS)
+$(2)/tgs_%.spef: $(2)/parasitics/nominal.spef $(ROOT)/scripts/spef_scale.py
+	$(PYTHON) $(ROOT)/scripts/spef_scale.py --cap-factor $$(CAP_FACTOR_$$*) $$< $$@
+
+$(2)/tgs_%.lib: $(2)/tgs_%.spef $(2)/model_sdc/$(notdir $(3)) \
+                $(FLOW_DIR)/views_corner.tcl $(VIEWS_SCRIPTS)
+	$$(call run_view,$(1),$(2),CORNER=$$* MODEL_SDC=$(2)/model_sdc/$(notdir $(3)),views_corner,corner_$$*)
+
+$(2)/tgs_writer.lef $(2)/tgs.v $(2)/tgs_pg.v &: $(2)/input.sha256 $(FLOW_DIR)/views_layout.tcl $(VIEWS_SCRIPTS)
 	$$(call run_view,$(1),$(2),,views_layout,layout)
+
+# The abstract of the L, read back and checked layer by layer
+$(2)/tgs.lef: $(2)/tgs_writer.lef $(ROOT)/scripts/lef_abstract.py $(ROOT)/scripts/lefgeom.py
+	$(PYTHON) $(ROOT)/scripts/lef_abstract.py --lef $$< --def $(1)/tgs.def --tech-lef $(TECH_LEF) --out $$@.new
+	@mv -f $$@.new $$@
+
+$(2)/abstract_check.txt: $(2)/tgs.lef $(ROOT)/scripts/check_abstract.py $(ROOT)/scripts/lefgeom.py
+	$(PYTHON) $(ROOT)/scripts/check_abstract.py --lef $$< --def $(1)/tgs.def --tech-lef $(TECH_LEF) \
+	  --report $$@.new > /dev/null || { cat $$@.new; exit 1; }
+	@mv -f $$@.new $$@
+	@tail -n 1 $$@
 
 # Written constraints must stand alone, without the sign-off helper, and
 # name no library, so that they serve both corners.
-$(2)/tgs_%.sdc: $(2)/tgs_slow.spef $(ROOT)/constraints/tgs_%.sdc $(ROOT)/constraints/tgs_common.sdc \
-                $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SCRIPTS)
-	$$(call run_view,$(1),$(2),MODE=$$*,views_sdc,sdc_$$*)
+$(2)/tgs_func.sdc: MODE_SDC := $(3)
+$(2)/tgs_shift.sdc: MODE_SDC := $(SHIFT_SDC)
+$(2)/tgs_func.sdc $(2)/tgs_shift.sdc: $(2)/tgs_%.sdc: $(2)/tgs_slow.spef $(3) $(SHIFT_SDC) \
+                $(ROOT)/constraints/tgs_common.sdc $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SCRIPTS)
+	$$(call run_view,$(1),$(2),MODE=$$* MODE_SDC=$$(MODE_SDC),views_sdc,sdc_$$*)
 	@if grep -nE '(^|[[:space:];])source([[:space:]]|$$$$)|/opt/' $$@; then \
 	  echo "views: $$@ sources a file"; exit 1; fi
 	@if grep -n -- '-library' $$@; then echo "views: $$@ names a library"; exit 1; fi
@@ -81,15 +132,15 @@ $(2)/tgs_%.sdc: $(2)/tgs_slow.spef $(ROOT)/constraints/tgs_%.sdc $(ROOT)/constra
 $(2)/wrapper.v: $(2)/tgs.v $(ROOT)/scripts/view_wrapper.py
 	$(PYTHON) $(ROOT)/scripts/view_wrapper.py --netlist $(2)/tgs.v --out $$@
 
-$(2)/compare/block_%.txt: $(2)/tgs_%.spef $(2)/model_sdc/tgs_func.sdc $(FLOW_DIR)/views_ports.tcl \
+$(2)/compare/block_%.txt: $(2)/tgs_%.spef $(2)/model_sdc/$(notdir $(3)) $(FLOW_DIR)/views_ports.tcl \
                           $(VIEWS_SCRIPTS)
 	@mkdir -p $$(@D)
-	$$(call run_view,$(1),$(2),CORNER=$$* MODEL_SDC=$(2)/model_sdc/tgs_func.sdc PORT_TIMING=$$@,views_ports,block_$$*)
+	$$(call run_view,$(1),$(2),CORNER=$$* MODEL_SDC=$(2)/model_sdc/$(notdir $(3)) PORT_TIMING=$$@,views_ports,block_$$*)
 
 $(2)/compare/model_%.txt: $(2)/tgs_%.lib $(2)/tgs.lef $(2)/wrapper.v $(FLOW_DIR)/views_readback.tcl
 	@mkdir -p $$(@D)
 	VIEWS_INPUT=$(1) VIEWS_DIR=$(2) CORNER=$$* MODEL_LIB=$(2)/tgs_$$*.lib \
-	  MODEL_SDC=$(2)/model_sdc/tgs_func.sdc PORT_TIMING=$$@ \
+	  MODEL_SDC=$(2)/model_sdc/$(notdir $(3)) PORT_TIMING=$$@ \
 	  $(READBACK) $(FLOW_DIR)/views_readback.tcl > $(2)/logs/readback_$$*.log 2>&1 \
 	  || (tail -n 30 $(2)/logs/readback_$$*.log; exit 1)
 	@grep "^abstract:" $(2)/logs/readback_$$*.log | head -3
@@ -99,6 +150,15 @@ $(2)/compare.txt: $(foreach corner,slow fast,$(2)/compare/block_$(corner).txt $(
 	$(PYTHON) $(ROOT)/scripts/compare_views.py --out $$@ \
 	  $(foreach corner,slow fast,--corner $(corner) $(2)/compare/block_$(corner).txt $(2)/compare/model_$(corner).txt)
 
+# Each model against the timing tables of a whole sign-off run of the same
+# layout; not a view file, since it needs that run.
+$(2)/signoff_compare.txt: $(foreach corner,slow fast,$(2)/compare/model_$(corner).txt) \
+                          $(ROOT)/scripts/compare_signoff.py VIEWS_FORCE
+	@test -d $(4)/timing/func || { echo "views: no sign-off timing in $(4)"; exit 1; }
+	$(PYTHON) $(ROOT)/scripts/compare_signoff.py --out $$@ --label "$(notdir $(2)), $(4)" \
+	  $(foreach corner,slow fast,--corner $(corner) $(2)/compare/model_$(corner).txt \
+	    $(4)/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv)
+
 $(2)/pin_order.csv: $(2)/input.sha256 $(PIN_ORDER) $(ROOT)/scripts/pin_order.py
 	@mkdir -p $$(@D)
 	$(PYTHON) $(ROOT)/scripts/pin_order.py --def $(1)/tgs.def --places $(PIN_PLACES) \
@@ -107,24 +167,36 @@ $(2)/pin_order.csv: $(2)/input.sha256 $(PIN_ORDER) $(ROOT)/scripts/pin_order.py
 
 VIEW_FILES_$(notdir $(2)) := $(addprefix $(2)/,tgs.odb tgs.gds tgs.lef tgs.v tgs_pg.v \
                                tgs_slow.lib tgs_fast.lib tgs_slow.spef tgs_fast.spef \
-                               tgs_func.sdc tgs_shift.sdc compare.txt pin_order.csv)
+                               tgs_func.sdc tgs_shift.sdc compare.txt abstract_check.txt pin_order.csv)
 
 endef
 
-$(eval $(call view_rules,$(VIEWS_INPUT),$(VIEWS_DIR)))
-$(eval $(call view_rules,$(ECO_VIEWS_INPUT),$(ECO_VIEWS_DIR)))
+$(eval $(call view_rules,$(VIEWS_INPUT),$(VIEWS_DIR),$(FUNC_SDC),$(VIEWS_SIGNOFF)))
+$(eval $(call view_rules,$(ECO_VIEWS_INPUT),$(ECO_VIEWS_DIR),$(FUNC_SDC),$(ECO_VIEWS_SIGNOFF)))
+$(eval $(call view_rules,$(GRADE_VIEWS_INPUT),$(GRADE_VIEWS_DIR),$(GRADE_FUNC_SDC),$(GRADE_VIEWS_SIGNOFF)))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-base views-eco views-compare-fault pin-order pin-order-check pin-order-fault
+.PHONY: views views-base views-eco views-grade views-compare-fault pin-order pin-order-check pin-order-fault \
+        views-abstract-fault views-abstract-trial views-signoff-compare views-signoff-fault
 
-views-base: $(VIEW_FILES_$(notdir $(VIEWS_DIR)))
-views-eco:  $(VIEW_FILES_$(notdir $(ECO_VIEWS_DIR)))
+views-base:  $(VIEW_FILES_$(notdir $(VIEWS_DIR)))
+views-eco:   $(VIEW_FILES_$(notdir $(ECO_VIEWS_DIR)))
+views-grade: $(VIEW_FILES_$(notdir $(GRADE_VIEWS_DIR)))
 
-views: views-base $(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),views-eco)
-	@$(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),,echo "views: no ECO database in $(ECO_VIEWS_INPUT), base views only")
+# Views of every layout that is built: the base always, revision 1 and the
+# speed grade where their routed databases exist
+VIEW_SETS := base $(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),eco) $(if $(wildcard $(GRADE_VIEWS_INPUT)/tgs.odb),grade)
+
+views: $(addprefix views-,$(VIEW_SETS))
+	@echo "views: written for $(VIEW_SETS)"
+
+# Each model against a whole sign-off run of its layout
+views-signoff-compare: $(VIEWS_DIR)/signoff_compare.txt \
+  $(if $(filter eco,$(VIEW_SETS)),$(ECO_VIEWS_DIR)/signoff_compare.txt) \
+  $(if $(filter grade,$(VIEW_SETS)),$(GRADE_VIEWS_DIR)/signoff_compare.txt)
 
 pin-order-check: $(VIEWS_DIR)/pin_order.csv
 
@@ -151,6 +223,41 @@ views-compare-fault: $(VIEWS_DIR)/compare.txt
 	    --corner slow $(VIEWS_DIR)/compare/block_slow.txt $(FAULT_DIR)/model_slow.txt; then \
 	  echo "views-compare-fault: the changed model passed"; exit 1; \
 	else echo "views-compare-fault: the changed model failed, as it must"; fi
+
+# The abstract read around one instance by both layout tools, with a buffer
+# in the notch: what each makes of the OVERLAP outline, for the integration
+# notes. A run that stops fails; what the tools decide is only reported.
+ABSTRACT_TRIAL := $(VIEWS_DIR)/abstract_trial.txt
+
+views-abstract-trial: $(ABSTRACT_TRIAL)
+
+$(ABSTRACT_TRIAL): $(VIEWS_DIR)/tgs.lef $(FLOW_DIR)/abstract_trial.tcl
+	@rm -f $@.new
+	@for tool in "$(READBACK)" "$(PNR) $(PNR_FLAGS)"; do \
+	  name=$$(echo $$tool | cut -d' ' -f1); \
+	  TRIAL_LEF=$(VIEWS_DIR)/tgs.lef TRIAL_DIR=$(VIEWS_SCRATCH)/trial/$$name \
+	    $$tool $(FLOW_DIR)/abstract_trial.tcl > $(VIEWS_SCRATCH)/trial_$$name.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_SCRATCH)/trial_$$name.log; exit 1; }; \
+	  grep '^trial:' $(VIEWS_SCRATCH)/trial_$$name.log | sed "s/^trial:/$$name:/" >> $@.new; \
+	done
+	@mv -f $@.new $@
+	@cat $@
+
+# The writer's own abstract, which is release 1.0's, must fail the check of
+# the L: its obstructions cover the notch and it has no OVERLAP outline.
+views-abstract-fault: $(VIEWS_DIR)/abstract_check.txt
+	$(PYTHON) $(ROOT)/scripts/check_abstract.py --lef $(VIEWS_DIR)/tgs_writer.lef --def $(VIEWS_INPUT)/tgs.def \
+	  --tech-lef $(TECH_LEF) --expect-fail
+
+# The base's slow model with every figure 0.1 ns more optimistic must fail
+# the comparison with sign-off.
+views-signoff-fault: $(VIEWS_DIR)/compare/model_slow.txt
+	@mkdir -p $(FAULT_DIR)
+	@if $(PYTHON) $(ROOT)/scripts/compare_signoff.py --out $(FAULT_DIR)/signoff_compare.txt --optimistic-shift 0.100 \
+	    --corner slow $(VIEWS_DIR)/compare/model_slow.txt \
+	    $(VIEWS_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_slow)/sta.tsv > /dev/null; then \
+	  echo "views-signoff-fault: the changed model passed"; exit 1; \
+	else echo "views-signoff-fault: the changed model failed, as it must"; fi
 
 # A pin order with two pins swapped must fail the check.
 pin-order-fault: $(VIEWS_DIR)/pin_order.csv

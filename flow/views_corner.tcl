@@ -10,8 +10,9 @@ read_corner $corner
 # Parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $views_dir tgs_$corner.spef]
+# The corner's SPEF is extracted as sign-off extracts the layout, at the
+# corner's RC (views.mk), so the model is written from the parasitics that
+# sign-off times.
 read_spef [file join $views_dir tgs_$corner.spef]
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ read_db [file join $views_input tgs.odb]
 read_spef [file join $views_dir tgs_slow.spef]
 
 set ::clock_tree_built 1
-read_sdc [file join $::env(ROOT) constraints tgs_$mode.sdc]
+read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 set path [file join $views_dir tgs_$mode.sdc]
 write_sdc -digits 6 $path

@@ -11,8 +11,11 @@
 #   layout_digest.py --def A.def --gds A.gds                    digests
 #   layout_digest.py --def A.def --gds A.gds --against B.def B.gds
 #                                                                 fail unless equal
-#   layout_digest.py ... --fault                                 one shape record
-#                   of the second GDS changed first; the comparison must fail
+#   layout_digest.py --def A.def --gds A.gds --label L --expect FILE
+#                                                                 fail unless equal to
+#                                                                 the digests of L in FILE
+#   layout_digest.py ... --fault                                 one shape record of
+#                   the layout's GDS changed first; the comparison must fail
 
 import argparse
 import hashlib
@@ -60,35 +63,50 @@ def gds_digest(path, fault=False):
     return digest.hexdigest(), records
 
 
+def read_expected(path, label):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not line.startswith("#") and words[0] == label:
+                if len(words) != 3:
+                    raise SystemExit(f"{path}: cannot read {line.strip()}")
+                return words[1], words[2]
+    raise SystemExit(f"{path}: no digest for {label}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--label", default="layout")
     parser.add_argument("--against", nargs=2, metavar=("DEF", "GDS"),
                         help="reference layout that must be equal")
+    parser.add_argument("--expect", help="file of released digests: label, DEF sha256, GDS sha256")
     parser.add_argument("--fault", action="store_true",
-                        help="change one shape of the reference GDS; the comparison must fail")
-    parser.add_argument("--label", default="layout")
+                        help="change one shape of the layout's GDS first; the comparison must fail")
     args = parser.parse_args()
 
     def_hash = def_digest(args.def_file)
-    gds_hash, records = gds_digest(args.gds)
+    gds_hash, records = gds_digest(args.gds, fault=args.fault)
     print(f"{args.label}: DEF sha256 {def_hash}")
-    print(f"{args.label}: GDS sha256 without dates {gds_hash} ({records} records)")
-    if not args.against:
-        return 0
-
-    ref_def = def_digest(args.against[0])
-    ref_gds, ref_records = gds_digest(args.against[1], fault=args.fault)
-    same = def_hash == ref_def and gds_hash == ref_gds
-    print(f"reference: DEF sha256 {ref_def}")
-    print(f"reference: GDS sha256 without dates {ref_gds} ({ref_records} records)"
+    print(f"{args.label}: GDS sha256 without dates {gds_hash} ({records} records)"
           f"{' with one shape changed' if args.fault else ''}")
+    print(f"digest {args.label} {def_hash} {gds_hash}")
+    if args.against:
+        ref_def = def_digest(args.against[0])
+        ref_gds, _ = gds_digest(args.against[1])
+    elif args.expect:
+        ref_def, ref_gds = read_expected(args.expect, args.label)
+    else:
+        return 0
+    print(f"reference: DEF sha256 {ref_def}")
+    print(f"reference: GDS sha256 without dates {ref_gds}")
+    same = def_hash == ref_def and gds_hash == ref_gds
     if args.fault:
         if same:
-            print("layout_digest: FAIL the changed reference compared equal")
+            print("layout_digest: FAIL the changed layout compared equal")
             return 1
-        print("layout_digest: the changed reference differs, as it must")
+        print("layout_digest: the changed layout differs, as it must")
         return 0
     if not same:
         print(f"layout_digest: FAIL {args.label} differs from the reference"

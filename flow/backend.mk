@@ -16,6 +16,10 @@ export BACKEND_INPUT
 
 BACKEND_COMMON := $(FLOW_DIR)/backend.tcl $(COMMON) $(FLOW_SDC)
 
+# Fill starts from detailed routing, or from the repair on routes where a
+# variant names that stage.
+export ROUTED_STAGE ?= drt
+
 GDS_FILES  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 PYTHON_EXE ?= python3
@@ -47,7 +51,29 @@ $(BUILD_DIR)/grt/tgs.odb: $(BUILD_DIR)/cts_repair/tgs.odb $(FLOW_DIR)/grt.tcl
 $(BUILD_DIR)/drt/tgs.odb: $(BUILD_DIR)/grt/tgs.odb $(FLOW_DIR)/drt.tcl
 	$(call run_stage,drt)
 
-$(BUILD_DIR)/fill/tgs.odb: $(BUILD_DIR)/drt/tgs.odb $(FLOW_DIR)/fill.tcl
+$(BUILD_DIR)/route_repair/tgs.odb: $(BUILD_DIR)/drt/tgs.odb $(FLOW_DIR)/route_repair.tcl $(ROUTE_REPAIR_HOOK)
+	$(call run_stage,route_repair)
+
+# The ECO on sign-off's parasitics: the repaired routes extracted as the
+# views extract them (views.mk), at each corner's RC, then sizing
+$(BUILD_DIR)/route_eco/nominal.spef: $(BUILD_DIR)/route_repair/tgs.odb $(FLOW_DIR)/views_extract.tcl
+	@mkdir -p $(@D)
+	VIEWS_DEF=$(BUILD_DIR)/route_repair/tgs.def VIEWS_SPEF=$@.new VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	  $(EXTRACT) $(FLOW_DIR)/views_extract.tcl > $(@D)/extract.log 2>&1 || (tail -n 30 $(@D)/extract.log; exit 1)
+	@mv -f $@.new $@
+
+$(BUILD_DIR)/route_eco/sign_off_%.spef: $(BUILD_DIR)/route_eco/nominal.spef $(ROOT)/scripts/spef_scale.py
+	$(PYTHON) $(ROOT)/scripts/spef_scale.py --cap-factor $(CAP_FACTOR_$*) $< $@
+
+export ROUTE_ECO_SPEF_SLOW = $(BUILD_DIR)/route_eco/sign_off_slow.spef
+export ROUTE_ECO_SPEF_FAST = $(BUILD_DIR)/route_eco/sign_off_fast.spef
+
+$(BUILD_DIR)/route_eco/tgs.odb: $(BUILD_DIR)/route_repair/tgs.odb $(BUILD_DIR)/route_eco/sign_off_slow.spef \
+                                $(BUILD_DIR)/route_eco/sign_off_fast.spef $(FLOW_DIR)/route_eco.tcl
+	$(call run_stage,route_eco)
+	@cat $(BUILD_DIR)/route_eco/route_eco.rpt
+
+$(BUILD_DIR)/fill/tgs.odb: $(BUILD_DIR)/$(ROUTED_STAGE)/tgs.odb $(FLOW_DIR)/fill.tcl
 	$(call run_stage,fill)
 
 $(BUILD_DIR)/final/tgs.odb: $(BUILD_DIR)/fill/tgs.odb $(FLOW_DIR)/final.tcl

@@ -229,6 +229,117 @@ if {$macro_clock_keep_best} {
   puts "macro clocks returned to their best tried tap: $returned"
 }
 
+# A macro far from every early tap stays late however its tap is chosen.
+# With macro_clock_chain_um above 0, each macro still later than the target
+# by more than macro_clock_chain_miss_ns is fed from a tap anywhere on the
+# die through a chain of macro clock buffers, one every macro_clock_chain_um
+# on the way, and keeps the best of a few measured candidates, or its tap.
+proc chain_estimate {arrival distance} {
+  set stages [expr {int($distance / $::macro_clock_chain_um) + 1}]
+  return [expr {$arrival + ($stages + 1) * $::buffer_ns + $::wire_ns_per_um * $::macro_clock_chain_um}]
+}
+
+proc build_chain {buffer tap name} {
+  set block [ord::get_db_block]
+  lassign [$tap getLocation] x0 y0
+  lassign [$buffer getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  # The first buffer stands at the tap, so that the tree sees one input
+  # pin, and the others share the way to the macro's own buffer.
+  set stages [expr {int($length / [dbu $::macro_clock_chain_um]) + 1}]
+  set driver [$tap findITerm X]
+  set cells {}
+  for {set index 1} {$index <= $stages} {incr index} {
+    set along [expr {$length * ($index - 1) / double($stages)}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$along <= $run_x} {
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run_x)}]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] \
+      ${name}_chain_$index]
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect [$driver getNet]
+    set net [odb::dbNet_create $block ${name}_chain_net_$index]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+    set driver [$cell findITerm X]
+    lappend cells $cell
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$driver getNet]
+  return $cells
+}
+
+proc remove_chain {buffer cells tap} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  foreach cell $cells {
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $input connect [[$tap findITerm X] getNet]
+}
+
+if {$macro_clock_chain_um > 0} {
+  set chained 0
+  set count_chain 0
+  dict for {name feed} $macro_feeds {
+    lassign $feed buffer tap estimate pin_x pin_y
+    set pin [lindex [dict get $macro_clock_pins $name] 0]
+    set arrival [lindex [rise_arrival [get_pins $name/$pin] slow] 1]
+    puts [format "macro clock chain check: %s at %.3f ns, target %.3f" $name $arrival $macro_target]
+    if {$arrival - $macro_target < $macro_clock_chain_miss_ns} {
+      continue
+    }
+    # A chain takes one input pin, so any tap with room for one more load
+    # serves, also one that feeds another macro.
+    set ranked {}
+    foreach entry $taps {
+      lassign $entry inst tap_arrival x y
+      if {[llength [[[$inst findITerm X] getNet] getITerms]] > $cluster_size} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      lappend ranked [list [expr {abs([chain_estimate $tap_arrival $distance] - $macro_target)}] $inst]
+    }
+    set best [list [expr {abs($arrival - $macro_target)}] $tap {}]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_chain_tries - 1}]] {
+      set inst [lindex $candidate 1]
+      set cells [build_chain $buffer $inst chain[incr count_chain]]
+      estimate_parasitics -placement
+      set measured [lindex [rise_arrival [get_pins $name/$pin] slow] 1]
+      remove_chain $buffer $cells $tap
+      puts [format "macro clock chain trial: %s from %s (%.3f ns), %d buffers, %.3f ns" $name \
+        [$inst getName] [lindex [rise_arrival [get_pins [$inst getName]/X] slow] 1] [llength $cells] $measured]
+      if {abs($measured - $macro_target) < [lindex $best 0]} {
+        set best [list [expr {abs($measured - $macro_target)}] $inst $measured]
+      }
+    }
+    if {[lindex $best 1] ne $tap} {
+      set inst [lindex $best 1]
+      build_chain $buffer $inst chain[incr count_chain]
+      dict set macro_feeds $name [list $buffer $inst $estimate $pin_x $pin_y]
+      incr chained
+      puts [format "macro clock chain: %s from %.3f to %.3f ns (target %.3f)" $name $arrival \
+        [lindex $best 2] $macro_target]
+    }
+  }
+  if {$chained} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  puts "macro clocks fed through a chain: $chained"
+}
+
 # Lead of every macro clock over the register mean, at both corners
 set fast_latency [mean_clock_arrival clk_core fast]
 set handle [open [file join $build_dir cts macro_clocks.txt] w]

@@ -143,6 +143,103 @@ global_placement \
 # and slew meet one known cell.
 buffer_ports -inputs -outputs
 
+# ----------------------------------------------------------------------------
+# Repeated inputs
+# ----------------------------------------------------------------------------
+
+# An input named in repeated_inputs that runs far across the die gets a
+# chain of strong repeaters, evenly spaced on the way from its port buffer
+# to the middle of its loads, and the chain is kept from later repair. Left
+# to repair, such a net got a buffer every 100 um or so, a dozen small cells
+# in a row.
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach port_name $repeated_inputs {
+  set port_net [[$block findBTerm $port_name] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "place: no port buffer on $port_name"
+  }
+  # Timing-driven placement may have buffered the net already: those
+  # buffers are taken out first, so that the chain reaches the real loads.
+  set found {}
+  set front [list [[$port_buffer findITerm X] getNet]]
+  while {[llength $front]} {
+    set next_front {}
+    foreach front_net $front {
+      foreach iterm [$front_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $buffer_masters} {
+          lappend found [$inst getName]
+          lappend next_front [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set front $next_front
+  }
+  if {[llength $found]} {
+    remove_buffers {*}$found
+  }
+  set net [[$port_buffer findITerm X] getNet]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  lassign [$port_buffer getLocation] start_x start_y
+  set end_x [expr {$sum_x / [llength $loads]}]
+  set end_y [expr {$sum_y / [llength $loads]}]
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {int($length / [dbu $repeater_spacing_um])}]
+  $port_buffer swapMaster $repeater_master
+  set_dont_touch [get_cells [$port_buffer getName]]
+  set driver [$port_buffer findITerm X]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  for {set index 1} {$index <= $count} {incr index} {
+    # Along x first, then along y, at even steps of the whole length
+    set along [expr {$length * $index / ($count + 1.0)}]
+    set run_x [expr {abs($end_x - $start_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$start_x + ($end_x >= $start_x ? 1 : -1) * $along}]
+      set y $start_y
+    } else {
+      set x $end_x
+      set y [expr {$start_y + ($end_y >= $start_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set repeater [odb::dbInst_create $block $repeater_master ${port_name}_repeater_$index]
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect [$driver getNet]
+    set next [odb::dbNet_create $block ${port_name}_repeated_$index]
+    [$repeater findITerm X] connect $next
+    set_dont_touch [get_cells [$repeater getName]]
+    set_dont_touch [get_nets [[$driver getNet] getName]]
+    set driver [$repeater findITerm X]
+  }
+  foreach iterm $loads {
+    $iterm connect [$driver getNet]
+  }
+  set_dont_touch [get_nets [[$driver getNet] getName]]
+  puts [format "repeated input %s: %d buffers taken out, %d repeaters over %.0f um to %d loads" \
+    $port_name [llength $found] $count [um $length] [llength $loads]]
+}
+if {[llength $repeated_inputs]} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 repair_design
 

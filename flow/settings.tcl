@@ -120,6 +120,12 @@ set sram_m5_offset_um     8.0
 set place_density         0.60
 set place_seed            1
 set capture_rows          2
+
+# Inputs that get a chain of strong repeaters from their port buffer to the
+# middle of their loads (place.tcl); none in the base
+set repeated_inputs       {}
+set repeater_cell         sg13g2_buf_16
+set repeater_spacing_um   400.0
 set report_path_count     5
 
 # ----------------------------------------------------------------------------
@@ -155,6 +161,12 @@ set macro_clock_buffer    sg13g2_buf_8
 # and whether each macro then goes back to the best tap that it tried
 set macro_clock_rounds    3
 set macro_clock_keep_best 0
+
+# Macros still later than the target by this much may be fed through a
+# buffer chain from a tap anywhere (cts.tcl); a spacing of 0 turns that off.
+set macro_clock_chain_um      0.0
+set macro_clock_chain_miss_ns 0.25
+set macro_clock_chain_tries   4
 
 # Hold into the SRAMs is measured from their own clock edge. A margin of
 # 0.1 ns at the fast corner covers the spread of the macro's hold tables.

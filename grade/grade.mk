@@ -15,11 +15,14 @@ GRADE_SYNTH    := constraints/tgs_180_func.sdc
 GRADE_FLOW_SDC := constraints/tgs_180_layout.sdc
 GRADE_SDC      := $(SDC_FILES) $(GRADE_SYNTH) $(GRADE_FLOW_SDC)
 
-# Every make call for the grade names its folders and constraints.
+# Every make call for the grade names its folders and constraints, also
+# those that the base's call exports (BACKEND_INPUT), which the grade's call
+# would otherwise inherit.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) SYNTH_DIR=$(GRADE_DIR)/synth \
              NETLIST=$(GRADE_DIR)/synth/tgs.v EQUIV_DIR=$(GRADE_DIR)/equiv \
              SYNTH_SDC=$(GRADE_SYNTH) SDC_FILES="$(GRADE_SDC)" FLOW_SDC=$(GRADE_FLOW_SDC) \
-             FOOTPRINT_FROM=$(BUILD_DIR) FLOORPLAN_LIMITS=$(GRADE_LIMITS) LAYOUT_SETTINGS=$(abspath grade/settings.tcl) \
+             FOOTPRINT_FROM=$(BUILD_DIR) FLOORPLAN_LIMITS=$(GRADE_LIMITS) LAYOUT_SETTINGS=$(abspath grade/settings.tcl) ROUTED_STAGE=route_eco \
+             BACKEND_INPUT=$(GRADE_DIR)/stitch \
              FINAL_NETLIST=$(GRADE_DIR)/final/tgs.v CONFIG=$(GRADE_CONFIG) GRADE_DIR=$(GRADE_DIR)
 
 .PHONY: grade-synth grade-equiv grade-layout grade-flow grade-stitch grade-scan-shift grade-equiv-final \

@@ -97,19 +97,42 @@ check-layout: gds
 # outside CI
 SIGNOFF_CORES ?= 12
 
-# Both revisions are built first, then signed off one after the other, and
-# a failure of the first still lets the second run.
+# The base, revision 1 and the 180 MHz grade are built first, then signed
+# off one after the other, and a failure of one still lets the next run.
+# The views are written once all three layouts exist, and each model is then
+# compared with its level's sign-off run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: flow scan-shift check-floorplan check-power-sources eco-gds eco-scan-shift eco-check-floorplan \
-         views pin-order-check
+         release-digests grade-flow grade-scan-shift grade-check-floorplan grade-check-power-sources \
+         grade-pin-order-check
+	@$(MAKE) --no-print-directory views pin-order-check
 	@$(MAKE) --no-print-directory clock-leads
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/eco/final
+	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(GRADE_DIR)/final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory views-signoff-compare || status=1; \
 	exit $$status
+
+# Both revisions as built must equal the released layouts: the DEF byte for
+# byte, the GDS but for the stream's dates. The check must fail on a GDS with
+# one shape moved.
+RELEASED := signoff/released_layouts.txt
+
+.PHONY: release-digests release-digests-fault
+release-digests: gds eco-gds
+	python3 scripts/layout_digest.py --label rev0 --expect $(RELEASED) \
+	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
+	python3 scripts/layout_digest.py --label rev1 --expect $(RELEASED) \
+	  --def $(BUILD_DIR)/eco/final/tgs.def --gds $(BUILD_DIR)/eco/final/tgs.gds
+
+release-digests-fault: gds
+	python3 scripts/layout_digest.py --label rev0 --expect $(RELEASED) --fault \
+	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
 
 # The README's test command: bench, coverage and mutants on the RTL
 test:
@@ -139,9 +162,12 @@ check-power-sources: pdn
 check-power-sources-built:
 	python3 scripts/power_sources.py --check $(BUILD_DIR)/pdn/$(TOP).def $(POWER_TOML)
 
+# CI itself is .ci/run, which runs these side by side where it can.
 ci: validate model-test sim-xcheck test synth equiv flow stitch scan-shift equiv-final early check-layout check-floorplan \
-    check-power-sources views views-compare-fault pin-order-fault pin-order-check eco eco-bench eco-equiv \
-    eco-scan-shift eco-check-floorplan eco-check-layout
+    check-power-sources eco eco-bench eco-equiv eco-scan-shift eco-check-floorplan eco-check-layout \
+    release-digests release-digests-fault grade-synth grade-equiv grade-flow grade-scan-shift grade-equiv-final \
+    grade-early grade-check-layout grade-check-floorplan grade-footprint-fault grade-pin-order-check \
+    grade-check-power-sources views views-compare-fault pin-order-fault views-abstract-fault pin-order-check
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -65,14 +65,26 @@ File                                      Contents
 ``pin_order.csv``                         Pin order read back from the revision's DEF
 ========================================  ====================================================
 
-The models are read back in the timing tools and compared port by port with
-the routed block's own timing at each corner (``compare.txt``). The
-comparison allows the model to be 0.010 ns optimistic and 0.050 ns
-pessimistic, and both revisions pass at both corners. The SPEF files are
-extracted with the kit's nominal rules at both corners, so they are not the
-sign-off's minimum and maximum RC. The LEF obstructions cover the whole
-bounding rectangle, notch included, so the chip must not route over the
-notch through the abstract; the notch is free in the GDS.
+The abstract ``tgs.lef`` is the L: its obstructions cover the outline on
+every layer from Metal1 to TopMetal2 (and the base layers the writer
+blocks), the notch is free on all of them, and an OVERLAP polygon under OBS
+equals the DEF's DIEAREA. OpenROAD reads that polygon and places a cell in
+the notch beside the block as legal; the project's layout tool takes the
+block's bounding box as its placement footprint, also with rows made over
+the notch. A chip laid out with such a tool must place the notch's logic in
+a block of its own, abutted to the notch, or with a tool that reads the
+OVERLAP outline. Routing across the notch through the abstract was not
+tried.
+
+Each corner's SPEF carries the parasitics that sign-off times: extracted
+from the routed DEF with the kit's rules and the technology LEF's via
+resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
+one, resistance unchanged. Each Liberty model is written from its corner's
+SPEF, read back around one instance and compared port by port with the
+routed block on the same SPEF (``compare.txt``, 0.010 ns of optimism and
+0.050 ns of pessimism allowed, both revisions pass) and with a whole sign-off
+run's port timing (``signoff_compare.txt``, 0.150 ns and 0.400 ns; figures in
+the run record of the views).
 
 4. Pins
 =======

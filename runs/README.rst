@@ -34,6 +34,9 @@ T1-3  (tree)    GDS, revision 1     -2.025    ---      ---      ---       0     
 11    32268ab   GDS, revision 1     +0.299    0.000    +0.063   ---       0      1.727 + 1.785    eco_revision.rst
 12    40e7979   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    signoff_eco.rst
 13    40e7979   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    signoff_eco.rst
+16    d474d16   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    views.rst
+17    d474d16   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    views.rst
+G1-9  (tree)    GDS, 180 MHz grade  +0.084    0.000    +0.089   ---       0      ---              grade_closure.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -76,3 +79,12 @@ Notes on the table:
   same with the release bars: ``SIGNOFF PASS tgs_eco: 30 passed; not
   applicable: lock, rebuilt, levels, faults``, its record check within 2% of
   run 12 (24 min 10 s, 10 threads).
+* Runs 16 and 17 are the whole sign-offs of the base (``SIGNOFF PASS tgs: 30
+  passed``, 41 min 9 s, 10 cores) and of revision 1 (``SIGNOFF PASS
+  tgs_eco: 30 passed``, 38 min 29 s) at commit d474d16, from a clean clone
+  with an empty build folder, whose layouts equal release 1.0's; their
+  timing tables are the ones the views are compared with (``views.rst``).
+  They are not recorded in ``runs/signoff.csv``, which keeps runs 9 and 12.
+* Runs G1 to G9 are the 180 MHz grade's layouts on working trees; the row
+  gives G9's ``--only slack`` sign-off figures. The grade's whole sign-off
+  was not run.

@@ -16,11 +16,14 @@ L-shaped outline.
 
 ## Status
 
-Two revisions are built from this repository. Revision 0 (the base) ships
+Two revisions and one speed grade are built from this repository. Revision 0 (the base) ships
 for the current tracker. Revision 1 adds the functional ECO, a limit on the
 retries of displaced detections with the DISPLACED counter at register 0x06
 (interface specification, section 11), as a patch applied by `make` to the
-routed base database.
+routed base database. The 180 MHz speed grade (`tgs_180`) is revision 0's
+frozen RTL with clk_core at 5.555 ns, synthesized and laid out again in
+`build/g180` inside the base's footprint; its state is in "Speed grade"
+below.
 
 - Revision 0: `SIGNOFF PASS tgs: 30 passed; not applicable: lock, frozen,
   rebuilt, levels` with `--release`, run 10 of `runs/README.rst` (commit
@@ -62,6 +65,22 @@ cluster interval is 1.322 clocks a detection (bench `test=queue`). The block
 is one flat level, so sign-off's timing is already flat and no flat-timing
 script is needed.
 
+## Speed grade (180 MHz)
+
+The grade `tgs_180` (limits `signoff/tgs_180.limits.toml`, configuration
+`signoff/tgs_180.toml`, design description `grade/design.json` at 5.555 ns)
+is **not signed off**: its whole sign-off and its run with `--release` were
+not run. On its routed layout (run G9 of `runs/grade_closure.rst`, working
+tree before the release commit) `signoff run signoff/tgs_180.toml --only
+slack` passes with setup +0.084 ns and hold +0.089 ns; electrical and clocks
+passed on run G7. Synthesis at 5.555 ns gave 85,473 cells (12,316
+registers). Its outline, macros, pins and grid are the base's (`make
+grade-check-floorplan`), and no RTL change or macro move was made. The
+closure took a repair on routed wires, macro clocks fed through buffer
+chains, a repeater chain on rst_core_n and a scripted ECO that sizes cells
+on the parasitics extracted as sign-off extracts them; the runs and paths
+are in `runs/grade_closure.rst`.
+
 ## Closed and open
 
 Closed: the specification, its review table and the review of the
@@ -74,6 +93,8 @@ sign-off of revision 0.
 
 Open, and left as they are:
 
+- The 180 MHz grade's whole sign-off and release run (see above).
+
 - Revision 1: the new registers raised the worst clock-pin slew from 65 to
   129 ps (limit 150 ps), since they load leaves that the tree built for
   fewer sinks; the ECO stage does not rebuffer the frozen tree.
@@ -81,11 +102,49 @@ Open, and left as they are:
   the revision's draw) have no test that sign-off's port-level bench can
   count; 14, 16 and 101 fail the probed bench, 104 and 100 are equivalent at
   the ports (`runs/mutants_yosys_read.rst`, `runs/eco_bench.rst`).
-- The LEF abstract blocks the notch on every layer, and the SPEF views are
-  extracted with nominal RC at both corners (`doc/integration.rst`).
+- The model comparison with sign-off's port timing is coarse (0.150 ns of
+  optimism allowed, `runs/views.rst`); the residual optimism of scan_in[0]'s
+  setup (0.138 ns) and trk_data[39]'s hold (0.074 ns) at the slow corner is
+  not explained.
+- The project's layout tool takes the abstract's bounding box as its
+  placement footprint, so a chip laid out with it places no cell in the
+  notch (`doc/integration.rst`, section 3); routing over the notch was not
+  tried.
 - L = 6 elaborates and passes the unit tests but was never synthesized.
 - SRAM clock leads spread from 0.63 to 1.86 ns at the slow corner against
   the 0.8 ns aim (`runs/signoff_base_release.rst`).
+
+## Figures
+
+Release 1.0.1 is commit 3a0d39b: at that commit, in this checkout, `make
+release-digests` rebuilt both revisions and found them equal to release
+1.0's DEF and GDS. The revisions' figures in the table above come from runs
+10, 12 and 13 and still stand; the speed grade's from run G9. CI was not run
+on 3a0d39b in this session.
+
+## Release 1.0.1
+
+Release 1.0.1 changes the hand-off views and their checks only; both
+revisions' layouts are those of release 1.0. Its commit is named in the
+section "Figures" below.
+
+- The LEF abstract is the L: obstructions clipped to the outline on every
+  layer, the notch free, and an OVERLAP polygon equal to DIEAREA; a
+  layer-by-layer read-back check passes on both revisions and fails on
+  release 1.0's abstract.
+- Each corner's SPEF is extracted as sign-off extracts (the open layout
+  tool on the DEF, the kit's rules, the LEF's via resistances) at sign-off's
+  RC, capacitance times 1.12 (slow) and 0.88 (fast), and each Liberty model
+  is written from it. The models are compared with the routed block
+  (0.010 ns) and with a whole sign-off run's port timing (0.150 ns); the
+  figures before and after are in `runs/views.rst`.
+- Both revisions' DEF and GDS equal release 1.0's (`make release-digests`,
+  against `signoff/released_layouts.txt`): in a clean clone of d474d16 with
+  an empty build folder, and in this checkout after the last flow change
+  (see "Figures"). Runs 10, 12 and 13 therefore still stand for them; the
+  whole sign-offs of d474d16 (runs 16 and 17 of `runs/README.rst`) pass
+  again: `SIGNOFF PASS tgs: 30 passed` and `SIGNOFF PASS tgs_eco: 30
+  passed`.
 
 ## Release 1.0
 
@@ -112,12 +171,17 @@ step.
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
 | `make flow` | Floorplan, scan swap, macros, pins, power grid, placement, scan chains, clock trees, routing, fill, GDS |
-| `make signoff` | Both revisions from a clean checkout and both whole sign-offs, outside CI (about an hour with 12 cores) |
+| `make signoff` | Both revisions and the speed grade from a clean checkout, their views and the three whole sign-offs, outside CI (about 40 minutes a sign-off with 10 to 12 cores; run 16 of the base took 41 min 9 s, run 17 of revision 1 38 min 29 s) |
+| `make grade-flow` | The 180 MHz grade: synthesis at 5.555 ns and layout in `build/g180` inside the base's footprint |
+| `make grade-check-floorplan`, `make grade-footprint-fault` | The grade against the base's floorplan and footprint (outline, macros, pins, grid), and the footprint check seen to fail |
+| `make grade-equiv`, `make grade-equiv-final`, `make grade-scan-shift`, `make grade-check-layout` | The grade's equivalence, scan shift and sign-off layout checks |
+| `make release-digests` | Both revisions' DEF and GDS against the released layouts (`signoff/released_layouts.txt`) |
+| `make views-abstract-trial`, `make views-signoff-compare` | The abstract read around one instance; each model against its level's whole sign-off run |
 | `make eco` | The functional revision on the routed base: patched RTL, synthesis, netlist patch, layout, GDS into `build/eco/` |
 | `make eco-bench`, `make eco-test` | The revision's bench, and its bench, coverage and mutants |
 | `make eco-equiv` | Patched synthesis against the patched RTL, routed revision against the patched synthesis |
 | `make eco-check-layout` | Sign-off's layout, timing and frozen checks on the revision |
-| `make views` | Hand-off views of both revisions into `build/views/` |
+| `make views` | Hand-off views of both revisions and the grade into `build/views/` |
 | `make pin-order-check` | The routed pin order against `doc/pin_order.csv` |
 | `make clock-leads` | SRAM clock leads on the routed database |
 | `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
@@ -128,7 +192,7 @@ step.
 | `make model` | The claim protocol models (needs the Debian package `rumur`), outside CI |
 | `make model-test`, `make sim-xcheck` | Reference-model self-test, four-state check after reset |
 
-`.ci/run` runs these in order (about 29 minutes). `build/` holds every
+`.ci/run` runs these, the grade's steps side by side with the others. `build/` holds every
 result and is rebuilt from the committed files. The ECO stage imports the
 Python package `python-sat`, which CI installs.
 
@@ -138,6 +202,11 @@ planted fault in `signoff/tgs.toml` that sign-off runs (a macro one site off,
 `out_valid` on the north edge, a scan flop that skips its predecessor, a
 missing feed point). The view comparison and the pin-order check fail on a
 bad input under `make views-compare-fault` and `make pin-order-fault`, the
+abstract check on release 1.0's abstract (`make views-abstract-fault`), the
+comparison with sign-off on a model made 0.1 ns more optimistic (`make
+views-signoff-fault`), the released-layout check on a GDS with one shape
+moved (`make release-digests-fault`) and the grade's footprint check on a
+macro, a pin and a strap moved (`make grade-footprint-fault`), the
 four-state check under `make sim-xcheck-fault`, the scan shift simulation
 also on its own broken copy, and the reference model's tests plant their own
 faults. The equivalence of each ECO round is seen to fail in every run of

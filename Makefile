@@ -86,12 +86,18 @@ flow: layout stitch gds
 
 # Layout checks of CI against the pending list: unconstrained endpoints,
 # constraints that match nothing, illegal macros, unconnected supplies,
-# unrouted nets, router violations and negative slack
+# unrouted nets, router violations and negative slack. Sign-off's routing
+# check runs its tiles one after another, about 40 minutes on one layout;
+# CI may leave it out (LAYOUT_CHECKS), and the whole sign-offs of
+# 'make signoff' always run it.
+LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,constrained,sdc
+CHECK_CORES   ?= 8
+
 .PHONY: equiv-final check-layout
 equiv-final: $(EQUIV_DIR)/final/proved
 
 check-layout: gds
-	$(SIGNOFF) run $(CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc --out $(BUILD_DIR)/signoff/layout
+	$(SIGNOFF) run $(CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff/layout
 
 # The whole sign-off from a clean checkout, with the project's own checks;
 # outside CI

@@ -145,7 +145,7 @@ eco-check-floorplan: $(ECO_DIR)/final/tgs.odb
 	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(ECO_DIR)/final/tgs.def
 
 eco-check-layout: $(ECO_DIR)/final/tgs.gds
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc,frozen \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS),frozen \
 	  --out $(BUILD_DIR)/signoff/eco-layout
 
 eco-signoff: eco-gds eco-scan-shift eco-check-floorplan

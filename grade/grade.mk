@@ -70,7 +70,7 @@ grade-check-power-sources: grade-flow
 	python3 scripts/power_sources.py --check $(GRADE_DIR)/pdn/tgs.def $(POWER_TOML)
 
 grade-check-layout: grade-flow
-	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 --only placement,macros,grid,routing,slack,constrained,sdc \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
 	  --out $(BUILD_DIR)/signoff/grade-layout
 
 grade-signoff: grade-flow grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check

@@ -12,8 +12,10 @@ TGS Integration Notes
 The block is one flat hard macro named ``tgs``, an L-shaped outline of
 3.150 x 2.264 mm with its northeast notch of 1.260 x 0.907 mm removed, for
 5.989 mm2. The notch belongs to the chirp sequencer and ramp control. The
-outline, the pins, the SRAM places, the power grid and the clock tree are
-the same in both revisions.
+outline, the pins, the SRAM places and the power grid are the same in both
+revisions and in the 180 MHz speed grade, so that the chip can take any of
+them in the same place. The clock tree is the same in both revisions; the
+grade has its own (section 10).
 
 2. Revisions
 ============
@@ -46,7 +48,8 @@ Sign-off                 SIGNOFF PASS with the release    SIGNOFF PASS (run 12) 
 ========
 
 ``make views`` writes the hand-off views of each revision, revision 0 under
-``build/views/base/`` and revision 1 under ``build/views/eco/``. The files
+``build/views/base/`` and revision 1 under ``build/views/eco/``, and those of
+the 180 MHz speed grade under ``build/views/g180/`` (section 10). The files
 are listed in the table below.
 
 ========================================  ====================================================
@@ -82,9 +85,9 @@ resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
 one, resistance unchanged. Each Liberty model is written from its corner's
 SPEF, read back around one instance and compared port by port with the
 routed block on the same SPEF (``compare.txt``, 0.010 ns of optimism and
-0.050 ns of pessimism allowed, both revisions pass) and with a whole sign-off
-run's port timing (``signoff_compare.txt``, 0.150 ns and 0.400 ns; figures in
-the run record of the views).
+0.050 ns of pessimism allowed; both revisions and the grade pass) and with a
+whole sign-off run's port timing (``signoff_compare.txt``, 0.150 ns and
+0.400 ns; figures in the run record of the views).
 
 4. Pins
 =======
@@ -204,9 +207,59 @@ Revision    Power (mW)        Static drop
 
 The chip must supply the items below.
 
-* ``clk_core`` at 150 MHz and ``clk_trk`` at 100 MHz, each balanced to the
-  insertion delays of section 5.
+* ``clk_core`` at 150 MHz (180 MHz for the speed grade) and ``clk_trk`` at
+  100 MHz, each balanced to the insertion delays of section 5 (section 10
+  for the grade).
 * ``rst_core_n`` and ``rst_trk_n`` with the minimum lengths of section 7.
 * ``test_mode`` and ``scan_en`` held at 0 in functional operation, and the
   scan ports of section 6 for test.
 * VDD and VSS at the feed points of section 8.
+
+10. The 180 MHz speed grade
+===========================
+
+The speed grade ``tgs_180`` is revision 0's RTL with clk_core at 5.555 ns
+(180 MHz, three times a 60 MS/s ADC rate). It is synthesized at that clock
+and laid out again, scan, clock tree, repair, routing and fill included, in
+its own build folder, inside revision 0's footprint: the same outline,
+macro places and orientations, pins (``doc/pin_order.csv``), power grid and
+feed points, checked against revision 0's DEF by ``make
+grade-check-floorplan`` and ``make grade-pin-order-check``. No RTL change
+and no macro move was made. Everything in sections 1 to 9 holds for the
+grade except what the table below lists. Its figures come from the grade's
+whole sign-off run named in the README.
+
+=====================================  ======================  ======================
+Item                                   Revision 0              Speed grade
+=====================================  ======================  ======================
+clk_core period                        6.666 ns (150 MHz)      5.555 ns (180 MHz)
+clk_trk period                         10 ns                   10 ns
+Port budgets (section 5), in ns        as listed               the same figures in ns
+Shift mode                             40 ns                   40 ns
+Synthesized cells (registers)          84,535 (12,316)         85,452 (12,316)
+clk_core insertion, slow/typ/fast      2.459 / 1.606 / 1.109   2.689 / 1.738 / 1.191
+clk_trk insertion, slow/typ/fast       0.949 / 0.604 / 0.408   0.945 / 0.600 / 0.404
+Port register skew, clk_core, slow     0.137 ns                0.083 ns
+SRAM clock lead, slow, least to most   0.63 to 1.86 ns         0.63 to 2.15 ns
+Power at the workload, typical         115.3 mW                138.9 mW
+Static drop, VDD / VSS                 0.38% / 0.38%           0.39% (4.7 mV) / 0.38%
+Scan chains 0 to 7 (flops)             1,633 / 1,632 / 1,633   the same lengths, in
+                                       / 1,633 / 1,633 /       the order of the
+                                       1,632 / 1,633 / 887     grade's own placement
+Views                                  ``build/views/base/``   ``build/views/g180/``
+=====================================  ======================  ======================
+
+The insertion delays are the mean clock arrivals at the registers, as in
+section 5; the chip's tree must balance its registers that face the grade's
+ports to them. The throughput and latency in clocks are those of revision 0
+(one detection a clock, twelve gate lanes, a claim 17 clocks after
+acceptance, the bench's ``test=workload`` and ``test=claim_latency`` runs
+on the grade), so in time they are 5/6 of revision 0's. The reset lengths of
+section 7 are counted in clocks and so are shorter in time. The grade's
+chains have revision 0's lengths, and chain 7 the same clk_trk registers,
+but the clk_core chains are stitched by location on the grade's own
+placement, so they hold other registers in another order: scan patterns of
+revision 0 do not serve the grade. The grade's views are written and read back as revision 0's
+(section 3): L-shaped abstract, Liberty and SPEF at each corner's sign-off
+RC, netlists and the SDC of both modes, whose functional mode sets clk_core
+at 5.555 ns.

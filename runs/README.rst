@@ -37,6 +37,9 @@ T1-3  (tree)    GDS, revision 1     -2.025    ---      ---      ---       0     
 16    d474d16   SIGNOFF PASS        +0.449    0.000    +0.050   ---       0      1.721 + 1.785    views.rst
 17    d474d16   SIGNOFF PASS        +0.346    0.000    +0.050   ---       0      1.727 + 1.785    views.rst
 G1-9  (tree)    GDS, 180 MHz grade  +0.084    0.000    +0.089   ---       0      ---              grade_closure.rst
+18    b8a822d   SIGNOFF FAIL        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade.rst
+19    b8a822d   SIGNOFF PASS        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade.rst
+20    66e2be2   SIGNOFF PASS        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade_release.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -86,5 +89,20 @@ Notes on the table:
   timing tables are the ones the views are compared with (``views.rst``).
   They are not recorded in ``runs/signoff.csv``, which keeps runs 9 and 12.
 * Runs G1 to G9 are the 180 MHz grade's layouts on working trees; the row
-  gives G9's ``--only slack`` sign-off figures. The grade's whole sign-off
-  was not run.
+  gives G9's ``--only slack`` sign-off figures. G9's layout is the one that
+  runs 18 to 20 signed off whole.
+* Runs 18 to 20 are whole sign-offs of the 180 MHz grade
+  (``signoff/tgs_180.toml``), with extracted timing over every mode and
+  corner and the kit's KLayout deck. Run 18 ran on this checkout's build of
+  G9's layout (6 jobs, 45 min 2 s) and passed every check but ``record``,
+  since ``runs/signoff.csv`` had no row for the level yet. Run 19 ran with
+  ``--record`` in a clean clone of b8a822d with an empty build folder (flow
+  to GDS 13 min 44 s with 4 threads, sign-off 41 min 31 s with 12 jobs):
+  ``SIGNOFF PASS tgs_180: 28 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults, record``, and its rows were committed in e26923e. Run 20
+  ran with ``--release`` in a clean clone of 66e2be2 (flow to GDS 13 min 47
+  s, sign-off 48 min 27 s with 12 jobs while a CI run used the same
+  machine): ``SIGNOFF PASS tgs_180: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults``, its record check within the bars of run 19's
+  rows. All three read the same DEF (sha256 5fee4d0b...), equal to G9's. Run
+  20's record is ``signoff_grade_release.rst``.

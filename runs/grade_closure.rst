@@ -111,11 +111,18 @@ G4 vanished at the tree stage. The grade's call now names the folder
 3. State
 ========
 
-G9 is the grade's layout of this release: ``signoff run signoff/tgs_180.toml
---only slack`` passes (setup +0.084 ns, hold +0.089 ns, slow and fast
-corners, both modes), and G7's ``--only slack,electrical,clocks`` passed
-electrical and clocks. The grade's equivalence (synthesized netlist against
-the RTL, and the routed netlist of G8 against the RTL) and its scan shift
-passed. The whole sign-off of the grade, and its run with ``--release``, were
-not run: the session's time ran out after G9. The grade is therefore not
-signed off.
+G9 is the grade's layout of release 1.1, and a clean clone rebuilds it byte
+for byte. Its whole sign-off passes: run 19 with ``--record`` and run 20
+with ``--release`` (``runs/signoff_grade.rst``, ``runs/README.rst``), with
+setup +0.084 ns and hold +0.089 ns as in G9's ``--only slack`` run. The
+grade's equivalence (synthesized and routed netlists against the RTL), its
+scan shift, its floorplan, footprint, pin-order and feed-point checks pass
+in the clean clone of run 19.
+
+.. figure:: routed_grade.png
+   :width: 100%
+
+   The grade's routed layout (run 20's DEF, ``flow/picture.tcl``; Metal1,
+   Metal2, Metal5 and the top metals hidden): the base's macro places, the
+   notch at the northeast empty.
+

@@ -64,7 +64,13 @@ Revision    Corner  Port checks  Result
 0           fast    418          PASS
 1           slow    418          PASS
 1           fast    418          PASS
+Grade       slow    418          PASS
+Grade       fast    418          PASS
 ==========  ======  ===========  ======
+
+The grade's rows come from ``make views-grade`` in the clean clone of run 19
+(commit b8a822d); its worst figures are 0.0052 ns of pessimism (slow, late
+clock-to-output) and 0.0001 ns of optimism.
 
 4. SPEF at sign-off's RC
 ========================
@@ -118,9 +124,19 @@ Revision    Corner  Views       Input setup        Input hold         Output lat
 1           slow    1.0.1       -0.218 to +0.138   -0.137 to +0.074   -0.219 to -0.001   -0.382 to -0.209   PASS
 1           fast    1.0         -0.208 to -0.046   +0.028 to +0.134   -0.083 to +0.008   -0.251 to -0.093
 1           fast    1.0.1       -0.091 to +0.024   -0.043 to +0.019   -0.124 to -0.016   -0.174 to -0.082
+Grade       slow    1.1         -0.152 to +0.097   -0.158 to +0.058   -0.253 to -0.010   -0.412 to -0.195   FAIL
+Grade       fast    1.1         -0.078 to +0.006   -0.049 to +0.017   -0.136 to -0.016   -0.179 to -0.076
 ==========  ======  ==========  =================  =================  =================  =================  ======
 
-The result is per revision and view set, both corners together. Release
+The grade's rows compare its models with run 19's timing tables (``make
+build/views/g180/signoff_compare.txt`` in that clone). They FAIL on
+pessimism, not optimism: the slow model gives scan_out[0] and scan_out[1]
+their earliest change 0.412 ns before sign-off's figure, over the 0.400 ns
+bound (4.106 against 4.518 ns for scan_out[0]); the least pessimistic of the
+59 outputs is 0.195 ns. The bound stays; the miss is listed in the README.
+The likely cause, reasoned and not measured, is the clock reconvergence
+credit that the translation leaves out, larger on the grade's longer clock
+tree. The result is per revision and view set, both corners together. Release
 1.0's slow models promised clock-to-output up to 0.186 ns earlier than
 sign-off's timing and input hold up to 0.258 ns shorter; 1.0.1's promise no
 output earlier than sign-off at either corner. The largest optimism left is

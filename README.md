@@ -20,10 +20,9 @@ Two revisions and one speed grade are built from this repository. Revision 0 (th
 for the current tracker. Revision 1 adds the functional ECO, a limit on the
 retries of displaced detections with the DISPLACED counter at register 0x06
 (interface specification, section 11), as a patch applied by `make` to the
-routed base database. The 180 MHz speed grade (`tgs_180`) is revision 0's
-frozen RTL with clk_core at 5.555 ns, synthesized and laid out again in
-`build/g180` inside the base's footprint; its state is in "Speed grade"
-below.
+routed base database. The 180 MHz speed grade (`tgs_180`, release 1.1) is
+revision 0's frozen RTL with clk_core at 5.555 ns, synthesized and laid out
+again in `build/g180` inside the base's footprint; see "Speed grade" below.
 
 - Revision 0: `SIGNOFF PASS tgs: 30 passed; not applicable: lock, frozen,
   rebuilt, levels` with `--release`, run 10 of `runs/README.rst` (commit
@@ -36,29 +35,36 @@ below.
   tgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults` with
   `--release` in run 13 (commit 40e7979). The ECO stage is recorded in
   `runs/eco_revision.rst`, its earlier structures in `runs/eco_trials.rst`.
+- Speed grade: `SIGNOFF PASS tgs_180: 28 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults, record` with `--record`, run 19 (clean
+  clone of commit b8a822d, record `runs/signoff_grade.rst`, figures in
+  `runs/signoff.csv`), and `SIGNOFF PASS tgs_180: 29 passed; not applicable:
+  lock, frozen, rebuilt, levels, faults` with `--release` in run 20 (clean
+  clone of commit 66e2be2, record `runs/signoff_grade_release.rst`).
 
 The figures below come from those runs unless a row names another. The
 design and the layout of revision 0 have not changed since the RTL freeze at
-commit cd9cc26, and run 10 reproduces run 8's database exactly.
+commit cd9cc26, and run 10 reproduces run 8's database exactly. The grade's
+figures come from run 19; run 20 gave the same layout (DEF sha256 equal).
 
-| Target | Limit | Revision 0 | Revision 1 |
-|---|---|---|---|
-| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow) | +0.346 ns (func, slow) |
-| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast) | +0.050 ns (fast) |
-| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | 2.462 ns, 0.383 ns, 129 ps; port skew 0.173 ns |
-| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | 0.38% (4.6 mV) at 115.8 mW |
-| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS |
-| Synthesized cells | 210,000 | 84,535 (12,316 registers) | 84,834 (12,374 registers) |
-| Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 |
-| Claim written after acceptance, alone | 18 clocks | 17 (bench `test=claim_latency`) | 17 (bench `test=claim_latency`) |
-| Outline, L shape (floorplan check) | 7 mm2 | 5.989 mm2 (3.150 x 2.264 mm less 1.260 x 0.907 mm) | same outline |
-| Outline, bounding rectangle (sign-off) | 7,132,000 um2 | 7,131,750 um2 | 7,131,750 um2 |
-| Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 16 of 20 |
-| Scan chains, shift simulation | 8 chains, none crossing a clock | 7 x 1,632 or 1,633 clk_core, 887 clk_trk, SCAN PASS | chain 5 at 1,690, SCAN PASS |
-| ECO cells added or moved (own goal) | 400 | - | 385 added, 0 moved (27 removed, 0 resized) |
-| Pin order | unchanged | `doc/pin_order.csv` | equal (`make views`) |
+| Target | Limit | Revision 0 | Revision 1 | Speed grade (180 MHz) |
+|---|---|---|---|---|
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow) | +0.346 ns (func, slow) | +0.084 ns (func, slow) |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast) | +0.050 ns (fast) | +0.089 ns (fast) |
+| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | 2.462 ns, 0.383 ns, 129 ps; port skew 0.173 ns | 2.689 ns, 0.200 ns, 73 ps; port skew 0.083 ns |
+| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | 0.38% (4.6 mV) at 115.8 mW | 0.39% (4.7 mV) at 138.9 mW |
+| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS |
+| Synthesized cells | 210,000 | 84,535 (12,316 registers) | 84,834 (12,374 registers) | 85,452 (12,316 registers) |
+| Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 |
+| Claim written after acceptance, alone | 18 clocks | 17 (bench `test=claim_latency`) | 17 (bench `test=claim_latency`) | 17 |
+| Outline, L shape (floorplan check) | 7 mm2 | 5.989 mm2 (3.150 x 2.264 mm less 1.260 x 0.907 mm) | same outline | same outline (`make grade-check-floorplan`) |
+| Outline, bounding rectangle (sign-off) | 7,132,000 um2 | 7,131,750 um2 | 7,131,750 um2 | 7,131,750 um2 |
+| Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros | same macros, places and orientations |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 16 of 20 | 27 of 30 / 16 of 20 |
+| Scan chains, shift simulation | 8 chains, none crossing a clock | 7 x 1,632 or 1,633 clk_core, 887 clk_trk, SCAN PASS | chain 5 at 1,690, SCAN PASS | the base's lengths, own order, SCAN PASS |
+| ECO cells added or moved (own goal) | 400 | - | 385 added, 0 moved (27 removed, 0 resized) | - |
+| Pin order | unchanged | `doc/pin_order.csv` | equal (`make views`) | equal (`make grade-pin-order-check`) |
 
 Utilization was 60.0% at the floorplan and 61.7% placed (run 4). The dense
 cluster interval is 1.322 clocks a detection (bench `test=queue`). The block
@@ -69,17 +75,35 @@ script is needed.
 
 The grade `tgs_180` (limits `signoff/tgs_180.limits.toml`, configuration
 `signoff/tgs_180.toml`, design description `grade/design.json` at 5.555 ns)
-is **not signed off**: its whole sign-off and its run with `--release` were
-not run. On its routed layout (run G9 of `runs/grade_closure.rst`, working
-tree before the release commit) `signoff run signoff/tgs_180.toml --only
-slack` passes with setup +0.084 ns and hold +0.089 ns; electrical and clocks
-passed on run G7. Synthesis at 5.555 ns gave 85,473 cells (12,316
-registers). Its outline, macros, pins and grid are the base's (`make
-grade-check-floorplan`), and no RTL change or macro move was made. The
-closure took a repair on routed wires, macro clocks fed through buffer
-chains, a repeater chain on rst_core_n and a scripted ECO that sizes cells
-on the parasitics extracted as sign-off extracts them; the runs and paths
-are in `runs/grade_closure.rst`.
+is signed off: run 19 with `--record` and run 20 with `--release`, each from
+a clean clone with an empty build folder (`runs/signoff_grade.rst`). Its
+limits are the base's but for clk_core's period in mode `func`; its bench is
+the locked one, unchanged.
+
+- Worst setup: +0.084 ns at the slow corner, bank SRAM g_bank[0] macro 0's
+  read data (A_DOUT[9]) into g_bank[0].u_bank.capture[9], a read with no
+  logic between; that macro's clock leads the registers by 0.633 ns, the
+  least of the 21 (0.633 to 2.146 ns), since the southwest corner has no
+  earlier tap within reach.
+- Worst hold: +0.089 ns at the fast corner, u_tags.tag_valid[0] into the
+  scan data pin of u_tags.g_capture[2].capture[3].
+- Power at the bench's `test=workload` run at 5.556 ns, typical corner:
+  138.9 mW (internal 120.2, switching 18.7, leakage 0.03; clock 25.6,
+  SRAMs 56.8), against the base's 115.3 mW at 150 MHz. Static drop 0.39%
+  (4.7 mV) on VDD and 0.38% on VSS.
+- Cells: 85,452 synthesized (12,316 registers), 1.724 mm2 of cell area after
+  layout.
+- clk_core insertion delay 2.689 ns (slow), 1.738 ns (typical), 1.191 ns
+  (fast); register skew 0.200 ns, port register skew 0.083 ns.
+- RTL and macros: no RTL change and no macro move. Outline, macros, pins
+  and grid are the base's (`make grade-check-floorplan`, `make
+  grade-pin-order-check`, `make grade-check-power-sources`). The closure
+  took a repair on routed wires, SRAM clocks fed through buffer chains, a
+  repeater chain on rst_core_n and a scripted ECO that sizes cells on the
+  parasitics extracted as sign-off extracts them (`runs/grade_closure.rst`).
+- Views: `make views` writes the grade's into `build/views/g180/`; the
+  abstract and pin-order read-back and the comparison with the routed block
+  pass, the comparison with sign-off does not (see "Closed and open").
 
 ## Closed and open
 
@@ -89,12 +113,26 @@ L = 12 and its revision patch; the testbench with twelve runs on each
 revision, the probed bench of the SRAM enables and synchronizer variation,
 coverage and mutants; constraints of both modes; the layout from floorplan to
 GDS; the ECO stage; the hand-off views of both revisions; the release
-sign-off of revision 0.
+sign-off of revision 0; the 180 MHz grade's layout and its sign-off with the
+release bars, its views and their read-back.
 
 Open, and left as they are:
 
-- The 180 MHz grade's whole sign-off and release run (see above).
-
+- The grade's models against sign-off (`build/views/g180/signoff_compare.txt`)
+  FAIL the comparison's pessimism bound of 0.400 ns on two outputs at the
+  slow corner: the model gives scan_out[0] and scan_out[1] their earliest
+  change 0.412 ns before sign-off's translated figure (the model is
+  pessimistic there, for hold at the chip). The comparison leaves out the
+  clock reconvergence credit that sign-off gives port paths, and the
+  grade's longer clock tree (2.689 against 2.459 ns) makes that credit
+  larger; this was reasoned, not measured. The comparison with the routed
+  block passes (0.010 ns). `make signoff` therefore ends with an error after
+  its three sign-offs pass, and CI compares only the revisions' models.
+- CI runs sign-off's layout checks of all three layouts without its routing
+  check, whose tiles take about 40 minutes a layout one after another. The
+  revisions' layouts are checked equal to the released ones byte for byte,
+  and the whole sign-offs (runs 16, 17, 19 and 20) ran the routing check on
+  all three; a change to the grade's layout is not routing-checked by CI.
 - Revision 1: the new registers raised the worst clock-pin slew from 65 to
   129 ps (limit 150 ps), since they load leaves that the tree built for
   fewer sinks; the ECO stage does not rebuffer the frozen tree.
@@ -116,17 +154,35 @@ Open, and left as they are:
 
 ## Figures
 
-Release 1.0.1 is commit 3a0d39b: at that commit, in this checkout, `make
-release-digests` rebuilt both revisions and found them equal to release
-1.0's DEF and GDS. The revisions' figures in the table above come from runs
-10, 12 and 13 and still stand; the speed grade's from run G9. CI was not run
-on 3a0d39b in this session.
+Release 1.1 is commit 66e2be2. The revisions' figures in the table above
+come from runs 10, 12 and 13 and still stand, since both revisions' DEF and
+GDS equal release 1.0's (`make release-digests`, in the clean clones of runs
+19 and 20). The speed grade's come from run 19 (clean clone of b8a822d,
+whose design files equal 66e2be2's) and run 20 (clean clone of 66e2be2).
+CI_LINE
+
+## Release 1.1
+
+Release 1.1, commit 66e2be2, adds the 180 MHz speed grade of revision 0,
+signed off with the release bars (run 20), in the same footprint; both
+revisions' layouts are release 1.0's.
+
+- `signoff/tgs_180.toml` with the locked `signoff/tgs_180.limits.toml`, the
+  grade's design description and SDC, and `grade/` (settings and make
+  rules) for its build in `build/g180`.
+- The flow's closure stages that the grade uses (repair on routed wires,
+  SRAM clock feeds through buffer chains, input repeater chains and the
+  scripted ECO on sign-off's parasitics) are off in the base's settings.
+- `make signoff` builds and signs off the base, revision 1 and the grade;
+  `make views` writes the grade's views; CI runs the three builds side by
+  side.
+- The grade's models miss the comparison with sign-off on pessimism (see
+  "Closed and open").
 
 ## Release 1.0.1
 
 Release 1.0.1 changes the hand-off views and their checks only; both
-revisions' layouts are those of release 1.0. Its commit is named in the
-section "Figures" below.
+revisions' layouts are those of release 1.0. Its commit is 3a0d39b.
 
 - The LEF abstract is the L: obstructions clipped to the outline on every
   layer, the notch free, and an OVERLAP polygon equal to DIEAREA; a
@@ -140,8 +196,7 @@ section "Figures" below.
   figures before and after are in `runs/views.rst`.
 - Both revisions' DEF and GDS equal release 1.0's (`make release-digests`,
   against `signoff/released_layouts.txt`): in a clean clone of d474d16 with
-  an empty build folder, and in this checkout after the last flow change
-  (see "Figures"). Runs 10, 12 and 13 therefore still stand for them; the
+  an empty build folder, and in the working checkout at 3a0d39b. Runs 10, 12 and 13 therefore still stand for them; the
   whole sign-offs of d474d16 (runs 16 and 17 of `runs/README.rst`) pass
   again: `SIGNOFF PASS tgs: 30 passed` and `SIGNOFF PASS tgs_eco: 30
   passed`.
@@ -171,7 +226,7 @@ step.
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
 | `make flow` | Floorplan, scan swap, macros, pins, power grid, placement, scan chains, clock trees, routing, fill, GDS |
-| `make signoff` | Both revisions and the speed grade from a clean checkout, their views and the three whole sign-offs, outside CI (about 40 minutes a sign-off with 10 to 12 cores; run 16 of the base took 41 min 9 s, run 17 of revision 1 38 min 29 s) |
+| `make signoff` | Both revisions and the speed grade from a clean checkout, their views, the three whole sign-offs and the models against them, outside CI (about 40 minutes a sign-off with 10 to 12 cores: run 16 of the base 41 min 9 s, run 17 of revision 1 38 min 29 s, run 19 of the grade 41 min 31 s); it ends with an error on the grade's model comparison (see "Closed and open") |
 | `make grade-flow` | The 180 MHz grade: synthesis at 5.555 ns and layout in `build/g180` inside the base's footprint |
 | `make grade-check-floorplan`, `make grade-footprint-fault` | The grade against the base's floorplan and footprint (outline, macros, pins, grid), and the footprint check seen to fail |
 | `make grade-equiv`, `make grade-equiv-final`, `make grade-scan-shift`, `make grade-check-layout` | The grade's equivalence, scan shift and sign-off layout checks |
@@ -192,7 +247,7 @@ step.
 | `make model` | The claim protocol models (needs the Debian package `rumur`), outside CI |
 | `make model-test`, `make sim-xcheck` | Reference-model self-test, four-state check after reset |
 
-`.ci/run` runs these, the grade's steps side by side with the others. `build/` holds every
+`.ci/run` runs these in three groups side by side (the grade, the base, and revision 1 once the base is routed), with sign-off's layout checks but not its routing check (`LAYOUT_CHECKS`). `build/` holds every
 result and is rebuilt from the committed files. The ECO stage imports the
 Python package `python-sat`, which CI installs.
 

@@ -49,8 +49,9 @@ CONFIG     := signoff/$(TOP).toml
 # change, so that results follow content and not file dates.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$$(mktemp $@.new.XXXXXX) || exit 1; \
+{ sha256sum $(1) && echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE

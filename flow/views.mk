@@ -49,9 +49,10 @@ SHIFT_SDC       := $(ROOT)/constraints/tgs_shift.sdc
 # that they cannot start the flow again.
 define view_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(PNR_VERSION)'; } > $@.new || { rm -f $@.new; \
-	  echo "views: no routed database in $(dir $(firstword $(1))), run the flow first"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.new.XXXXXX) || exit 1; \
+	{ sha256sum $(1) && echo '$(PNR_VERSION)'; } > $$new || { rm -f $$new; \
+	  echo "views: no routed database in $(dir $(firstword $(1))), run the flow first"; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: VIEWS_FORCE

@@ -112,8 +112,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: flow scan-shift check-floorplan check-power-sources eco-gds eco-scan-shift eco-check-floorplan \
-         release-digests grade-flow grade-scan-shift grade-check-floorplan grade-check-power-sources \
-         grade-pin-order-check
+         release-digests grade-flow grade-digest grade-scan-shift grade-check-floorplan \
+         grade-check-power-sources grade-pin-order-check
 	@$(MAKE) --no-print-directory views pin-order-check
 	@$(MAKE) --no-print-directory clock-leads
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/eco/final
@@ -136,6 +136,12 @@ release-digests: gds eco-gds
 	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
 	python3 scripts/layout_digest.py --label rev1 --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/eco/final/tgs.def --gds $(BUILD_DIR)/eco/final/tgs.gds
+
+# The speed grade of release 1.1, in the same way
+.PHONY: grade-digest
+grade-digest: grade-flow
+	python3 scripts/layout_digest.py --label grade --expect $(RELEASED) \
+	  --def $(GRADE_DIR)/final/tgs.def --gds $(GRADE_DIR)/final/tgs.gds
 
 release-digests-fault: gds
 	python3 scripts/layout_digest.py --label rev0 --expect $(RELEASED) --fault \

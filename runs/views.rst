@@ -134,9 +134,13 @@ pessimism, not optimism: the slow model gives scan_out[0] and scan_out[1]
 their earliest change 0.412 ns before sign-off's figure, over the 0.400 ns
 bound (4.106 against 4.518 ns for scan_out[0]); the least pessimistic of the
 59 outputs is 0.195 ns. The bound stays; the miss is listed in the README.
-The likely cause, reasoned and not measured, is the clock reconvergence
-credit that the translation leaves out, larger on the grade's longer clock
-tree. The result is per revision and view set, both corners together. Release
+The translation leaves out the clock reconvergence credit; a probe (a
+scratch script, not committed) that timed scan_out[0]'s hold path in the
+layout tool on the same slow SPEF and the grade's functional constraints
+(as the project writes them, not sign-off's effective constraints, which
+add their own reference register) read 0.114 ns of that credit and a data
+arrival of 4.184 ns, so the credit explains only part of the miss and the
+rest is not explained. The result is per revision and view set, both corners together. Release
 1.0's slow models promised clock-to-output up to 0.186 ns earlier than
 sign-off's timing and input hold up to 0.258 ns shorter; 1.0.1's promise no
 output earlier than sign-off at either corner. The largest optimism left is

@@ -94,7 +94,7 @@ the locked one, unchanged.
 - Cells: 85,452 synthesized (12,316 registers), 1.724 mm2 of cell area after
   layout.
 - clk_core insertion delay 2.689 ns (slow), 1.738 ns (typical), 1.191 ns
-  (fast); register skew 0.200 ns, port register skew 0.083 ns.
+  (fast); clock skew 0.200 ns, port register skew 0.083 ns.
 - RTL and macros: no RTL change and no macro move. Outline, macros, pins
   and grid are the base's (`make grade-check-floorplan`, `make
   grade-pin-order-check`, `make grade-check-power-sources`). The closure
@@ -123,16 +123,18 @@ Open, and left as they are:
   slow corner: the model gives scan_out[0] and scan_out[1] their earliest
   change 0.412 ns before sign-off's translated figure (the model is
   pessimistic there, for hold at the chip). The comparison leaves out the
-  clock reconvergence credit that sign-off gives port paths, and the
-  grade's longer clock tree (2.689 against 2.459 ns) makes that credit
-  larger; this was reasoned, not measured. The comparison with the routed
-  block passes (0.010 ns). `make signoff` therefore ends with an error after
-  its three sign-offs pass, and CI compares only the revisions' models.
+  clock reconvergence credit that sign-off gives port paths; a probe in the
+  layout tool on the same SPEF read 0.114 ns of that credit on scan_out[0]'s
+  hold path, so it explains only part of the 0.412 ns, and the rest is not
+  explained. The comparison with the routed block passes (0.010 ns).
+  `make signoff` therefore ends with an error after its three sign-offs
+  pass, and CI compares only the revisions' models.
 - CI runs sign-off's layout checks of all three layouts without its routing
   check, whose tiles take about 40 minutes a layout one after another. The
   revisions' layouts are checked equal to the released ones byte for byte,
   and the whole sign-offs (runs 16, 17, 19 and 20) ran the routing check on
-  all three; a change to the grade's layout is not routing-checked by CI.
+  all three. CI's digest check fails on any change to the grade's layout,
+  which then needs a new whole sign-off before its digest is renewed.
 - Revision 1: the new registers raised the worst clock-pin slew from 65 to
   129 ps (limit 150 ps), since they load leaves that the tree built for
   fewer sinks; the ECO stage does not rebuffer the frozen tree.
@@ -159,7 +161,14 @@ come from runs 10, 12 and 13 and still stand, since both revisions' DEF and
 GDS equal release 1.0's (`make release-digests`, in the clean clones of runs
 19 and 20). The speed grade's come from run 19 (clean clone of b8a822d,
 whose design files equal 66e2be2's) and run 20 (clean clone of 66e2be2).
-CI_LINE
+Later commits change CI, the way content stamps are written (a file of their
+own, so that make runs side by side cannot race), the grade's digest and
+documents; no result changes. CI was run as `.ci/run` in clean clones
+with an empty environment on this machine: at 96e6298, 40 steps passed in
+38 min 39 s; at bea1810 (the test command moved beside the grade's group,
+then moved back), 41 steps passed in 41 min 55 s, the grade's digest
+included. Both are above the 30-minute aim: the longest group is the
+grade's synthesis, layout and layout checks (about 27 minutes).
 
 ## Release 1.1
 
@@ -173,6 +182,9 @@ revisions' layouts are release 1.0's.
 - The flow's closure stages that the grade uses (repair on routed wires,
   SRAM clock feeds through buffer chains, input repeater chains and the
   scripted ECO on sign-off's parasitics) are off in the base's settings.
+- The grade's DEF and GDS digests are in `signoff/released_layouts.txt`, and
+  `make grade-digest` (in CI and in `make signoff`) checks each new build of
+  the grade against them; runs 18 to 20 and this checkout's build are equal.
 - `make signoff` builds and signs off the base, revision 1 and the grade;
   `make views` writes the grade's views; CI runs the three builds side by
   side.
@@ -230,7 +242,7 @@ step.
 | `make grade-flow` | The 180 MHz grade: synthesis at 5.555 ns and layout in `build/g180` inside the base's footprint |
 | `make grade-check-floorplan`, `make grade-footprint-fault` | The grade against the base's floorplan and footprint (outline, macros, pins, grid), and the footprint check seen to fail |
 | `make grade-equiv`, `make grade-equiv-final`, `make grade-scan-shift`, `make grade-check-layout` | The grade's equivalence, scan shift and sign-off layout checks |
-| `make release-digests` | Both revisions' DEF and GDS against the released layouts (`signoff/released_layouts.txt`) |
+| `make release-digests`, `make grade-digest` | Both revisions' and the grade's DEF and GDS against the released layouts (`signoff/released_layouts.txt`) |
 | `make views-abstract-trial`, `make views-signoff-compare` | The abstract read around one instance; each model against its level's whole sign-off run |
 | `make eco` | The functional revision on the routed base: patched RTL, synthesis, netlist patch, layout, GDS into `build/eco/` |
 | `make eco-bench`, `make eco-test` | The revision's bench, and its bench, coverage and mutants |
@@ -280,7 +292,7 @@ the design.
   resets
 - `doc/units.rst`, `doc/claim.rst`: unit boundaries and the claim unit
 - `doc/design_review.rst`: the review table
-- `doc/integration.rst`: both revisions, views, pins, clocks, scan, power
-  and what the chip must supply
+- `doc/integration.rst`: both revisions and the speed grade, views, pins,
+  clocks, scan, power and what the chip must supply
 - `doc/pin_order.csv`: the pin order, generated by `scripts/pin_order.py`
 - `runs/README.rst`: the table of runs and their records

@@ -67,6 +67,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
+-include rev2/rev2.mk
 -include grade/grade.mk
 
 # ----------------------------------------------------------------------------
@@ -124,6 +125,17 @@ signoff: flow scan-shift check-floorplan check-power-sources eco-gds eco-scan-sh
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views-signoff-compare || status=1; \
 	exit $$status
+
+# Spare cells of both revisions: counts, ties and the spacing limit, which
+# must fail once the group that serves most cells is taken away
+.PHONY: spare-report eco-spare-report
+spare-report: gds
+	python3 scripts/spare_report.py --def $(BUILD_DIR)/final/tgs.def --lef $(LEFS) \
+	  --settings $(SPARE_SETTINGS) --negative --report $(BUILD_DIR)/final/spares.rpt
+
+eco-spare-report: eco-gds
+	python3 scripts/spare_report.py --def $(BUILD_DIR)/eco/final/tgs.def --lef $(LEFS) \
+	  --settings $(SPARE_SETTINGS) --report $(BUILD_DIR)/eco/final/spares.rpt
 
 # Both revisions as built must equal the released layouts: the DEF byte for
 # byte, the GDS but for the stream's dates. The check must fail on a GDS with

@@ -335,9 +335,13 @@ foreach inst $added {
 # The new registers go into the chain between two neighbouring flops of the
 # claim unit, in their own order, each enabled from a scan enable net near it
 # with fanout room.
+# Spare flops hold their scan enables on tie nets, which stay out of this.
 set enable_nets {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
+  if {[string match spare_g* [$inst getName]]} {
+    continue
+  }
   if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
   }

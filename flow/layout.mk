@@ -63,7 +63,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan scan macros pins taps pdn place detail layout congestion check_floorplan layout_picture
+.PHONY: floorplan scan macros pins taps pdn place detail spares layout congestion check_floorplan layout_picture
 
 floorplan: $(BUILD_DIR)/floorplan/tgs.odb
 scan:      $(BUILD_DIR)/scan/tgs.odb
@@ -73,7 +73,8 @@ taps:      $(BUILD_DIR)/taps/tgs.odb
 pdn:       $(BUILD_DIR)/pdn/tgs.odb
 place:     $(BUILD_DIR)/place/tgs.odb
 detail:    $(BUILD_DIR)/detail/tgs.odb
-layout:    detail
+spares:    $(BUILD_DIR)/spares/tgs.odb
+layout:    spares
 
 # A layout that must fit the base's footprint (a speed grade) takes the
 # base's outline, channels, macro sites and pin places as they are, named by
@@ -129,6 +130,26 @@ $(BUILD_DIR)/place/tgs.odb: $(BUILD_DIR)/pdn/tgs.odb $(FLOW_DIR)/place.tcl \
 $(BUILD_DIR)/detail/tgs.odb: $(BUILD_DIR)/place/tgs.odb $(FLOW_DIR)/detail.tcl
 	$(call run_stage,detail)
 
+# Spare cell groups for later metal-only changes. A layout that takes no
+# spares (SPARES = 0, the speed grade) passes the placement on as it is.
+SPARES          ?= 1
+SPARE_SETTINGS  := $(FLOW_DIR)/spare_settings.tcl
+
+$(BUILD_DIR)/spares/sites.tcl: $(BUILD_DIR)/detail/tgs.odb $(SPARE_SETTINGS) $(FLOW_DIR)/spare_sites.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/spare_sites.py --settings $(SETTINGS) $(SPARE_SETTINGS) \
+	  --def $(BUILD_DIR)/detail/tgs.def --lef $(LEFS) --tcl $@ --json $(@D)/sites.json
+
+ifeq ($(SPARES),1)
+$(BUILD_DIR)/spares/tgs.odb: $(BUILD_DIR)/detail/tgs.odb $(BUILD_DIR)/spares/sites.tcl $(FLOW_DIR)/spares.tcl
+	$(call run_stage,spares)
+else
+$(BUILD_DIR)/spares/tgs.odb: $(BUILD_DIR)/detail/tgs.odb
+	@mkdir -p $(@D)
+	cp -f $(BUILD_DIR)/detail/tgs.odb $@
+	cp -f $(BUILD_DIR)/detail/tgs.def $(@D)/tgs.def
+endif
+
 congestion: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/congestion.tcl
 	$(call run_stage,congestion)
 
@@ -147,7 +168,7 @@ check_floorplan: $(BUILD_DIR)/detail/tgs.odb
 check_floorplan_built:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --settings $(SETTINGS) \
 	  --geometry $(BUILD_DIR)/floorplan/geometry.json --def $(CHECK_FLOORPLAN_DEF) \
-	  --lef $(LEFS) --limits $(ROOT)/$(FLOORPLAN_LIMITS) --negative
+	  --lef $(LEFS) --limits $(ROOT)/$(FLOORPLAN_LIMITS) --spares $(SPARE_SETTINGS) --negative
 
 layout_picture: $(BUILD_DIR)/detail/tgs.png
 

@@ -10,7 +10,7 @@ STITCH_DIR := $(BUILD_DIR)/stitch
 
 stitch: $(STITCH_DIR)/tgs.odb
 
-$(STITCH_DIR)/tgs.odb: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/timing_report.tcl \
+$(STITCH_DIR)/tgs.odb: $(BUILD_DIR)/spares/tgs.odb $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/timing_report.tcl \
                        $(COMMON) $(FLOW_SDC)
 	$(call run_stage,stitch)
 	@grep '^stitch:' $(STITCH_DIR)/stitch.log

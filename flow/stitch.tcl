@@ -3,7 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage detail
+source [file join [file dirname [info script]] spare_settings.tcl]
+load_stage spares
 load_timing
 set_routing_layers -signal $signal_layers
 
@@ -81,8 +82,14 @@ proc clock_source {net} {
 
 set flops_of [dict create clk_core {} clk_trk {}]
 set flop_count 0
+# Spare flops join no chain, and their scan enables stay tied low.
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp $spare_pattern [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -118,7 +125,8 @@ foreach inst [concat {*}[dict values $flops_of]] {
   dict set follower $inst [lindex $seconds 0]
   dict set followers [lindex $seconds 0] 1
 }
-puts [format "stitch: %d flops, %d synchronizer pairs" $flop_count [dict size $follower]]
+puts [format "stitch: %d flops, %d synchronizer pairs, %d spare flops left out" $flop_count \
+  [dict size $follower] $spare_flops]
 
 # ----------------------------------------------------------------------------
 # Chain order
@@ -283,7 +291,7 @@ while {[llength $front]} {
 set enable_pins 0
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SCE]
-  if {$pin ne "NULL"} {
+  if {$pin ne "NULL" && ![regexp $spare_pattern [$inst getName]]} {
     incr enable_pins
   }
 }

@@ -17,12 +17,13 @@ GRADE_SDC      := $(SDC_FILES) $(GRADE_SYNTH) $(GRADE_FLOW_SDC)
 
 # Every make call for the grade names its folders and constraints, also
 # those that the base's call exports (BACKEND_INPUT), which the grade's call
-# would otherwise inherit.
+# would otherwise inherit. The grade keeps release 1.1's layout, which has
+# no spare cells.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) SYNTH_DIR=$(GRADE_DIR)/synth \
              NETLIST=$(GRADE_DIR)/synth/tgs.v EQUIV_DIR=$(GRADE_DIR)/equiv \
              SYNTH_SDC=$(GRADE_SYNTH) SDC_FILES="$(GRADE_SDC)" FLOW_SDC=$(GRADE_FLOW_SDC) \
              FOOTPRINT_FROM=$(BUILD_DIR) FLOORPLAN_LIMITS=$(GRADE_LIMITS) LAYOUT_SETTINGS=$(abspath grade/settings.tcl) ROUTED_STAGE=route_eco \
-             BACKEND_INPUT=$(GRADE_DIR)/stitch \
+             BACKEND_INPUT=$(GRADE_DIR)/stitch SPARES=0 \
              FINAL_NETLIST=$(GRADE_DIR)/final/tgs.v CONFIG=$(GRADE_CONFIG) GRADE_DIR=$(GRADE_DIR)
 
 .PHONY: grade-synth grade-equiv grade-layout grade-flow grade-stitch grade-scan-shift grade-equiv-final \

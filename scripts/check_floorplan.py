@@ -73,7 +73,10 @@ def read_lef(paths):
 
 def read_def(path):
     with open(path) as handle:
-        text = handle.read()
+        return read_def_text(handle.read())
+
+
+def read_def_text(text):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     area = re.search(r"DIEAREA(.*?);", text, re.S).group(1)
     points = [(int(x) / units, int(y) / units)
@@ -116,7 +119,7 @@ def read_def(path):
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
             if pin == "SCE":
                 scan_enable_pins[instance] = net
-            elif pin in ("X", "Y"):
+            elif pin in ("X", "Y", "L_LO", "L_HI"):
                 drivers[net] = instance
             elif pin == "A":
                 buffer_inputs[instance] = net
@@ -248,8 +251,19 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
                         polarity[net] = upstream ^ inverts
         return polarity[net]
 
+    # Spare flops join no chain until a change uses them, so their scan
+    # enable is tied low, or else comes from scan_en like any other
+    spare = re.compile(settings.get("spare_pattern", "^$"))
     for instance, net in design["scan_enable_pins"].items():
-        if from_scan_enable(net) != 0:
+        if from_scan_enable(net) == 0:
+            continue
+        driver = design["drivers"].get(net)
+        if spare.search(instance) and driver is not None \
+                and design["components"][driver][0] == "sg13g2_tielo":
+            continue
+        if spare.search(instance):
+            faults.append(f"scan: the scan enable of spare {instance} is neither tied low nor scan_en")
+        else:
             faults.append(f"scan: the scan enable of {instance} does not come from scan_en")
 
     # Macro orientation and what the pin edge faces
@@ -355,6 +369,17 @@ def move_pin_north(text, geometry, units):
     return moved
 
 
+def tie_spare_enable_high(design, settings):
+    """The DEF with the tie cell under the first spare flop's scan enable made a tie-high."""
+    spare = re.compile(settings.get("spare_pattern", "^$"))
+    for instance, net in sorted(design["scan_enable_pins"].items()):
+        driver = design["drivers"].get(net)
+        if spare.search(instance) and driver and design["components"][driver][0] == "sg13g2_tielo":
+            line = re.compile(r"^(\s*-\s+" + re.escape(driver) + r"\s+)sg13g2_tielo\b", re.M)
+            return line.sub(r"\1sg13g2_tiehi", design["text"], count=1)
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -362,11 +387,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--spares", help="spare cell settings, when the layout has spares")
     parser.add_argument("--negative", action="store_true",
-                        help="also check that a copy with a pin moved north fails")
+                        help="also check that copies with a pin moved north or a spare's scan enable "
+                             "tied high fail")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    if args.spares:
+        settings.update(read_settings(args.spares))
     with open(args.geometry) as handle:
         geometry = json.load(handle)
     sizes, pin_edge = read_lef(args.lef)
@@ -398,6 +427,13 @@ def main():
             print("FAIL a DEF with det_valid on the north edge passed")
             sys.exit(1)
         print("check_floorplan: a DEF with det_valid on the north edge fails as it should")
+        tied = tie_spare_enable_high(design, settings)
+        if tied is not None:
+            bad_faults = check(read_def_text(tied), settings, geometry, sizes, pin_edge, limits_top)[0]
+            if not any("scan enable of spare" in fault for fault in bad_faults):
+                print("FAIL a DEF with a spare's scan enable tied high passed")
+                sys.exit(1)
+            print("check_floorplan: a DEF with a spare's scan enable tied high fails as it should")
     print("check_floorplan: PASS")
 
 

@@ -18,7 +18,8 @@ candidate left leaves with an unassociated record. At the end of the frame the
 unit reads the table out in track order, one association for each valid
 entry, and clears it. In revision 1 a displaced holder retries only a next
 candidate within half the gate. Otherwise its retry issues as a leave, a
-claim that is forced to lose (section 3.3).
+claim that is forced to lose (section 3.3). In revision 2 the limit acts only
+in a frame that entered DETECT with the OFF bit of LIMIT at 0.
 
 The association rule, the output room rule and the retry queue rule are those
 of the interface specification, sections 7.2 to 7.4. This section gives the
@@ -61,6 +62,8 @@ Port                      Dir    Use
 ``rank_track[2:0]``       in     Packed 3 x 8 bits, kept tracks in order
 ``rank_d2[2:0]``          in     Packed 3 x 16 bits, their distances
 ``gate_active[15:0]``     in     Gate of the frame, used by the retry limit (revision 1)
+``limit_off_active``      in     Registered in ``tgs_csr``: the frame's OFF, 1 turns the
+                                 retry limit off (revision 2)
 ``out_free[4:0]``         in     Free entries of the output FIFO (register output)
 ``claim_reserved[2:0]``   out    Claims in cycles 13 to 16
 ``claim_rec_valid``       out    Unassociated record from the compare, no handshake
@@ -140,9 +143,9 @@ X wins over H, H has a holding entry        X holds, the entry of H becomes wait
 X wins over H, H has no entry               X holds, H leaves (unassociated record)
 X loses and has an entry                    The entry of X becomes waiting
 X loses and has no entry                    X leaves (unassociated record)
-X is a leave at the retry limit             Revision 1 only: no write, X leaves
-                                            (unassociated record), ``displaced_inc`` is
-                                            loaded
+X is a leave at the retry limit             Revision 1, and revision 2 with OFF at 0
+                                            only: no write, X leaves (unassociated
+                                            record), ``displaced_inc`` is loaded
 ==========================================  =============================================
 
 A claim produces at most one record, at the decision register, which
@@ -212,6 +215,38 @@ the slowest compare of the unit. Results prepared for each entry before
 cycle 16 avoid that path but need a compare or a result flop for every entry
 and candidate. Both were tried and added far more cells
 (``runs/eco_trials.rst``).
+
+In revision 2 the leave condition has one more input, the frame's active
+OFF (``limit_off_active``). It is a flop in ``tgs_csr`` that takes the
+written OFF at the edge that loads ``gate_active``, one edge after the entry
+to DETECT (interface specification, section 12.3). While it is 1 the leave
+bit is never set, so the retry of a displaced entry issues, compares and
+writes as in revision 0, and ``displaced_inc`` stays 0 without a gate of its
+own. The displaced flags and the copy of half the gate keep running and are
+not read. The active OFF changes only at the entry to DETECT, when no claim
+is in flight and every entry is free, so no claim sees both values.
+
+Revision 2 adds to revision 1 the two flops of LIMIT in ``tgs_csr`` (the
+written and the active OFF), the write decode of address 0x07, bit 0 of the
+read multiplexer and the input of the leave condition. It changes no other
+signal of revision 1, so that it can be made on spare cells with metal
+layers alone.
+
+The synthesis of revision 2 (``make rev2-synth``) is compared with that of
+revision 1 in the table below. Its equivalence with the patched RTL was
+proved (``make rev2-equiv-synth``). The two added registers are the whole
+change in registers. The other cells differ mostly in the inverters and
+buffers that synthesis chose across the design, so the cell count is not a
+measure of the change.
+
+=========================  ==========  ==========  ==========
+Synthesized                Revision 1  Revision 2  Difference
+=========================  ==========  ==========  ==========
+Cells                      84,855      85,164      +309
+Registers                  12,374      12,376      +2
+Inverters                  7,031       7,595       +564
+Buffers                    3,307       3,191       -116
+=========================  ==========  ==========  ==========
 
 A release at issue and the displacement of the same holder on one edge keep
 the rule of section 5: the release takes precedence, the holder leaves
@@ -296,8 +331,8 @@ The head of the issue FIFO is served as follows.
 * A head with candidates issues its first candidate when there is room and,
   if it keeps more than one candidate, an entry can be reserved.
 * A retry issues only when no new claim issues in that clock. The lowest
-  numbered waiting entry retries. In revision 1 the retry becomes a leave
-  one clock later when the entry's displaced flag is set and its distance
+  numbered waiting entry retries. In revision 1, and in revision 2 with OFF
+  at 0, the retry becomes a leave one clock later when the entry's displaced flag is set and its distance
   fails the limit (section 3.3).
 
 A head that cannot reserve an entry is not ready, so waiting entries retry in
@@ -478,6 +513,11 @@ the readout and clear sequences, the DISPLACED counter, detection numbers
 beyond the frame, resets, or the 16-entry sizes. These are covered by the
 unit test of the RTL and the testbench.
 
+A frame of revision 2 with OFF at 1 is the case in which every candidate is
+within the limit. The run ``messages_revision0`` checks that case alone, and
+every run with the within-limit bit includes it. The LIMIT register and its
+load at the entry to DETECT are not modelled.
+
 7.6 Counterexamples
 -------------------
 
@@ -550,3 +590,7 @@ The points below were settled in writing the models and the RTL.
   that no entry state, table path or compare of the base changes. The leave
   costs a claim slot and an output entry reservation, and the holder's entry
   stays in use until the leave of its last candidate issues.
+* Revision 2 turns the limit off in the leave condition alone. Without a
+  leave no forced loss and no DISPLACED increment can occur, so the counter,
+  the forwarding registers and the displaced flags keep the logic of
+  revision 1, and the change fits the spare cells of a metal-only revision.

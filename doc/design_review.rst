@@ -15,7 +15,8 @@ Findings R1 to R12 are serious and M1 to M3 minor. Rows L1 to L4 are cases
 found in later work on the architecture and reviewed in the same way. Rows
 L5 to L9 come from the review of the functional revision's specification,
 made before its RTL patch was written, and rows L10 and L11 from its
-implementation and a second review. The fixes are part of the
+implementation and a second review. Rows S1 and on come from the review of
+the release 1.2 plan, which adds spare cells and revision 2. The fixes are part of the
 Track-Gated Detection Selector Specification, the TGS Interface
 Specification and the TGS Claim Unit Specification.
 
@@ -349,3 +350,23 @@ the test or run that covers it and its result.
        and the synthesized and laid-out counts.
      - ``runs/eco_revision.rst``
      - Run, met (+0.300 ns at the slow corner)
+   * - S1
+     - With OFF at 1, detections 0 to 16 each keep two candidates and hold
+       their first track. Detection 16 finds no free entry and releases the
+       entry of detection 0, and detection 17 then displaces detection 0,
+       which leaves unassociated. The order-free reference gives detection 0
+       its second track. A DISPLACED read in the clock of the entry to
+       DETECT can return the previous frame's count.
+     - major
+     - A frame with OFF at 1 has the behaviour of revision 0, not its
+       reference result. It is compared record for record when at most 16
+       detections claim or RELEASES reads 0, and otherwise by the properties
+       of section 11.5 of the interface specification with DISPLACED at 0
+       (section 12.4). Section 12.3 gives the clock at which a LIMIT write
+       takes effect and the frame whose count a DISPLACED read returns.
+     - ``tests/test_model.py``: the revision 2 tests, among them the
+       release case and a LIMIT write that races or follows the entry to
+       DETECT. The revision 2 bench: frames with OFF at 1 checked as the
+       revision 0 bench checks them, and the write and a DISPLACED read in
+       the clock of the entry
+     - Model tests passed. The revision 2 bench not yet run

@@ -18,9 +18,11 @@ sends the association of every claimed track, followed by a frame-done record.
 Everything that can be seen at the ports is defined here. Internal structure,
 timing and floorplan are in the plan.
 
-The block is delivered in two revisions. Revision 0 is the base. Revision 1
+The block is delivered in three revisions. Revision 0 is the base. Revision 1
 limits the retry of a displaced detection and adds the DISPLACED register
-(section 11). Every other rule of this specification holds for both.
+(section 11). Revision 2 adds the LIMIT register, whose OFF bit turns that
+limit off for a frame (section 12). Every other rule of this specification
+holds for all three.
 
 2. Ports
 ========
@@ -250,7 +252,8 @@ While the retry queue never runs short (section 7.4), the associations of a
 frame are therefore the detection-proposing stable matching of the kept
 candidate lists, whatever the order of processing. This is what the reference
 model computes for revision 0. It does not hold for revision 1, whose result
-can depend on the order of processing (section 11.4).
+can depend on the order of processing (section 11.4), nor for a frame of
+revision 2 with OFF at 0.
 
 7.3 Output room
 ---------------
@@ -263,7 +266,7 @@ free entries exceed the reserved ones by at least two. A claim issues under the
 same condition. No record is ever lost, and backpressure on ``out_ready``
 stops the detection stream instead. A leave at the retry limit of revision 1
 issues as a claim (section 11.1), so it reserves its entry in the same way
-and the rule is the same in both revisions.
+and the rule is the same in every revision.
 
 7.4 Retry queue
 ---------------
@@ -322,9 +325,11 @@ A retry and a new claim on one track                Issue order decides which cl
                                                     the order can also decide whether a displaced holder retries
                                                     at all (section 11.4).
 A track loaded into a full cell                     Not stored; OVERFLOW increments; a cell overflow record leaves
-Configuration write during a frame                  Acts in stream order; GATE takes effect at the next DETECT
+Configuration write during a frame                  Acts in stream order; GATE and LIMIT take effect at the next DETECT
 GATE write, RELEASES or DISPLACED read in the       Order free (section 7.5)
 clock of the entry to DETECT
+LIMIT write, RELEASES or DISPLACED read near the    Fixed by the clock of the packet (revision 2, section 12.3)
+entry to DETECT in revision 2
 Consecutive tracks in one cell                      The second sees the first's slot and takes the next one
 Register read while the output is full              The read waits at the head of the stream until there is room
 Register write to a read-only or unused address     Ignored
@@ -348,11 +353,15 @@ Address  Name         Access  Reset    Fields
 0x05     RELEASES     RO      0        [15:0] holding entries released this frame, saturating
 0x06     DISPLACED    RO      0        [7:0] displaced detections that left at the retry
                                        limit this frame, saturating (revision 1)
+0x07     LIMIT        RW      0        [0] OFF, 1 turns the retry limit off from the next
+                                       entry to DETECT (revision 2)
 =======  ===========  ======  =======  ===============================================
 
 RELEASES and DISPLACED clear at the entry to DETECT. A write to OVERFLOW in
 the same clock as an increment leaves it at 1, so no overflow is lost. In
-revision 0 address 0x06 is unused and reads 0.
+revision 0 address 0x06 is unused and reads 0. In revisions 0 and 1 address
+0x07 is unused: it reads 0 and a write to it is ignored. A read of LIMIT
+returns the last value written to bit 0, and its other bits read 0.
 
 10. Resets
 ==========
@@ -548,3 +557,113 @@ value of 0 does not make such a frame exact in revision 1.
 * Inside the block, DISPLACED equals the number of leaves at the limit in
   the frame, up to 255. An assertion on the claim unit can check this
   against its own decisions.
+
+12. Revision 2
+==============
+
+12.1 LIMIT register
+-------------------
+
+Revision 2 adds the register LIMIT at address 0x07 (section 9). Its bit 0,
+OFF, selects for each frame whether the retry limit of revision 1 acts. A
+write to LIMIT takes effect at the next entry to DETECT, as a GATE write does
+(section 7.5), and the frame keeps the value that it took at its entry until
+its end. This value is the frame's active OFF. A read of LIMIT returns the
+last value written, also while the frame runs with another value.
+
+A core reset sets LIMIT and the active OFF to 0, so the first frame after
+``rst_core_n`` runs with the limit of revision 1. A load reset alone
+(section 10.2) leaves both unchanged.
+
+12.2 Frames with OFF at 1
+-------------------------
+
+While the frame's active OFF is 1, no retry is limited. Every displaced
+holder that keeps an entry retries its next kept candidate as in revision 0,
+no leave at the limit occurs, and DISPLACED does not count in that frame.
+The claims and records of the frame are then those of revision 0, releases
+of entries included. With the active OFF at 0 the frame is a frame of
+revision 1, and section 11 holds for it unchanged.
+
+The outcomes of a displaced holder are compared in the table below, where d2
+is the distance of its next kept candidate.
+
+=========================================  ==============================  ======================
+Case                                       Revision 2, OFF 0               Revision 2, OFF 1
+=========================================  ==============================  ======================
+Displaced, entry held, ``2 * d2 <= gate``  Retries next candidate          Retries next candidate
+Displaced, entry held, ``2 * d2 > gate``   Leaves, DISPLACED increments    Retries next candidate
+Displaced, no entry                        Leaves, DISPLACED unchanged     Leaves
+=========================================  ==============================  ======================
+
+DISPLACED clears at the entry to DETECT in either case, so in a frame with
+OFF at 1 it reads 0 from the clear edge of section 12.3 until the next entry
+to DETECT. RELEASES counts as in every revision.
+
+12.3 Timing at the entry to DETECT
+----------------------------------
+
+The rules below fix, clock by clock, which frame a LIMIT write reaches and
+which frame's count a counter read returns. Edges are rising edges of
+``clk_core``, and E is the edge at which the phase becomes DETECT (a STATUS
+read sent at edge E or later, under the conditions below, returns phase 2).
+
+* At edge E + 1 the frame takes its active OFF from the value written
+  before that edge, and RELEASES and DISPLACED clear.
+* A register write that transfers at edge a while the input holds no other
+  packet is stored at edge a + 2.
+* A register read that transfers at edge a while the input holds no other
+  packet, when no register write transferred at edge a - 1 and the output
+  FIFO has room, returns the register values held after edge a. Its reply
+  enters the output FIFO at edge a + 1. After a register write at edge a - 1
+  the read waits one clock and returns the values held after edge a + 1.
+
+A LIMIT write that transfers at edge a therefore applies to the frame that
+enters DETECT at edge E when ``a <= E - 2``, and to the frame after it when
+``a >= E - 1``. A write at E - 1 is stored at E + 1 itself, and the frame
+takes the value that LIMIT held before it. A DISPLACED or RELEASES read at
+``a <= E`` returns the count of the frame before (0 after a core reset), and
+a read at ``a >= E + 1`` returns the new frame's count. In the clocks around
+the entry no claim is in flight and no record competes with the reply, so
+with ``out_ready`` at 1 these rules hold for every packet that is sent alone.
+
+Edge E can be seen at the ports. A first detection of the frame that
+transfers at an edge d no later than E waits at the head of the input.
+``det_ready`` falls at edge d and rises at edge E + 1, and the detection is
+issued at E + 1 as detection 0. The packet behind it transfers at edge E + 2
+at the earliest, so it always acts in the new frame. A detection that
+transfers after E does not wait, and ``det_ready`` stays 1. A LIMIT write
+sent at edge a and followed by the first detection at edge a + 1 thus
+applies to the frame when ``det_ready`` rises at edge a + 3 or later. It
+applies to the next frame when ``det_ready`` rises at edge a + 2, or does
+not fall at edge a + 1.
+
+In revision 2 these rules replace the free order of section 7.5 for LIMIT
+writes and for RELEASES and DISPLACED reads. A GATE write in the clock of the
+entry keeps the free order.
+
+12.4 What OFF at 1 does not make order-free
+-------------------------------------------
+
+A frame with OFF at 1 has the behaviour of revision 0, not the order-free
+reference result. Its associations are the detection-proposing stable
+matching of section 7.2 only while no entry of the retry queue is released.
+As an example, detections 0 to 16 each keep two gated candidates on tracks
+that no other detection of them claims, so each holds its first track and
+keeps a holding entry. Detection 16 is the seventeenth to claim, finds no
+free entry and releases the entry of detection 0. Detection 17 then
+displaces detection 0 from its first track. Detection 0 has no entry and
+leaves unassociated, while the stable matching gives it its second track.
+RELEASES reads 1 for that frame.
+
+A frame with OFF at 1 is therefore checked as a frame of revision 0. It is
+compared record for record with the stable matching when at most 16 of its
+detections claim a track, or when RELEASES reads 0 after its frame-done
+record. Every other such frame is checked by the properties of section
+11.5, with DISPLACED equal to 0. The spacing rules of section 11.4 do not
+apply to it, because without the limit the order of claims changes the
+result only through releases.
+
+A frame with OFF at 0 keeps the order dependence of revision 1 (section
+11.4), and OFF changes nothing within a frame, so a frame's result never
+depends on a LIMIT write that the block takes during that frame.

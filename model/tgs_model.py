@@ -15,6 +15,10 @@ half the gate. Its result depends on the order of the claims, so a frame is
 exact only when its detections were spaced far enough apart to be claimed one
 at a time, when the limit cannot act, or when every order of claims gives one
 result.
+
+Revision 2 adds the LIMIT register. A frame that enters DETECT with its OFF
+bit at 1 is a frame of revision 0, and one with OFF at 0 a frame of
+revision 1.
 """
 
 from collections import deque
@@ -59,6 +63,9 @@ REG_FRAME = 0x03
 REG_OVERFLOW = 0x04
 REG_RELEASES = 0x05
 REG_DISPLACED = 0x06
+REG_LIMIT = 0x07
+
+LIMIT_OFF = 0x1
 
 RETRY_ENTRIES = 16
 RECORD_MASK = (1 << 48) - 1
@@ -66,6 +73,7 @@ DISPLACED_MAX = 0xFF
 
 REVISION_BASE = 0
 REVISION_ECO = 1
+REVISION_LIMIT_REGISTER = 2
 
 # Clocks from a claim's issue to the issue of the retry that it causes
 CLAIM_STEP = 4
@@ -600,6 +608,8 @@ class Model:
         self.epoch += 1
         self.gate = GATE_RESET
         self.gate_active = GATE_RESET
+        self.limit_off = 0
+        self.limit_off_active = 0
         self.overflow = 0
         self.frame_count = 0
         self.frame_count_known = True
@@ -608,7 +618,8 @@ class Model:
         self.in_detect = False
         self.after_frame_end = False
         self.gate_write_safe = False
-        self.gate_choices = None
+        self.entry_choices = None
+        self.entry_seen = False
         self.reply_index = 0
         self.reply_sync = 0
 
@@ -706,15 +717,35 @@ class Model:
                 self.overflow = min(self.overflow + 1, 0xFF)
                 self.frame.records.append(overflow_record(track.track))
         self.gate_active = self.gate
-        self.frame.claims = ClaimSequence(self.gate_active, self.revision)
-        for gate in sorted(set(self.gate_choices or ())):
-            if gate != self.gate_active:
-                self.frame.other_claims.append(ClaimSequence(gate, self.revision))
-        self.gate_choices = None
+        self.limit_off_active = self.limit_off
+        self.frame.claims = ClaimSequence(self.gate_active,
+                                          self.frame_revision(self.limit_off_active))
+        for gate, off in sorted(set(self.entry_choices or ())):
+            if (gate, off) != (self.gate_active, self.limit_off_active):
+                self.frame.other_claims.append(ClaimSequence(gate, self.frame_revision(off)))
+        self.entry_choices = None
+        self.entry_seen = False
         self.in_detect = True
         self.after_frame_end = False
         self.gate_write_safe = False
         self.frame_count_known = True
+
+    def frame_revision(self, limit_off):
+        """The revision whose rules a frame follows, from its active OFF."""
+        if self.revision >= REVISION_LIMIT_REGISTER:
+            return REVISION_BASE if limit_off & LIMIT_OFF else REVISION_ECO
+        return self.revision
+
+    def entry_passed(self):
+        """The bench has seen the entry to DETECT of the next loaded frame.
+
+        Every later packet acts in that frame: a write is stored after the
+        frame took its settings, and a counter read sees the cleared count.
+        """
+        if self.in_detect:
+            raise ValueError("entry to DETECT seen twice for one frame")
+        self._enter_detect()
+        self.entry_seen = True
 
     def detection_gap(self, clocks):
         """The next detection is accepted at least `clocks` after the last one."""
@@ -727,10 +758,12 @@ class Model:
 
     def _close_frame(self, aborted):
         frame = self.frame
-        if self.revision >= REVISION_ECO:
+        if any(claims.revision >= REVISION_ECO for claims in [frame.claims] + frame.other_claims):
             holder, unassociated = self._settle_limit(frame)
         else:
             holder, unassociated = stable_matching(frame.kept_lists)
+            if self.revision >= REVISION_LIMIT_REGISTER:
+                frame.displaced = 0
         for detection in sorted(unassociated):
             frame.records.append(unassociated_record(detection))
         for track in sorted(holder):
@@ -741,6 +774,7 @@ class Model:
         self.frames.append(frame)
         self.frame = None
         self.in_detect = False
+        self.entry_seen = False
         self.after_frame_end = not aborted
         self.gate_write_safe = not aborted
         if not aborted:
@@ -749,22 +783,42 @@ class Model:
     def _settle_limit(self, frame):
         """Revision 1 result of a frame, and whether the bench can expect it.
 
-        A GATE write that races the entry to DETECT leaves the frame's gate
-        open, so every gate it may have had must give one expectation.
+        A GATE or LIMIT write that races the entry to DETECT leaves the
+        frame's settings open, so every setting it may have had must give one
+        expectation.
         """
         outcomes = [self._settle_with(frame, claims)
                     for claims in [frame.claims] + frame.other_claims]
-        if any(outcome != outcomes[0] for outcome in outcomes[1:]):
-            raise ValueError("frame %d: the result depends on a GATE write that races the "
-                             "entry to DETECT" % frame.frame)
+        expectations = [self._expectation(frame, *outcome) for outcome in outcomes]
+        if any(expectation != expectations[0] for expectation in expectations[1:]):
+            raise ValueError("frame %d: the result depends on a GATE or LIMIT write that races "
+                             "the entry to DETECT" % frame.frame)
         holder, unassociated, settings = outcomes[0]
         for name, value in settings:
             setattr(frame, name, value)
         return holder, unassociated
 
+    @staticmethod
+    def _expectation(frame, holder, unassociated, settings):
+        """What the bench checks of a frame under one choice of its settings."""
+        values = dict(settings)
+        exact = values.get("settled")
+        if exact is None:
+            exact = frame.claiming <= RETRY_ENTRIES
+        releases = values.get("releases")
+        if releases is None and exact:
+            releases = 0
+        return (tuple(sorted(holder.items())), tuple(sorted(unassociated)), exact, releases,
+                values.get("displaced"), values.get("order_free", True))
+
     def _settle_with(self, frame, claims):
         """Result and expectation fields of a frame under the gate of `claims`."""
         settings = {}
+        if claims.revision < REVISION_ECO:
+            # a frame with the limit off, as revision 0 expects it
+            settings["displaced"] = 0
+            holder, unassociated = stable_matching(frame.kept_lists)
+            return holder, unassociated, tuple(sorted(settings.items()))
         settings["spaced"] = spaced_claims(frame.gaps, claims.cascades,
                                            frame.claiming > RETRY_ENTRIES, self.lanes,
                                            frame.registers_inside, claims.leaves)
@@ -783,7 +837,7 @@ class Model:
             holder, unassociated = claims.result()
             if frame.claiming <= RETRY_ENTRIES:
                 settings["releases"] = 0
-                outcomes = claim_outcomes(frame.kept_lists, claims.gate, self.revision)
+                outcomes = claim_outcomes(frame.kept_lists, claims.gate, claims.revision)
                 if outcomes is not None and len(outcomes) == 1:
                     table, left, exits = outcomes.pop()
                     settings["order_free"] = True
@@ -805,7 +859,7 @@ class Model:
     # ------------------------------------------------------------------
 
     def _phase(self):
-        if self.in_detect and self.frame is not None and self.frame.detections:
+        if self._detect_running():
             return PHASE_DETECT
         if self.after_frame_end or self.in_detect:
             return None
@@ -816,17 +870,28 @@ class Model:
 
     def _write(self, address, data):
         if address == REG_GATE:
-            # Between a frame end and the first read or wait after it the
-            # block is still in DRAIN or READOUT, so the write cannot race.
-            if self.load_pending() and not self.gate_write_safe:
-                if self.gate_choices is None:
-                    self.gate_choices = [self.gate]
-                self.gate_choices.append(data & 0xFFFF)
-            self.gate = data & 0xFFFF
+            self._setting_write(data & 0xFFFF, self.limit_off)
+        elif address == REG_LIMIT and self.revision >= REVISION_LIMIT_REGISTER:
+            self._setting_write(self.gate, data & LIMIT_OFF)
         elif address == REG_OVERFLOW:
             if not self._overflow_known():
                 raise ValueError("overflow clear races binning")
             self.overflow = 0
+
+    def _setting_write(self, gate, limit_off):
+        """A write of a setting that the next entry to DETECT takes."""
+        # Between a frame end and the first read or wait after it the block
+        # is still in DRAIN or READOUT, so the write cannot race.
+        if self.load_pending() and not self.gate_write_safe:
+            if self.entry_choices is None:
+                self.entry_choices = [(self.gate, self.limit_off)]
+            self.entry_choices.append((gate, limit_off))
+        self.gate = gate
+        self.limit_off = limit_off
+
+    def _detect_running(self):
+        return self.in_detect and self.frame is not None and \
+            (self.frame.detections > 0 or self.entry_seen)
 
     def _read(self, address):
         self.gate_write_safe = False
@@ -839,6 +904,8 @@ class Model:
             data = self.lanes
         elif address == REG_GATE:
             data = self.gate
+        elif address == REG_LIMIT and self.revision >= REVISION_LIMIT_REGISTER:
+            data = self.limit_off
         elif address == REG_STATUS:
             phase = self._phase()
             if phase is None:
@@ -859,7 +926,7 @@ class Model:
                 mask &= ~0xFF
         elif address == REG_RELEASES:
             mask &= ~0xFFFF
-            if self.in_detect and self.frame is not None and self.frame.detections:
+            if self._detect_running():
                 resolve = self.frame
                 running = True
             elif not self.in_detect and not self.after_frame_end and not self.loads:
@@ -871,7 +938,7 @@ class Model:
                         releases_frame = resolve.frame
         elif address == REG_DISPLACED and self.revision >= REVISION_ECO:
             mask &= ~0xFF
-            if self.in_detect and self.frame is not None and self.frame.detections:
+            if self._detect_running():
                 resolve = self.frame
                 running = True
             elif not self.in_detect and not self.after_frame_end and not self.loads:

@@ -544,3 +544,238 @@ def test_planted_rounded_limit_is_caught(monkeypatch):
     monkeypatch.setattr(tm, "retries_within_half_gate", lambda d2, gate: d2 <= (gate + 1) // 2)
     with pytest.raises(AssertionError):
         test_displaced_holder_retries_within_half_gate(2 * NEXT_D2 - 1, False)
+
+
+# ----------------------------------------------------------------------------
+# Revision 2: register LIMIT turns the retry limit off for a frame
+# ----------------------------------------------------------------------------
+
+LIMIT_GATE = 2 * NEXT_D2 - 1
+LIMIT_TRACKS = [track(1, 288, 144, 0), track(2, 288, 144, 5)]
+
+
+def switch_model(offs, revision=tm.REVISION_LIMIT_REGISTER, write_inside=None):
+    """One HOLDER and WINNER frame for each OFF value, written between frames.
+
+    With `write_inside` the value is written again after the first
+    detection of the first frame.
+    """
+    model = tm.Model(revision=revision)
+    model.packet(tm.write_packet(tm.REG_GATE, LIMIT_GATE))
+    for index, off in enumerate(offs):
+        if off is not None:
+            model.packet(tm.write_packet(tm.REG_LIMIT, off))
+        model.push_load(LIMIT_TRACKS)
+        model.packet(HOLDER.packet())
+        model.detection_gap(40)
+        if index == 0 and write_inside is not None:
+            model.packet(tm.write_packet(tm.REG_LIMIT, write_inside))
+            model.packet(tm.read_packet(tm.REG_LIMIT))
+        model.packet(WINNER.packet())
+        model.detection_gap(40)
+        model.packet(tm.frame_end_packet())
+        model.frame_done_seen(index + 1)
+        model.packet(tm.read_packet(tm.REG_DISPLACED))
+    return model.finish()
+
+
+def reply_values(replies, address):
+    return [r.record & 0xFFFFFFFF for r in replies if (r.record >> 32) & 0xFF == address]
+
+
+def test_limit_register_reads_back_bit_0_and_resets():
+    model = tm.Model(revision=tm.REVISION_LIMIT_REGISTER)
+    model.packet(tm.read_packet(tm.REG_LIMIT))
+    model.packet(tm.write_packet(tm.REG_LIMIT, 0xFFFFFFFF))
+    model.packet(tm.read_packet(tm.REG_LIMIT))
+    model.packet(tm.write_packet(tm.REG_LIMIT, 0x2))
+    model.packet(tm.read_packet(tm.REG_LIMIT))
+    model.packet(tm.write_packet(tm.REG_LIMIT, 0x1))
+    model.replies_seen(3)
+    model.reset_core()
+    model.packet(tm.read_packet(tm.REG_LIMIT))
+    _, replies = model.finish()
+    assert [r.record & 0xFFFFFFFF for r in replies] == [0, 1, 0, 0]
+    assert all(r.mask == tm.RECORD_MASK and not r.optional for r in replies)
+
+
+@pytest.mark.parametrize("revision", [tm.REVISION_BASE, tm.REVISION_ECO])
+def test_address_0x07_unused_before_revision_2(revision):
+    frames, replies = switch_model([1], revision=revision)
+    model = tm.Model(revision=revision)
+    model.packet(tm.write_packet(tm.REG_LIMIT, 1))
+    model.packet(tm.read_packet(tm.REG_LIMIT))
+    _, limit_replies = model.finish()
+    assert limit_replies[0].record & 0xFFFFFFFF == 0
+    assert limit_replies[0].mask == tm.RECORD_MASK
+    expected = set() if revision == tm.REVISION_BASE else {0}
+    assert unassociated(frames[0]) == expected
+
+
+def test_frame_with_limit_off_is_revision_0():
+    frames, replies = switch_model([1])
+    assert frames[0].exact
+    assert associations(frames[0]) == {1: (1, 256), 2: (0, NEXT_D2)}
+    assert unassociated(frames[0]) == set()
+    assert reply_values(replies, tm.REG_DISPLACED) == [0]
+    assert all(r.mask & 0xFF == 0xFF for r in replies)
+
+
+def test_frame_with_limit_on_is_revision_1():
+    frames, replies = switch_model([0])
+    assert frames[0].exact and unassociated(frames[0]) == {0}
+    assert reply_values(replies, tm.REG_DISPLACED) == [1]
+    reference, _ = switch_model([None], revision=tm.REVISION_ECO)
+    assert sorted(frames[0].records) == sorted(reference[0].records)
+
+
+def test_limit_changed_between_frames():
+    frames, replies = switch_model([1, 0, 1, None])
+    assert [unassociated(frame) for frame in frames] == [set(), {0}, set(), set()]
+    assert reply_values(replies, tm.REG_DISPLACED) == [0, 1, 0, 0]
+
+
+def test_limit_written_in_detect_applies_from_the_next_frame():
+    frames, replies = switch_model([0, None], write_inside=1)
+    assert [unassociated(frame) for frame in frames] == [{0}, set()]
+    assert reply_values(replies, tm.REG_LIMIT) == [1]
+    assert reply_values(replies, tm.REG_DISPLACED) == [1, 0]
+
+
+def test_limit_written_after_frame_end_applies_to_the_next_frame():
+    model = tm.Model(revision=tm.REVISION_LIMIT_REGISTER)
+    model.packet(tm.write_packet(tm.REG_GATE, LIMIT_GATE))
+    for off in (1, 0):
+        model.push_load(LIMIT_TRACKS)
+        model.packet(HOLDER.packet())
+        model.detection_gap(40)
+        model.packet(WINNER.packet())
+        model.packet(tm.frame_end_packet())
+        # the block is still in DRAIN or READOUT, so the write cannot race
+        model.packet(tm.write_packet(tm.REG_LIMIT, off))
+        model.frame_done_seen(len(model.frames))
+    frames, _ = model.finish()
+    assert [unassociated(frame) for frame in frames] == [{0}, set()]
+
+
+def race_limit_model(kept_far):
+    """A LIMIT write that may act before or after the entry to DETECT."""
+    model = tm.Model(revision=tm.REVISION_LIMIT_REGISTER)
+    model.packet(tm.write_packet(tm.REG_GATE, LIMIT_GATE if kept_far else 2 * NEXT_D2))
+    model.packet(tm.read_packet(tm.REG_GATE))
+    model.replies_seen(1)
+    model.push_load(LIMIT_TRACKS)
+    model.packet(tm.write_packet(tm.REG_LIMIT, 1))
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    for detection in (HOLDER, WINNER):
+        model.packet(detection.packet())
+        model.detection_gap(40)
+    model.packet(tm.frame_end_packet())
+    return model.finish()
+
+
+def test_limit_write_racing_detect_entry():
+    # both values of OFF give the frame one result when the limit cannot act
+    frames, replies = race_limit_model(kept_far=False)
+    assert frames[0].exact and unassociated(frames[0]) == set()
+    assert replies[1].mask & 0xFF == 0
+    with pytest.raises(ValueError):
+        race_limit_model(kept_far=True)
+
+
+def test_limit_write_after_a_seen_entry_waits_for_the_next_frame():
+    model = tm.Model(revision=tm.REVISION_LIMIT_REGISTER)
+    model.packet(tm.write_packet(tm.REG_GATE, LIMIT_GATE))
+    model.push_load(LIMIT_TRACKS)
+    model.entry_passed()
+    model.packet(tm.write_packet(tm.REG_LIMIT, 1))
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    model.packet(tm.read_packet(tm.REG_STATUS))
+    for detection in (HOLDER, WINNER):
+        model.packet(detection.packet())
+        model.detection_gap(40)
+    model.packet(tm.frame_end_packet())
+    model.frame_done_seen(1)
+    model.push_load(LIMIT_TRACKS)
+    model.entry_passed()
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    for detection in (HOLDER, WINNER):
+        model.packet(detection.packet())
+        model.detection_gap(40)
+    model.packet(tm.frame_end_packet())
+    with pytest.raises(ValueError):
+        model.entry_passed()
+    frames, replies = model.finish()
+    assert [unassociated(frame) for frame in frames] == [{0}, set()]
+    # a count read in the running frame is known only where it ends at 0
+    assert replies[0].mask & 0xFF == 0
+    assert replies[1].record & 0x7 == tm.PHASE_DETECT and replies[1].mask & 0x7 == 0x7
+    assert replies[2].record & 0xFF == 0 and replies[2].mask & 0xFF == 0xFF
+
+
+def release_frame(off, holders=tm.RETRY_ENTRIES + 1):
+    """Review case S1: the last holder releases the entry of detection 0."""
+    model = tm.Model(revision=tm.REVISION_LIMIT_REGISTER)
+    model.packet(tm.write_packet(tm.REG_LIMIT, off))
+    tracks = []
+    detections = []
+    for index in range(holders):
+        range_value = 64 * (index // 8) + 32 + 16
+        doppler = 32 * (index % 8) + 16 + 8
+        tracks += [track(2 * index, range_value, doppler, 0),
+                   track(2 * index + 1, range_value, doppler, 4)]
+        detections.append(tm.Detection(range_value, doppler, 1))
+    detections.append(tm.Detection(tracks[0].range, tracks[0].doppler, 0))
+    model.push_load(tracks)
+    for detection in detections:
+        model.packet(detection.packet())
+    model.packet(tm.frame_end_packet())
+    model.frame_done_seen(1)
+    model.packet(tm.read_packet(tm.REG_DISPLACED))
+    model.packet(tm.read_packet(tm.REG_RELEASES))
+    frames, replies = model.finish()
+    return frames[0], replies
+
+
+def test_limit_off_frame_with_a_release_is_not_the_reference_result():
+    frame, replies = release_frame(1)
+    last = tm.RETRY_ENTRIES + 1
+    assert frame.kept_lists[0] == [(0, 256), (1, NEXT_D2)]
+    assert frame.kept_lists[last] == [(0, 0)]
+    assert not frame.exact
+    # in arrival order detection 0 loses its entry and leaves, while the
+    # stable matching gives it its second track
+    holder, left = frame.claims.result()
+    assert 0 in left and frame.claims.releases == 1
+    assert associations(frame)[1] == (0, NEXT_D2)
+    # DISPLACED is known to stay 0, and a RELEASES of 0 would make it exact
+    assert replies[0].record & 0xFF == 0 and replies[0].mask & 0xFF == 0xFF
+    assert replies[1].releases_frame == frame.frame
+
+
+def test_limit_off_frame_without_a_release_is_exact():
+    frame, _ = release_frame(1, holders=tm.RETRY_ENTRIES - 1)
+    assert frame.exact
+    assert associations(frame)[1] == (0, NEXT_D2)
+    frame, replies = release_frame(0, holders=tm.RETRY_ENTRIES - 1)
+    assert frame.exact and unassociated(frame) == {0}
+    assert replies[0].record & 0xFF == 1
+
+
+def test_planted_ignored_limit_switch_is_caught(monkeypatch):
+    monkeypatch.setattr(tm.Model, "frame_revision", lambda self, limit_off: tm.REVISION_ECO)
+    with pytest.raises(AssertionError):
+        test_frame_with_limit_off_is_revision_0()
+
+
+def test_planted_immediate_limit_write_is_caught(monkeypatch):
+    original = tm.Model._setting_write
+
+    def immediate(self, gate, limit_off):
+        original(self, gate, limit_off)
+        if self.in_detect and self.frame is not None:
+            self.frame.claims.revision = self.frame_revision(limit_off)
+
+    monkeypatch.setattr(tm.Model, "_setting_write", immediate)
+    with pytest.raises(AssertionError):
+        test_limit_written_in_detect_applies_from_the_next_frame()

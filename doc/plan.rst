@@ -524,6 +524,72 @@ The detection pins are on the west edge at the channels of tiles 1 and 2,
 the load and test pins on the south edge under the control region, and the
 output pins on the east edge below the notch.
 
+9.1 Spare cells
+---------------
+
+Revisions 0 and 1 carry spare cells for a later change in metal and via
+masks only. The spares stand in groups of 16 cells of the kit's smallest
+drives, listed in the table below. A group also holds four ``sg13g2_tielo``
+and one ``sg13g2_tiehi`` cell, each with at most 8 loads, since the Liberty
+fanout limit of 8 holds for tie nets too.
+
+=====================  =====  ===========================================
+Cell                   Count  Use in a change
+=====================  =====  ===========================================
+``sg13g2_inv_1``       2      Inversion, delay
+``sg13g2_buf_1``       2      Buffering, hold delay
+``sg13g2_nand2_1``     2      Decode, any two-input function with inverters
+``sg13g2_nor2_1``      2      Decode, gating
+``sg13g2_a21oi_1``     1      AND-OR gating of a control
+``sg13g2_o21ai_1``     1      OR-AND gating of a control
+``sg13g2_mux2_1``      1      Select, register hold loop
+``sg13g2_xor2_1``      1      Compare, parity
+``sg13g2_antennanp``   2      Antenna repair of a rerouted net
+``sg13g2_sdfrbp_1``    2      Register with asynchronous reset
+=====================  =====  ===========================================
+
+The groups are created after detailed placement by flow/spares.tcl and
+legalized among the placed cells, then fixed. Every input is tied, outputs
+are open, and the logic cells are marked dont_touch. The group sites lie on a
+checkerboard lattice, the points of a square grid whose indices add up to an
+even number. Circles of Manhattan radius equal to the grid pitch then tile
+the plane, so every point lies within one pitch of a site. The pitch follows
+from the placed density at one group for every 1,780 placed cells, capped at
+180 um. A site that falls on a macro moves to the nearest row, and a site is
+added wherever a placed cell still lies farther than 180 um. Legalization
+spreads a group over about 15 um, which stays within the 200 um limit on the
+distance from any standard cell to a group. The counts in the layouts of
+release 1.2 are listed in the table below.
+
+===========================================  =================
+Figure                                       Revision 0
+===========================================  =================
+Placed cells at the spare stage              97,649
+Lattice pitch                                178.8 um
+Groups (lattice, added)                      109 (89, 20)
+Spare cells                                  1,744
+Tie cells                                    545
+Share of the standard cells after routing    1.67% of 104,629
+Farthest standard cell from a group centre   183.8 um
+===========================================  =================
+
+The spare flip-flops are sinks of the clk_core tree from the start. Their
+clock pins are tied to clk_core before the tree is built, so the tree is
+balanced with them, and a metal-only change neither adds a clock buffer nor
+loads a leaf of a signed-off tree. The cost is the clock power of 218 flop
+clock pins, 1.7% of the tree's sinks. The asynchronous reset of a spare flop
+is tied high, and its scan data, scan enable and data inputs are tied low.
+The spare flops join no scan chain. The stitch and the scan enable tree
+leave them out, and the floorplan check accepts a spare's scan enable only
+when it is tied low or comes from ``scan_en``. A change that uses a spare
+flop connects its scan enable to the scan enable tree and inserts it into a
+chain by rewiring.
+
+scripts/spare_report.py counts the spares in a layout, checks their ties and
+measures the distance of every standard cell to the nearest group centre. It
+fails outside 1% to 2% of the cells or beyond 200 um, and it is seen to fail
+on the layout without the group that serves most cells.
+
 10. Power and clock structure
 =============================
 

@@ -37,6 +37,8 @@ CAP_FACTOR_slow := 1.12
 CAP_FACTOR_fast := 0.88
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
+CELL_LIB_slow       = $(firstword $(SLOW_LIBS))
+CELL_LIB_fast       = $(firstword $(FAST_LIBS))
 PIN_ORDER       := $(ROOT)/doc/pin_order.csv
 PIN_PLACES      := $(BUILD_DIR)/pins/pin_places.tcl
 
@@ -146,6 +148,16 @@ $(2)/compare/model_%.txt: $(2)/tgs_%.lib $(2)/tgs.lef $(2)/wrapper.v $(FLOW_DIR)
 	  || (tail -n 30 $(2)/logs/readback_$$*.log; exit 1)
 	@grep "^abstract:" $(2)/logs/readback_$$*.log | head -3
 
+# The model read back in sign-off's surroundings: the mode's constraints as
+# written, driving cells included, with the corner's cell library
+$(2)/compare/driven_%.txt: $(2)/tgs_%.lib $(2)/tgs.lef $(2)/wrapper.v $(FLOW_DIR)/views_readback.tcl \
+                          $(sort $(3) $(FUNC_SDC) $(ROOT)/constraints/tgs_common.sdc)
+	@mkdir -p $$(@D)
+	VIEWS_INPUT=$(1) VIEWS_DIR=$(2) CORNER=$$* MODEL_LIB=$(2)/tgs_$$*.lib MODEL_SDC=$(3) \
+	  DRIVE_LIB=$$(CELL_LIB_$$*) PORT_TIMING=$$@ \
+	  $(READBACK) $(FLOW_DIR)/views_readback.tcl > $(2)/logs/driven_$$*.log 2>&1 \
+	  || (tail -n 30 $(2)/logs/driven_$$*.log; exit 1)
+
 $(2)/compare.txt: $(foreach corner,slow fast,$(2)/compare/block_$(corner).txt $(2)/compare/model_$(corner).txt) \
                   $(ROOT)/scripts/compare_views.py
 	$(PYTHON) $(ROOT)/scripts/compare_views.py --out $$@ \
@@ -153,11 +165,11 @@ $(2)/compare.txt: $(foreach corner,slow fast,$(2)/compare/block_$(corner).txt $(
 
 # Each model against the timing tables of a whole sign-off run of the same
 # layout; not a view file, since it needs that run.
-$(2)/signoff_compare.txt: $(foreach corner,slow fast,$(2)/compare/model_$(corner).txt) \
+$(2)/signoff_compare.txt: $(foreach corner,slow fast,$(2)/compare/driven_$(corner).txt) \
                           $(ROOT)/scripts/compare_signoff.py VIEWS_FORCE
 	@test -d $(4)/timing/func || { echo "views: no sign-off timing in $(4)"; exit 1; }
 	$(PYTHON) $(ROOT)/scripts/compare_signoff.py --out $$@ --label "$(notdir $(2)), $(4)" \
-	  $(foreach corner,slow fast,--corner $(corner) $(2)/compare/model_$(corner).txt \
+	  $(foreach corner,slow fast,--corner $(corner) $(2)/compare/driven_$(corner).txt \
 	    $(4)/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv)
 
 $(2)/pin_order.csv: $(2)/input.sha256 $(PIN_ORDER) $(ROOT)/scripts/pin_order.py
@@ -250,12 +262,14 @@ views-abstract-fault: $(VIEWS_DIR)/abstract_check.txt
 	$(PYTHON) $(ROOT)/scripts/check_abstract.py --lef $(VIEWS_DIR)/tgs_writer.lef --def $(VIEWS_INPUT)/tgs.def \
 	  --tech-lef $(TECH_LEF) --expect-fail
 
-# The base's slow model with every figure 0.1 ns more optimistic must fail
-# the comparison with sign-off.
-views-signoff-fault: $(VIEWS_DIR)/compare/model_slow.txt
+# The base's slow model with every figure 0.2 ns more optimistic must fail
+# the comparison with sign-off. The shift is larger than the 0.150 ns bound,
+# because the driven model is pessimistic at every port and a smaller shift
+# can pass.
+views-signoff-fault: $(VIEWS_DIR)/compare/driven_slow.txt
 	@mkdir -p $(FAULT_DIR)
-	@if $(PYTHON) $(ROOT)/scripts/compare_signoff.py --out $(FAULT_DIR)/signoff_compare.txt --optimistic-shift 0.100 \
-	    --corner slow $(VIEWS_DIR)/compare/model_slow.txt \
+	@if $(PYTHON) $(ROOT)/scripts/compare_signoff.py --out $(FAULT_DIR)/signoff_compare.txt --optimistic-shift 0.200 \
+	    --corner slow $(VIEWS_DIR)/compare/driven_slow.txt \
 	    $(VIEWS_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_slow)/sta.tsv > /dev/null; then \
 	  echo "views-signoff-fault: the changed model passed"; exit 1; \
 	else echo "views-signoff-fault: the changed model failed, as it must"; fi

@@ -11,6 +11,14 @@ source [file join [file dirname [info script]] views.tcl]
 read_lef $::env(TECH_LEF)
 read_lef [file join $views_dir tgs.lef]
 read_liberty $::env(MODEL_LIB)
+
+# Sign-off drives every input of the block, clocks included, through a
+# buffer of the cell library. The comparison with sign-off reads the model
+# driven the same way, with that library loaded beside it.
+if {[info exists ::env(DRIVE_LIB)]} {
+  read_liberty $::env(DRIVE_LIB)
+}
+
 read_verilog [file join $views_dir wrapper.v]
 link_design tgs_wrapper
 

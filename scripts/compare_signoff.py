@@ -14,11 +14,15 @@
 # the model's frame:
 #   input setup   T - slack - (late * latency + input delay max)
 #   input hold    (early * latency + input delay min) - slack
-#   output late   T + early * latency - output delay max - setup uncertainty - slack
-#   output early  late * latency - output delay min + hold uncertainty + slack
+#   output late   T + late * latency - output delay max - setup uncertainty - slack
+#   output early  early * latency - output delay min + hold uncertainty + slack
 # with T the port clock's period, latency the reference pin's latency as
 # sign-off lists it (midway between early and late) and early and late the
-# clock derates of the constraints as sign-off read them.
+# clock derates of the constraints as sign-off read them. Sign-off's timer
+# takes the reference pin's arrival on the side of the data path, also at an
+# output, where the reference stands for the capturing register: an output's
+# hold is checked against the reference's early arrival and its setup
+# against the late one, with no clock reconvergence credit.
 #
 # Tolerances are stated at OPTIMISTIC_NS and PESSIMISTIC_NS below.
 #
@@ -29,13 +33,13 @@
 import argparse
 import sys
 
-# The translation into the model's frame is coarse: sign-off credits port
-# paths with the clock reconvergence between the reference register and the
-# register at the port (up to a tenth of the shared latency, about 0.25 ns
-# here), which a model cannot carry, and it lists the reference's latency
+# The model is read back driven as sign-off drives the block's ports, but it
+# was written with the PDK's cell library (revision 0.1.4), whose delay
+# tables and pin capacitances differ from the open flow platform's copy that
+# sign-off times with (0.1.3), and sign-off lists the reference's latency
 # only midway between early and late. The bounds below cover that; the
-# comparison with the block on the same SPEF (compare_views.py) is the
-# close one, at 0.010 ns.
+# comparison with the block on the same SPEF (compare_views.py) is the close
+# one, at 0.010 ns.
 OPTIMISTIC_NS = 0.150
 PESSIMISTIC_NS = 0.400
 
@@ -121,8 +125,8 @@ def signoff_figure(port, check, slack, facts):
     if check == "hold":
         return (early * ref + delay) - slack
     if check == "late":
-        return period + early * ref - delay - uncertainty.get((clock, "setup"), 0.0) - slack
-    return late * ref - delay + uncertainty.get((clock, "hold"), 0.0) + slack
+        return period + late * ref - delay - uncertainty.get((clock, "setup"), 0.0) - slack
+    return early * ref - delay + uncertainty.get((clock, "hold"), 0.0) + slack
 
 
 def optimism(check, signoff, model):

@@ -102,8 +102,8 @@ the locked one, unchanged.
   repeater chain on rst_core_n and a scripted ECO that sizes cells on the
   parasitics extracted as sign-off extracts them (`runs/grade_closure.rst`).
 - Views: `make views` writes the grade's into `build/views/g180/`; the
-  abstract and pin-order read-back and the comparison with the routed block
-  pass, the comparison with sign-off does not (see "Closed and open").
+  abstract and pin-order read-back, the comparison with the routed block
+  and the comparison with sign-off's timing pass.
 
 ## Closed and open
 
@@ -114,21 +114,18 @@ revision, the probed bench of the SRAM enables and synchronizer variation,
 coverage and mutants; constraints of both modes; the layout from floorplan to
 GDS; the ECO stage; the hand-off views of both revisions; the release
 sign-off of revision 0; the 180 MHz grade's layout and its sign-off with the
-release bars, its views and their read-back.
+release bars, its views and their read-back, and the grade's models against
+sign-off's timing. Their earlier miss of 0.412 ns on scan_out[0] and
+scan_out[1] lay in the comparison, not in the models. The comparison took
+the reference register's latency on the wrong side for output checks
+(0.269 ns) and read the model back without the clock port's driving cell
+(0.079 ns), and sign-off times with an older revision of the cell library
+(0.066 ns). With the comparison corrected, no check of the grade fails its
+bound, and the worst pessimism is 0.112 ns at the slow corner (run record of
+the views, section 6).
 
 Open, and left as they are:
 
-- The grade's models against sign-off (`build/views/g180/signoff_compare.txt`)
-  FAIL the comparison's pessimism bound of 0.400 ns on two outputs at the
-  slow corner: the model gives scan_out[0] and scan_out[1] their earliest
-  change 0.412 ns before sign-off's translated figure (the model is
-  pessimistic there, for hold at the chip). The comparison leaves out the
-  clock reconvergence credit that sign-off gives port paths; a probe in the
-  layout tool on the same SPEF read 0.114 ns of that credit on scan_out[0]'s
-  hold path, so it explains only part of the 0.412 ns, and the rest is not
-  explained. The comparison with the routed block passes (0.010 ns).
-  `make signoff` therefore ends with an error after its three sign-offs
-  pass, and CI compares only the revisions' models.
 - CI runs sign-off's layout checks of all three layouts without its routing
   check, whose tiles take about 40 minutes a layout one after another. The
   revisions' layouts are checked equal to the released ones byte for byte,
@@ -188,8 +185,9 @@ revisions' layouts are release 1.0's.
 - `make signoff` builds and signs off the base, revision 1 and the grade;
   `make views` writes the grade's views; CI runs the three builds side by
   side.
-- The grade's models miss the comparison with sign-off on pessimism (see
-  "Closed and open").
+- The grade's models missed the comparison with sign-off on pessimism, by
+  0.012 ns on two outputs at the slow corner. The cause was later found in
+  the comparison (see "Closed and open").
 
 ## Release 1.0.1
 

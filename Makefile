@@ -68,6 +68,8 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
 -include rev2/rev2.mk
+-include rev2/bench.mk
+-include rev2/layout.mk
 -include grade/grade.mk
 
 # ----------------------------------------------------------------------------
@@ -105,23 +107,26 @@ check-layout: gds
 # outside CI
 SIGNOFF_CORES ?= 12
 
-# The base, revision 1 and the 180 MHz grade are built first, then signed
-# off one after the other, and a failure of one still lets the next run.
-# The views are written once all three layouts exist, and each model is then
-# compared with its level's sign-off run.
+# The base, revisions 1 and 2 and the 180 MHz grade are built first, then
+# signed off one after the other, and a failure of one still lets the next
+# run. The views are written once all four layouts exist, and each model is
+# then compared with its level's sign-off run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: flow scan-shift check-floorplan check-power-sources eco-gds eco-scan-shift eco-check-floorplan \
-         release-digests grade-flow grade-digest grade-scan-shift grade-check-floorplan \
-         grade-check-power-sources grade-pin-order-check
+signoff: flow scan-shift check-floorplan check-power-sources spare-report eco-gds eco-scan-shift \
+         eco-check-floorplan eco-spare-report release-digests rev2-gds rev2-equiv rev2-scan-shift \
+         rev2-check-floorplan rev2-spare-report rev2-mask-diff rev2-digest grade-flow grade-digest \
+         grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check
 	@$(MAKE) --no-print-directory views pin-order-check
 	@$(MAKE) --no-print-directory clock-leads
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/eco/final
+	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/rev2/final
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(GRADE_DIR)/final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views-signoff-compare || status=1; \
 	exit $$status
@@ -137,17 +142,28 @@ eco-spare-report: eco-gds
 	python3 scripts/spare_report.py --def $(BUILD_DIR)/eco/final/tgs.def --lef $(LEFS) \
 	  --settings $(SPARE_SETTINGS) --report $(BUILD_DIR)/eco/final/spares.rpt
 
-# Both revisions as built must equal the released layouts: the DEF byte for
+# Revision 2 uses spares: the report lists them and counts what remains
+.PHONY: rev2-spare-report
+rev2-spare-report: rev2-gds
+	python3 scripts/spare_report.py --def $(BUILD_DIR)/rev2/final/tgs.def --lef $(LEFS) \
+	  --settings $(SPARE_SETTINGS) --used --report $(BUILD_DIR)/rev2/final/spares.rpt
+
+# Both revisions as built must equal release 1.2's layouts: the DEF byte for
 # byte, the GDS but for the stream's dates. The check must fail on a GDS with
 # one shape moved.
 RELEASED := signoff/released_layouts.txt
 
-.PHONY: release-digests release-digests-fault
+.PHONY: release-digests release-digests-fault rev2-digest
 release-digests: gds eco-gds
-	python3 scripts/layout_digest.py --label rev0 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev0-1.2 --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
-	python3 scripts/layout_digest.py --label rev1 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev1-1.2 --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/eco/final/tgs.def --gds $(BUILD_DIR)/eco/final/tgs.gds
+
+# Revision 2, the metal-only change of release 1.2, in the same way
+rev2-digest: rev2-gds
+	python3 scripts/layout_digest.py --label rev2-1.2 --expect $(RELEASED) \
+	  --def $(BUILD_DIR)/rev2/final/tgs.def --gds $(BUILD_DIR)/rev2/final/tgs.gds
 
 # The speed grade of release 1.1, in the same way
 .PHONY: grade-digest
@@ -156,7 +172,7 @@ grade-digest: grade-flow
 	  --def $(GRADE_DIR)/final/tgs.def --gds $(GRADE_DIR)/final/tgs.gds
 
 release-digests-fault: gds
-	python3 scripts/layout_digest.py --label rev0 --expect $(RELEASED) --fault \
+	python3 scripts/layout_digest.py --label rev0-1.2 --expect $(RELEASED) --fault \
 	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
 
 # The README's test command: bench, coverage and mutants on the RTL

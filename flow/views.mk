@@ -14,11 +14,15 @@ ECO_VIEWS_DIR   ?= $(BUILD_DIR)/views/eco
 GRADE_VIEWS_INPUT ?= $(BUILD_DIR)/g180/final
 GRADE_VIEWS_DIR   ?= $(BUILD_DIR)/views/g180
 
+REV2_VIEWS_INPUT ?= $(BUILD_DIR)/rev2/final
+REV2_VIEWS_DIR   ?= $(BUILD_DIR)/views/rev2
+
 # Whole sign-off runs whose timing tables the models are compared with; CI
 # passes the folders of its layout checks, which time the same way.
 VIEWS_SIGNOFF       ?= $(BUILD_DIR)/signoff/tgs
 ECO_VIEWS_SIGNOFF   ?= $(BUILD_DIR)/signoff/tgs_eco
 GRADE_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/tgs_180
+REV2_VIEWS_SIGNOFF  ?= $(BUILD_DIR)/signoff/tgs_rev2
 
 VIEWS_SCRATCH   ?= $(BUILD_DIR)/views-scratch
 READBACK        ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -187,21 +191,24 @@ endef
 $(eval $(call view_rules,$(VIEWS_INPUT),$(VIEWS_DIR),$(FUNC_SDC),$(VIEWS_SIGNOFF)))
 $(eval $(call view_rules,$(ECO_VIEWS_INPUT),$(ECO_VIEWS_DIR),$(FUNC_SDC),$(ECO_VIEWS_SIGNOFF)))
 $(eval $(call view_rules,$(GRADE_VIEWS_INPUT),$(GRADE_VIEWS_DIR),$(GRADE_FUNC_SDC),$(GRADE_VIEWS_SIGNOFF)))
+$(eval $(call view_rules,$(REV2_VIEWS_INPUT),$(REV2_VIEWS_DIR),$(FUNC_SDC),$(REV2_VIEWS_SIGNOFF)))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-base views-eco views-grade views-compare-fault pin-order pin-order-check pin-order-fault \
+.PHONY: views views-base views-eco views-grade views-rev2 views-compare-fault pin-order pin-order-check pin-order-fault \
         views-abstract-fault views-abstract-trial views-signoff-compare views-signoff-fault
 
 views-base:  $(VIEW_FILES_$(notdir $(VIEWS_DIR)))
 views-eco:   $(VIEW_FILES_$(notdir $(ECO_VIEWS_DIR)))
 views-grade: $(VIEW_FILES_$(notdir $(GRADE_VIEWS_DIR)))
+views-rev2:  $(VIEW_FILES_$(notdir $(REV2_VIEWS_DIR)))
 
-# Views of every layout that is built: the base always, revision 1 and the
-# speed grade where their routed databases exist
-VIEW_SETS := base $(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),eco) $(if $(wildcard $(GRADE_VIEWS_INPUT)/tgs.odb),grade)
+# Views of every layout that is built: the base always, revisions 1 and 2
+# and the speed grade where their routed databases exist
+VIEW_SETS := base $(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),eco) $(if $(wildcard $(REV2_VIEWS_INPUT)/tgs.odb),rev2) \
+             $(if $(wildcard $(GRADE_VIEWS_INPUT)/tgs.odb),grade)
 
 views: $(addprefix views-,$(VIEW_SETS))
 	@echo "views: written for $(VIEW_SETS)"
@@ -209,6 +216,7 @@ views: $(addprefix views-,$(VIEW_SETS))
 # Each model against a whole sign-off run of its layout
 views-signoff-compare: $(VIEWS_DIR)/signoff_compare.txt \
   $(if $(filter eco,$(VIEW_SETS)),$(ECO_VIEWS_DIR)/signoff_compare.txt) \
+  $(if $(filter rev2,$(VIEW_SETS)),$(REV2_VIEWS_DIR)/signoff_compare.txt) \
   $(if $(filter grade,$(VIEW_SETS)),$(GRADE_VIEWS_DIR)/signoff_compare.txt)
 
 pin-order-check: $(VIEWS_DIR)/pin_order.csv

@@ -189,6 +189,11 @@ early: stitch
 
 check-floorplan: check_floorplan
 
+# The routed base with its spare cells
+.PHONY: check-floorplan-final
+check-floorplan-final: gds
+	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/final/tgs.def CHECK_SPARES=1
+
 # Supply feed points of sign-off, at both ends of every TopMetal2 strap
 POWER_TOML := signoff/$(TOP).power.toml
 

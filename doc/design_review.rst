@@ -16,7 +16,9 @@ found in later work on the architecture and reviewed in the same way. Rows
 L5 to L9 come from the review of the functional revision's specification,
 made before its RTL patch was written, and rows L10 and L11 from its
 implementation and a second review. Rows S1 and on come from the review of
-the release 1.2 plan, which adds spare cells and revision 2. The fixes are part of the
+the release 1.2 plan, which adds spare cells and revision 2, and rows L12 to
+L14 from a review of revision 2's patch, specification and model and of the
+spare cells as laid out. The fixes are part of the
 Track-Gated Detection Selector Specification, the TGS Interface
 Specification and the TGS Claim Unit Specification.
 
@@ -370,3 +372,111 @@ the test or run that covers it and its result.
        revision 0 bench checks them, and the write and a DISPLACED read in
        the clock of the entry
      - Model tests passed. The revision 2 bench not yet run
+   * - S2
+     - The stitch takes every scan flip-flop into a chain and stops when
+       ``scan_en`` does not reach every scan enable pin. A spare flop with a
+       tied scan enable stops it, and the floorplan check reports that scan
+       enable as not driven by ``scan_en``.
+     - major
+     - The stitch and the scan enable tree leave the spare flops out by
+       name, and the floorplan check accepts a spare's scan enable tied low
+       while the spare is unused (plan, section 9.1).
+     - ``make stitch`` on the base with spares; ``make check-floorplan-final``
+       and ``make eco-check-floorplan`` with the tie-high copy
+     - Run. 218 spare flops left out of the chains, 12,441 scan enables
+       reached, both floorplan checks pass and their copies fail
+   * - S3
+     - The revision 1 routing loop repairs antennas by adding diodes, and its
+       dead-logic sweep deletes cells that lost every load, such as a tie
+       cell whose spare was untied. Either breaks the base-layer keep of
+       revision 2's frozen table.
+     - major
+     - Each spare group holds two antenna diodes. Revision 2's stage adds
+       and removes no cell: it reroutes or connects spare diodes for an
+       antenna, keeps the tie cells and fails on a changed cell count.
+     - Revision 2's ECO stage and ``signoff/tgs_rev2.toml`` with
+       ``base_layers`` kept
+     - See the revision 2 sign-off in the run table
+   * - S4
+     - Revisions 0 and 1 placed again with spares change every base layer
+       against release 1.0's masks, and a digest file that takes the first
+       row of a label keeps checking release 1.0's.
+     - critical
+     - Release 1.2 is a new tape-out database with full mask sets for
+       revisions 0 and 1. Revision 2 is metal-only against release 1.2's
+       revision 1. The new digests have labels of their own (``rev0-1.2``,
+       ``rev1-1.2``, ``rev2-1.2``), matched exactly, and release 1.0's rows
+       stay as history.
+     - ``make release-digests`` and ``make release-digests-fault``
+     - Run. Both revisions equal their release 1.2 rows, and the copy with
+       one shape moved fails
+   * - S5
+     - CI leaves sign-off's routing, antenna, DRC and LVS checks out because
+       revisions 0 and 1 are compared byte for byte with released digests.
+       Revision 2 has none, so a short left by its reroute would pass CI.
+     - major
+     - Revision 2's digest joins the released layouts after its sign-off and
+       is checked in CI, and its ECO stage fails on a router DRC or antenna
+       report that is not empty.
+     - ``make rev2-digest`` in CI, the stage's own DRC and antenna checks
+     - See the revision 2 sign-off in the run table
+   * - L12
+     - A GATE write transfers at edge E - 1 and a DISPLACED read at edge E,
+       after a frame that left DISPLACED at 1. The read waits a clock behind
+       the write and returns 0, the count of the frame being entered. The
+       interface specification, section 12.3, concluded from its read rule
+       that every counter read at a <= E returns the count of the frame
+       before, and left the wait out.
+     - minor
+     - The conclusion takes the wait in. A RELEASES or DISPLACED read
+       returns the count of the frame before when it transfers at a <= E,
+       or at a <= E - 1 when a register write transferred at a - 1, and the
+       new frame's count otherwise. A bench that finds E from such a read
+       uses the same rule.
+     - A simulation of the patched RTL outside the bench, with a write and
+       a read back to back at 200 placements from E - 16 to E + 24. The
+       revision 2 bench's entry cases are to add a read behind a write at
+       E - 1
+     - Run. The RTL follows the read rule of section 12.3 at every offset,
+       and all six reads at E returned 0. Section 12.3 now states the rule
+       with the wait
+   * - L13
+     - ``make check-floorplan`` checks the base on the DEF of detailed
+       placement, which the spare stage has not yet changed. On release
+       1.2's base it sees none of the 218 spare flops and passes, and its
+       negative case (a spare's scan enable tied high) is skipped without a
+       failure, because no spare flop is found to alter.
+     - minor
+     - The base is checked on its routed DEF, as revision 1 and the grade
+       are. With the spare settings given, the negative case fails when the
+       DEF holds no spare flop with a tie-low scan enable, and the grade's
+       check runs without them.
+     - ``scripts/check_floorplan.py`` with ``--negative`` on the base's
+       routed DEF: the spares are seen and the copy with a tie-high scan
+       enable fails as it must. On the DEF of detailed placement no spare
+       is seen
+     - Fixed. ``make check-floorplan-final`` checks the routed base with
+       the spare rules and passes, its tie-high copy fails, and the check
+       with the spare rules on the placed DEF fails on the missing spares.
+       ``make check-floorplan`` keeps the placed DEF for sign-off's planted
+       faults
+   * - L14
+     - In a copy of revision 1's routed DEF the spare flop
+       ``spare_g000_flop0`` is put to use, with its data input and output
+       on logic nets, while its scan enable stays on the group's tie-low net
+       and its reset on the tie-high net. ``scripts/check_floorplan.py``
+       passes the copy, because it accepts a spare's tie-low scan enable by
+       name whatever the flop's use, and ``scripts/spare_report.py --used``
+       lists the flop without a fault. A metal-only revision that leaves a
+       new register out of the scan rewiring and out of its chain list
+       passes both scripts and the scan shift run.
+     - minor
+     - A spare flop's tie-low scan enable is accepted only while its outputs
+       drive nothing. A spare flop in use takes its scan enable from
+       ``scan_en`` and its reset from the core reset, and both scripts
+       check it.
+     - Both scripts on the altered copy of revision 1's routed DEF
+     - Fixed. ``scripts/check_floorplan.py`` now fails the copy (scan enable
+       of a spare in use neither tied low nor from ``scan_en``) and
+       ``scripts/spare_report.py`` fails it (an unused spare drives a net,
+       and a spare flop in use with its scan enable or reset still tied)

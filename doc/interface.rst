@@ -621,9 +621,10 @@ read sent at edge E or later, under the conditions below, returns phase 2).
 A LIMIT write that transfers at edge a therefore applies to the frame that
 enters DETECT at edge E when ``a <= E - 2``, and to the frame after it when
 ``a >= E - 1``. A write at E - 1 is stored at E + 1 itself, and the frame
-takes the value that LIMIT held before it. A DISPLACED or RELEASES read at
-``a <= E`` returns the count of the frame before (0 after a core reset), and
-a read at ``a >= E + 1`` returns the new frame's count. In the clocks around
+takes the value that LIMIT held before it. A DISPLACED or RELEASES read
+returns the count of the frame before (0 after a core reset) when it
+transfers at ``a <= E``, or at ``a <= E - 1`` when a register write
+transferred at edge a - 1, and the new frame's count otherwise. In the clocks around
 the entry no claim is in flight and no record competes with the reply, so
 with ``out_ready`` at 1 these rules hold for every packet that is sent alone.
 

@@ -142,7 +142,7 @@ eco-scan-shift: $(ECO_DIR)/final/tgs.odb
 	  SCAN_NETLIST=$(ECO_DIR)/final/tgs.v SCAN_WORK=$(ECO_DIR)/shift
 
 eco-check-floorplan: $(ECO_DIR)/final/tgs.odb
-	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(ECO_DIR)/final/tgs.def
+	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(ECO_DIR)/final/tgs.def CHECK_SPARES=1
 
 eco-check-layout: $(ECO_DIR)/final/tgs.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS),frozen \

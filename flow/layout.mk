@@ -160,6 +160,10 @@ congestion: $(BUILD_DIR)/detail/tgs.odb $(FLOW_DIR)/congestion.tcl
 CHECK_FLOORPLAN_DEF ?= $(BUILD_DIR)/detail/tgs.def
 FLOORPLAN_LIMITS    ?= signoff/tgs.limits.toml
 
+# A routed layout with spare cells is checked with their rules; the placed
+# DEF comes before the spares, and the grade has none.
+CHECK_SPARES        ?= 0
+
 check_floorplan: $(BUILD_DIR)/detail/tgs.odb
 	@$(MAKE) --no-print-directory check_floorplan_built
 
@@ -168,7 +172,8 @@ check_floorplan: $(BUILD_DIR)/detail/tgs.odb
 check_floorplan_built:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --settings $(SETTINGS) \
 	  --geometry $(BUILD_DIR)/floorplan/geometry.json --def $(CHECK_FLOORPLAN_DEF) \
-	  --lef $(LEFS) --limits $(ROOT)/$(FLOORPLAN_LIMITS) --spares $(SPARE_SETTINGS) --negative
+	  --lef $(LEFS) --limits $(ROOT)/$(FLOORPLAN_LIMITS) $(if $(filter 1,$(CHECK_SPARES)),--spares $(SPARE_SETTINGS)) \
+	  --negative
 
 layout_picture: $(BUILD_DIR)/detail/tgs.png
 

@@ -107,6 +107,8 @@ def read_def_text(text):
                                int(place.group(2)) / units if place else None)
 
     scan_enable_pins = {}
+    net_sizes = {}
+    flop_outputs = {}
     wire_layers = set()
     drivers = {}
     buffer_inputs = {}
@@ -116,7 +118,11 @@ def read_def_text(text):
         if not head:
             continue
         net = head.group(1)
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        net_sizes[net] = len(connections)
+        for instance, pin in connections:
+            if pin in ("Q", "Q_N"):
+                flop_outputs.setdefault(instance, []).append(net)
             if pin == "SCE":
                 scan_enable_pins[instance] = net
             elif pin in ("X", "Y", "L_LO", "L_HI"):
@@ -127,6 +133,7 @@ def read_def_text(text):
             wire_layers.add(layer)
     return {"die": points, "components": components, "pins": pins,
             "scan_enable_pins": scan_enable_pins, "drivers": drivers,
+            "net_sizes": net_sizes, "flop_outputs": flop_outputs,
             "buffer_inputs": buffer_inputs, "wire_layers": wire_layers, "text": text}
 
 
@@ -251,14 +258,17 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
                         polarity[net] = upstream ^ inverts
         return polarity[net]
 
-    # Spare flops join no chain until a change uses them, so their scan
-    # enable is tied low, or else comes from scan_en like any other
+    # Spare flops join no chain until a change uses them, so an unused
+    # spare's scan enable is tied low; one whose outputs drive a net is in use
+    # and takes it from scan_en like any other
     spare = re.compile(settings.get("spare_pattern", "^$"))
     for instance, net in design["scan_enable_pins"].items():
         if from_scan_enable(net) == 0:
             continue
         driver = design["drivers"].get(net)
-        if spare.search(instance) and driver is not None \
+        unused = all(design["net_sizes"].get(output, 0) <= 1
+                     for output in design["flop_outputs"].get(instance, []))
+        if spare.search(instance) and unused and driver is not None \
                 and design["components"][driver][0] == "sg13g2_tielo":
             continue
         if spare.search(instance):
@@ -428,6 +438,9 @@ def main():
             sys.exit(1)
         print("check_floorplan: a DEF with det_valid on the north edge fails as it should")
         tied = tie_spare_enable_high(design, settings)
+        if tied is None and args.spares:
+            print("FAIL no unused spare flop with its scan enable tied low")
+            sys.exit(1)
         if tied is not None:
             bad_faults = check(read_def_text(tied), settings, geometry, sizes, pin_edge, limits_top)[0]
             if not any("scan enable of spare" in fault for fault in bad_faults):

@@ -151,6 +151,12 @@ def main():
             tied = [net for _, net in inputs if re.match(r"^spare_g\d+_(low|high)\d+$", net)]
             if len(tied) != len(inputs) or not inputs:
                 used.append((name, master, [f"{pin} {net}" for pin, net in sorted(inputs)]))
+                # A spare flop in use takes its scan enable and reset from
+                # the design, so that it shifts and resets with the rest
+                if kind == "flop":
+                    for pin in ("SCE", "RESET_B"):
+                        if re.match(r"^spare_g\d+_(low|high)\d+$", by_instance[name].get(pin, "")):
+                            faults.append(f"{name}: in use with {pin} still tied")
                 continue
             for pin in OUTPUTS:
                 net = pins.get((name, pin))

@@ -40,6 +40,10 @@ G1-9  (tree)    GDS, 180 MHz grade  +0.084    0.000    +0.089   ---       0     
 18    b8a822d   SIGNOFF FAIL        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade.rst
 19    b8a822d   SIGNOFF PASS        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade.rst
 20    66e2be2   SIGNOFF PASS        +0.084    0.000    +0.089   ---       0      1.724 + 1.785    signoff_grade_release.rst
+S1-4  (tree)    spare sites         ---       ---      ---      ---       ---    ---              spare_cells.rst
+21    3c7fad4   SIGNOFF PARTIAL     +0.466    0.000    +0.080   ---       ---    1.755 + 1.785    spare_cells.rst
+22    04e63d8   SIGNOFF PASS        +0.466    0.000    +0.080   ---       0      1.755 + 1.785    signoff_rev0_1.2.rst
+23    04e63d8   SIGNOFF PARTIAL     +0.463    0.000    +0.069   ---       ---    1.762 + 1.785    spare_cells.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -106,3 +110,18 @@ Notes on the table:
   rebuilt, levels, faults``, its record check within the bars of run 19's
   rows. All three read the same DEF (sha256 5fee4d0b...), equal to G9's. Run
   20's record is ``signoff_grade_release.rst``.
+* Runs S1 to S4 are the trials of the spare sites on the base's detailed
+  placement (``spare_cells.rst``).
+* Runs 21 and 23 are partial sign-offs with ``--record`` in a clean clone
+  (``--only bench,size,placement,slack,power,constrained,exceptions,sdc``,
+  for revision 1 also ``frozen,goals``), which renewed the recorded figures
+  of revisions 0 and 1 of release 1.2 that the spare cells moved: cell area,
+  slack, power and, for revision 1, the cells added or moved. Run 21 ran at
+  3c7fad4, run 23 at 04e63d8, whose layout files are the same; the wire
+  length was not renewed, since it comes from the routing check.
+* Run 22 is the whole sign-off of revision 0 of release 1.2 with the release
+  bars, in a clean clone of 04e63d8 with an empty build folder (flow to GDS
+  about 14 minutes with 4 threads, sign-off 30 minutes with 12 jobs on a
+  shared machine): ``SIGNOFF PASS tgs: 30 passed; not applicable: lock,
+  frozen, rebuilt, levels``, its record check within the bars of run 21's
+  rows and release 1.0's wire length.

@@ -115,7 +115,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: flow scan-shift check-floorplan check-power-sources spare-report eco-gds eco-scan-shift \
-         eco-check-floorplan eco-spare-report release-digests rev2-gds rev2-equiv rev2-scan-shift \
+         eco-check-floorplan eco-spare-report release-digests rev2-cases rev2-gds rev2-equiv rev2-scan-shift \
          rev2-check-floorplan rev2-spare-report rev2-mask-diff rev2-digest grade-flow grade-digest \
          grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check
 	@$(MAKE) --no-print-directory views pin-order-check

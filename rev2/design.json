@@ -63,15 +63,15 @@
     "plusargs": [
       "+test=workload +revision=1",
       "+test=backpressure +seed=2 +revision=1",
-      "+test=registers,claim_latency +seed=5",
-      "+test=edges +seed=2 +revision=1",
-      "+test=claims,retry_limit,spacing +revision=1",
-      "+test=queue,displaced_count,limit_entries +revision=1",
+      "+test=registers,claim_latency +seed=5 +revision=2",
+      "+test=edges,off_edges +seed=2 +revision=2",
+      "+test=claims,retry_limit,spacing,off_claims,off_retry_limit,off_spacing +revision=2",
+      "+test=queue,displaced_count,limit_entries,off_queue,off_displaced_count +revision=2",
       "+test=load_reset +seed=3",
       "+test=resets1 +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets2 +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random1 +seed=4 +revision=1",
-      "+test=displaced_phases,limit_dense,limit_release +seed=7 +revision=1",
+      "+test=random1,limit_frames +seed=4 +revision=2",
+      "+test=displaced_phases,limit_dense,limit_release,limit_release_off,limit_entry +seed=7 +revision=2",
       "+test=reset_race +seed=6"
     ]
   },

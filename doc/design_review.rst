@@ -371,7 +371,9 @@ the test or run that covers it and its result.
        DETECT. The revision 2 bench: frames with OFF at 1 checked as the
        revision 0 bench checks them, and the write and a DISPLACED read in
        the clock of the entry
-     - Model tests passed. The revision 2 bench not yet run
+     - Model tests passed. The revision 2 bench passes all 12 runs, and its
+       cases of OFF at 1 fail on RTL copies in which every displaced holder
+       leaves or LIMIT resets to 1 (run record of the revision 2 bench)
    * - S2
      - The stitch takes every scan flip-flop into a chain and stops when
        ``scan_en`` does not reach every scan enable pin. A spare flop with a

@@ -230,6 +230,27 @@ foreach net [$block getNets] {
 }
 puts $report "ungated core leaves  [llength $leaves]"
 
+set clock_reach_um 40.0
+set moved_to_leaf 0
+
+# Box of a leaf's driver and sinks
+proc leaf_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# The spare flops fill some leaves near the claim unit, so the nearest leaf
+# with room can lie 450 um away, and such a wire broke the 150 ps clock pin
+# slew. A register joins the leaf with room whose box of driver and sinks is
+# nearest, and moves into that box when it lies outside by more than the
+# reach, since its data paths have slack to spare.
 foreach inst $registers {
   lassign [$inst getLocation] x y
   set best ""
@@ -238,8 +259,8 @@ foreach inst $registers {
     if {[sink_count $net] >= $cluster_size} {
       continue
     }
-    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    lassign [leaf_box $net] x_low y_low x_high y_high
+    set distance [expr {max($x_low - $x, 0, $x - $x_high) + max($y_low - $y, 0, $y - $y_high)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -248,12 +269,18 @@ foreach inst $registers {
   if {$best eq ""} {
     error "eco: no clock leaf with room for [$inst getName]"
   }
+  if {$best_distance > [dbu $clock_reach_um]} {
+    lassign [leaf_box $best] x_low y_low x_high y_high
+    $inst setLocation [expr {min(max($x, $x_low), $x_high)}] [expr {min(max($y, $y_low), $y_high)}]
+    incr moved_to_leaf
+  }
   set before [sink_count $best]
   [$inst findITerm CLK] connect $best
   touch $best
   puts $report [format "clock leaf %-40s sinks %d -> %d  for %s (%.1f um)" \
     [$best getName] $before [sink_count $best] [$inst getName] [um $best_distance]]
 }
+puts $report "registers moved into their leaf's box  $moved_to_leaf"
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -42,18 +42,18 @@ tgs_eco,bench_cluster_detection_interval_cycles,1.322
 tgs_eco,bench_detection_interval_cycles,1
 tgs_eco,bench_frame_done_latency_cycles,282
 tgs_eco,bench_gate_lanes,12
-tgs_eco,cell_area_um2,1.76198e+06
+tgs_eco,cell_area_um2,1.76209e+06
 tgs_eco,core_area_um2,6.69393e+06
 tgs_eco,die_area_um2,7.13175e+06
-tgs_eco,eco_cells_added_or_moved,393
+tgs_eco,eco_cells_added_or_moved,396
 tgs_eco,excepted_endpoints,424
 tgs_eco,exceptions,8
-tgs_eco,hold_slack_ns,0.068799
+tgs_eco,hold_slack_ns,0.080522
 tgs_eco,lane_scaled_detection_interval,12
 tgs_eco,max_delays_ns,6.666
 tgs_eco,period_ns,6.666
-tgs_eco,power_mw,121.196
-tgs_eco,setup_slack_ns,0.463483
+tgs_eco,power_mw,121.011
+tgs_eco,setup_slack_ns,0.374609
 tgs_eco,synth_cells,84834
 tgs_eco,timed_endpoints,53382
 tgs_eco,wire_length_um,5.94862e+06

@@ -48,7 +48,8 @@ group for every 1,780 placed cells.
 
 The routed layouts carry the counts listed in the table below (spare report
 of ``make spare-report`` and ``make eco-spare-report`` on the builds of
-commit 3c7fad4, equal in a clean clone).
+commit 3c7fad4, equal in a clean clone; revision 1's cell count is that of
+the first ECO build, before the fix of section 4).
 
 ===========================================  ===============  ===============
 Figure                                       Revision 0       Revision 1
@@ -70,24 +71,45 @@ fails the 200 um limit as it should.
 4. Revision 1 on the new base
 =============================
 
-Revision 1's ECO stage ran unchanged on the new base, after one fix: its
-choice of scan enable nets for the new registers took every net on a scan
-enable pin, which now includes the spare flops' tie nets, and it stopped on
-a dont_touch tie net (ODB-0373). It now leaves the spares out. The stage's
-figures against release 1.0's are listed in the table below.
+Revision 1's ECO stage first stopped on the new base: its choice of scan
+enable nets for the new registers took every net on a scan enable pin, which
+now includes the spare flops' tie nets, and it stopped on a dont_touch tie
+net (ODB-0373). It now leaves the spares out.
 
-================================  ===========  ============
-Figure                            Release 1.0  Release 1.2
-================================  ===========  ============
-Cells added                       385          399
-Cells removed                     27           42
-Nets routed again                 ---          747
-Antenna violations after routing  0            0
-================================  ===========  ============
+The stage then ran through, but the whole sign-off of run 24 (clean clone
+of 983ac8b, ``--release``) failed one check, the clock-pin slew at the
+typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 597 s
+     fail slew/func/typ_1p20V_25C: 185.03 ps (at most 150),
+       u_claim.entry_was_holding[7]$_DFF_PP0_/CLK; 17 of 12592 pins over
+
+A new register joins a leaf of the frozen tree with fanout room. The 218
+spare flops fill some leaves near the claim unit, so the nearest leaf with
+room lay up to 454 um from a new register, and the leaf's wire grew by that
+much. Moving each register to within 120 um of its leaf's driver left 3 pins
+at 173.5 ps, because the driver does not lie among its sinks. The stage now
+takes the leaf with room whose box of driver and sinks lies nearest, and
+moves the register into that box when it lies more than 40 um outside. The
+figures against release 1.0's are listed in the table below (sign-off's
+``frozen`` and ``clocks`` checks, ``--only``, on the working checkout's build
+of 0efbb40).
+
+================================  ===========  ============  ============
+Figure                            Release 1.0  Nearest leaf  Nearest box
+================================  ===========  ============  ============
+Cells added (sign-off's count)    385          393           396
+Cells removed                     27           42            42
+Registers moved toward a leaf     ---          0             55
+Worst clock-pin slew, typical     129 ps       185 ps        86 ps
+Antenna violations after routing  0            0             0
+================================  ===========  ============  ============
 
 The netlist patch reuses nets of the routed base by function, and the new
-base's repair buffers differ, so the patch reuses fewer nets. The 399 added
-cells leave one cell of the 400-cell disturbance goal.
+base's repair buffers differ, so the patch reuses fewer nets. The 396 added
+cells leave four of the 400-cell disturbance goal.
 
 5. Not done
 ===========

@@ -56,4 +56,4 @@ tgs_eco,power_mw,121.011
 tgs_eco,setup_slack_ns,0.374609
 tgs_eco,synth_cells,84834
 tgs_eco,timed_endpoints,53382
-tgs_eco,wire_length_um,5.94862e+06
+tgs_eco,wire_length_um,6.06771e+06

@@ -57,3 +57,23 @@ tgs_eco,setup_slack_ns,0.374609
 tgs_eco,synth_cells,84834
 tgs_eco,timed_endpoints,53382
 tgs_eco,wire_length_um,6.06771e+06
+tgs_rev2,bench_claim_latency_cycles,17
+tgs_rev2,bench_cluster_detection_interval_cycles,1.322
+tgs_rev2,bench_detection_interval_cycles,1
+tgs_rev2,bench_frame_done_latency_cycles,282
+tgs_rev2,bench_gate_lanes,12
+tgs_rev2,cell_area_um2,1.76209e+06
+tgs_rev2,core_area_um2,6.69393e+06
+tgs_rev2,die_area_um2,7.13175e+06
+tgs_rev2,excepted_endpoints,424
+tgs_rev2,exceptions,8
+tgs_rev2,hold_slack_ns,0.080482
+tgs_rev2,lane_scaled_detection_interval,12
+tgs_rev2,max_delays_ns,6.666
+tgs_rev2,period_ns,6.666
+tgs_rev2,power_mw,121.015
+tgs_rev2,rev2_nets_rerouted,69
+tgs_rev2,setup_slack_ns,0.373337
+tgs_rev2,synth_cells,85143
+tgs_rev2,timed_endpoints,53394
+tgs_rev2,wire_length_um,6.07399e+06

@@ -12,44 +12,86 @@ TGS Integration Notes
 The block is one flat hard macro named ``tgs``, an L-shaped outline of
 3.150 x 2.264 mm with its northeast notch of 1.260 x 0.907 mm removed, for
 5.989 mm2. The notch belongs to the chirp sequencer and ramp control. The
-outline, the pins, the SRAM places and the power grid are the same in both
-revisions and in the 180 MHz speed grade, so that the chip can take any of
-them in the same place. The clock tree is the same in both revisions; the
-grade has its own (section 10).
+outline, the pins, the SRAM places and the power grid are the same in all
+three revisions and in the 180 MHz speed grade, so that the chip can take
+any of them in the same place. The clock tree is the same in the three
+revisions, and the grade has its own (section 10). Release 1.2 is the
+tape-out database of revisions 0 to 2 (the TGS releases, section 4).
 
 2. Revisions
 ============
 
-Two revisions are delivered. Revision 0 (the base) ships for the current
+Three revisions are delivered. Revision 0 (the base) ships for the current
 tracker. Revision 1 (the functional ECO) waits on the customer's approval of
-the next tracker release and is built on revision 0's routed database. They
-differ only in the retry rule of the claim unit and one register, as listed
-in the table below.
+the next tracker release and is built on revision 0's routed database.
+Revision 2 adds the LIMIT register, whose OFF bit turns revision 1's retry
+limit off for a frame, and is made on spare cells of revision 1 in metal and
+via masks only. They differ as listed in the table below.
 
-=======================  ===============================  ==============================================
-Item                     Revision 0                       Revision 1
-=======================  ===============================  ==============================================
-Displaced holder         Retries its next kept candidate  Retries only if 2 x d2 <= gate, else leaves
-                                                          unassociated (interface specification,
-                                                          section 11)
-Register 0x06            Unused, reads 0                  DISPLACED, read-only, [7:0], saturating,
-                                                          cleared at the entry to DETECT
-Registers                12,316                           12,374 (58 added in the claim and register
-                                                          units)
-Layout                   Base                             385 cells added, 27 removed, none moved or
-                                                          resized; macros, grid, clock tree and pins
-                                                          unchanged
-Scan chain 5             1,632 flops                      1,690 flops
-Sign-off                 SIGNOFF PASS with the release    SIGNOFF PASS (run 12) and with the release
-                         bars (run 10)                    bars (run 13)
-=======================  ===============================  ==============================================
+=======================  =====================  =====================  ========================
+Item                     Revision 0             Revision 1             Revision 2
+=======================  =====================  =====================  ========================
+Displaced holder         Retries its next kept  Retries only if 2 x    As revision 1, or as
+                         candidate              d2 <= gate, else       revision 0 in a frame
+                                                leaves unassociated    with OFF at 1
+Register 0x06            Unused, reads 0        DISPLACED, read-only,  DISPLACED, counts only
+                                                [7:0], saturating      in frames with OFF at 0
+Register 0x07            Unused, reads 0        Unused, reads 0        LIMIT, read-write, [0]
+                                                                       OFF, reset 0, taken at
+                                                                       the entry to DETECT
+Registers                12,316                 12,374                 12,376
+Layout                   Base, 1,744 spare      396 cells added, 42    20 spare cells used, 62
+                         cells                  removed, none moved;   nets rerouted; masks
+                                                macros, grid, clock    Metal1 to Metal5 and
+                                                tree and pins kept     Via1 to Via4 changed
+Scan chains 3 and 5      1,633 and 1,632        1,633 and 1,690        1,634 and 1,691
+=======================  =====================  =====================  ========================
+
+The interface specification, sections 11 and 12, gives the revisions'
+function, and the README gives each layout's sign-off run.
+
+2.1 Spare cells
+---------------
+
+Revisions 0 and 1 carry 109 groups of 16 spare cells, placed at a pitch of
+about 179 um so that no standard cell lies more than 184 um from a group
+(plan, section 9.1). Every spare input is tied to the group's own tie cells,
+outputs are open, and the spare flops are clock sinks of the clk_core tree,
+with their scan enable tied low and their reset tied high. Revision 2 uses
+20 of them in groups 15, 24, 31, 39, 40 and 104, between x 1.38 and 2.49 mm
+and y 0.31 and 0.84 mm (the claim unit, the register unit and the output
+FIFO). The spares left for a later metal-only change of revision 2 are
+listed in the table below. ``make rev2-spare-report`` lists every spare in
+use with its connections, and ``build/spares/sites.json`` gives the group
+sites.
+
+=====================  ==========  ==============
+Cell                   Left        Used by rev. 2
+=====================  ==========  ==============
+``sg13g2_inv_1``       215         3
+``sg13g2_buf_1``       218         0
+``sg13g2_nand2_1``     210         8
+``sg13g2_nor2_1``      213         5
+``sg13g2_a21oi_1``     109         0
+``sg13g2_o21ai_1``     108         1
+``sg13g2_mux2_1``      108         1
+``sg13g2_xor2_1``      109         0
+``sg13g2_antennanp``   218         0
+``sg13g2_sdfrbp_1``    216         2
+=====================  ==========  ==============
+
+A spare flop in use takes its reset from the core reset tree and its scan
+enable from the ``scan_en`` tree, and is inserted in a scan chain by
+rewiring. A later change on revision 2 starts from revision 2's routed
+database in the same way.
 
 3. Views
 ========
 
 ``make views`` writes the hand-off views of each revision, revision 0 under
-``build/views/base/`` and revision 1 under ``build/views/eco/``, and those of
-the 180 MHz speed grade under ``build/views/g180/`` (section 10). The files
+``build/views/base/``, revision 1 under ``build/views/eco/`` and revision 2
+under ``build/views/rev2/``, and those of the 180 MHz speed grade under
+``build/views/g180/`` (section 10). The files
 are listed in the table below.
 
 ========================================  ====================================================
@@ -85,9 +127,11 @@ resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
 one, resistance unchanged. Each Liberty model is written from its corner's
 SPEF, read back around one instance and compared port by port with the
 routed block on the same SPEF (``compare.txt``, 0.010 ns of optimism and
-0.050 ns of pessimism allowed; both revisions and the grade pass) and with a
-whole sign-off run's port timing (``signoff_compare.txt``, 0.150 ns and
-0.400 ns; figures in the run record of the views).
+0.050 ns of pessimism allowed) and with a whole sign-off run's port timing
+(``signoff_compare.txt``, 0.150 ns and 0.400 ns), where the model is read
+back with the mode's driving cells and each output check counts from the
+reference register's early latency for hold and late latency for setup, as
+sign-off's timer does (figures in the run record of the views).
 
 4. Pins
 =======
@@ -96,7 +140,7 @@ Pins lie on the west, south and east edges. None lies on the north edge or
 on the two notch edges. The committed file ``doc/pin_order.csv`` gives the
 side, layer, order and position of every pin. It is generated from the
 routed DEF by ``scripts/pin_order.py``, checked against the pin script's
-places, and both revisions match it (``make pin-order-check``). The pin
+places, and every revision matches it (``make pin-order-check``). The pin
 groups are listed in the table below. Coordinates are in um from the lower
 left corner of the die.
 
@@ -142,8 +186,8 @@ README.
 ==========  =============  ==============  ==============
 Clock       Slow (ns)      Typical (ns)    Fast (ns)
 ==========  =============  ==============  ==============
-clk_core    2.459          1.606           1.109
-clk_trk     0.949          0.604           0.408
+clk_core    2.392          1.563           1.081
+clk_trk     0.956          0.609           0.412
 ==========  =============  ==============  ==============
 
 The chip's clock tree must balance its own registers that face the block's
@@ -157,21 +201,25 @@ Scan runs with ``test_mode`` at 1 and ``scan_en`` at 1 while shifting, both
 at 0 in functional operation. Shift runs at up to 25 MHz on both clocks.
 The chains are listed in the table below.
 
-=====================  ==========  ====================  ====================
-Chain                  Clock       Revision 0 flops      Revision 1 flops
-=====================  ==========  ====================  ====================
-0                      clk_core    1,633                 1,633
-1                      clk_core    1,632                 1,632
-2                      clk_core    1,633                 1,633
-3                      clk_core    1,633                 1,633
-4                      clk_core    1,633                 1,633
-5                      clk_core    1,632                 1,690
-6                      clk_core    1,633                 1,633
-7                      clk_trk     887                   887
-=====================  ==========  ====================  ====================
+=====================  ==========  ==============  ==============  ==============
+Chain                  Clock       Revision 0      Revision 1      Revision 2
+=====================  ==========  ==============  ==============  ==============
+0                      clk_core    1,633           1,633           1,633
+1                      clk_core    1,632           1,632           1,632
+2                      clk_core    1,633           1,633           1,633
+3                      clk_core    1,633           1,633           1,634
+4                      clk_core    1,633           1,633           1,633
+5                      clk_core    1,632           1,690           1,691
+6                      clk_core    1,633           1,633           1,633
+7                      clk_trk     887             887             887
+=====================  ==========  ==============  ==============  ==============
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. In revision 1 the new
-registers are inserted in the chain that passes the claim unit.
+registers are inserted in the chain that passes the claim unit. In revision
+2 the two spare flops that hold LIMIT and the frame's OFF are inserted by
+rewiring, ``spare_g040_flop0`` at position 727 of chain 3 and
+``spare_g015_flop0`` at position 256 of chain 5. The unused spare flops are
+in no chain.
 
 7. Resets
 =========
@@ -180,8 +228,8 @@ Both resets are active low and asynchronous, and each is released inside the
 block through its own two-flop synchronizer. Each must be held for at least
 8 cycles of clk_trk and 12 cycles of clk_core with both clocks running. The
 interface specification, section 10, gives what a reset of one domain alone
-does. In revision 1, DISPLACED is cleared by ``rst_core_n`` and kept by
-``rst_trk_n`` alone.
+does. In revisions 1 and 2, DISPLACED is cleared by ``rst_core_n`` and kept
+by ``rst_trk_n`` alone, and in revision 2 so are LIMIT and the frame's OFF.
 
 8. Power
 ========
@@ -198,9 +246,14 @@ and drop at the workload are given in the table below.
 ==========  ================  ==================
 Revision    Power (mW)        Static drop
 ==========  ================  ==================
-0           115.3             0.38% (4.5 mV)
-1           115.8             0.38% (4.6 mV)
+0           120.5             0.38% (4.6 mV)
+1           121.0             0.39% (4.6 mV)
+2           121.0             0.39% (4.6 mV)
 ==========  ================  ==================
+
+The figures are those of release 1.2's sign-off runs named in the README.
+Against release 1.0 (115.3 and 115.8 mW) the spare flops, which are clock
+sinks, and their leaves add about 5 mW of clock and register power.
 
 9. What the chip supplies
 =========================
@@ -227,7 +280,9 @@ feed points, checked against revision 0's DEF by ``make
 grade-check-floorplan`` and ``make grade-pin-order-check``. No RTL change
 and no macro move was made. Everything in sections 1 to 9 holds for the
 grade except what the table below lists. Its figures come from the grade's
-whole sign-off run named in the README.
+whole sign-off run named in the README, and revision 0's from release 1.2's.
+The grade keeps release 1.1's layout, which has no spare cells, so a later
+change of the grade cannot be made in metal alone.
 
 =====================================  ======================  ======================
 Item                                   Revision 0              Speed grade
@@ -237,12 +292,13 @@ clk_trk period                         10 ns                   10 ns
 Port budgets (section 5), in ns        as listed               the same figures in ns
 Shift mode                             40 ns                   40 ns
 Synthesized cells (registers)          84,535 (12,316)         85,452 (12,316)
-clk_core insertion, slow/typ/fast      2.459 / 1.606 / 1.109   2.689 / 1.738 / 1.191
-clk_trk insertion, slow/typ/fast       0.949 / 0.604 / 0.408   0.945 / 0.600 / 0.404
-Port register skew, clk_core, slow     0.137 ns                0.083 ns
-SRAM clock lead, slow, least to most   0.63 to 1.86 ns         0.63 to 2.15 ns
-Power at the workload, typical         115.3 mW                138.9 mW
-Static drop, VDD / VSS                 0.38% / 0.38%           0.39% (4.7 mV) / 0.38%
+Spare cells                            1,744 in 109 groups     none
+clk_core insertion, slow/typ/fast      2.392 / 1.563 / 1.081   2.689 / 1.738 / 1.191
+clk_trk insertion, slow/typ/fast       0.956 / 0.609 / 0.412   0.945 / 0.600 / 0.404
+Port register skew, clk_core, slow     0.160 ns                0.083 ns
+SRAM clock lead, slow, least to most   0.58 to 1.24 ns         0.63 to 2.15 ns
+Power at the workload, typical         120.5 mW                138.9 mW
+Static drop, VDD                       0.38% (4.6 mV)          0.39% (4.7 mV)
 Scan chains 0 to 7 (flops)             1,633 / 1,632 / 1,633   the same lengths, in
                                        / 1,633 / 1,633 /       the order of the
                                        1,632 / 1,633 / 887     grade's own placement

@@ -558,8 +558,9 @@ from the placed density at one group for every 1,780 placed cells, capped at
 180 um. A site that falls on a macro moves to the nearest row, and a site is
 added wherever a placed cell still lies farther than 180 um. Legalization
 spreads a group over about 15 um, which stays within the 200 um limit on the
-distance from any standard cell to a group. The counts in the layouts of
-release 1.2 are listed in the table below.
+distance from any standard cell to a group. The counts in revision 0 of
+release 1.2, as signed off in run 22 of the run table, are listed in the
+table below.
 
 ===========================================  =================
 Figure                                       Revision 0

@@ -44,6 +44,12 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 21    3c7fad4   SIGNOFF PARTIAL     +0.466    0.000    +0.080   ---       ---    1.755 + 1.785    spare_cells.rst
 22    04e63d8   SIGNOFF PASS        +0.466    0.000    +0.080   ---       0      1.755 + 1.785    signoff_rev0_1.2.rst
 23    04e63d8   SIGNOFF PARTIAL     +0.463    0.000    +0.069   ---       ---    1.762 + 1.785    spare_cells.rst
+24    983ac8b   SIGNOFF FAIL        +0.463    0.000    +0.069   ---       0      1.762 + 1.785    spare_cells.rst
+25    0efbb40   SIGNOFF PARTIAL     +0.375    0.000    +0.081   ---       0      1.762 + 1.785    spare_cells.rst
+26    09bf1ae   SIGNOFF FAIL        +0.375    0.000    +0.081   ---       0      1.762 + 1.785    signoff_rev1_1.2.rst
+27    49afe75   SIGNOFF PASS        +0.375    0.000    +0.081   ---       0      1.762 + 1.785    signoff_rev1_1.2.rst
+28    1da4a97   SIGNOFF PARTIAL     +0.373    0.000    +0.080   ---       0      1.762 + 1.785    rev2_metal_eco.rst
+29    c4bb279   SIGNOFF PASS        +0.373    0.000    +0.080   ---       0      1.762 + 1.785    signoff_rev2_1.2.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -125,3 +131,24 @@ Notes on the table:
   shared machine): ``SIGNOFF PASS tgs: 30 passed; not applicable: lock,
   frozen, rebuilt, levels``, its record check within the bars of run 21's
   rows and release 1.0's wire length.
+* Run 24 is revision 1's whole sign-off with the release bars in a clean
+  clone of 983ac8b. It failed the clock-pin slew (185 ps on 17 pins at the
+  typical corner, limit 150 ps): the spare flops fill clock leaves near the
+  claim unit, and the ECO stage hung new registers on leaves up to 454 um
+  away. The stage now moves them into their leaf's box (``spare_cells.rst``).
+* Run 25 is two partial runs with ``--record`` on the working checkout's
+  build of 0efbb40, which equals a clean clone's: the figures of run 23's
+  checks and ``clocks`` first, then ``routing`` alone for the wire length.
+* Run 26 is revision 1's whole sign-off with the release bars in a clean
+  clone of 09bf1ae. It failed only the record check, on a wire length of
+  6.068 m against release 1.0's 5.949 m (2.0%, over the 2% bar by 0.2 mm),
+  which the second part of run 25 renewed.
+* Run 27 is the same in a clean clone pulled to 49afe75 (32 minutes, 10
+  jobs): ``SIGNOFF PASS tgs_eco: 30 passed; not applicable: lock, rebuilt,
+  levels, faults``.
+* Run 28 is a partial run with ``--record`` of revision 2 on the working
+  checkout's build of 1da4a97, equal to a clean clone's (DEF sha256
+  bb3fecd4...), which wrote revision 2's first rows.
+* Run 29 is revision 2's whole sign-off with the release bars in a clean
+  clone of c4bb279 (34 minutes, 12 jobs): ``SIGNOFF PASS tgs_rev2: 30 passed; not applicable: lock,
+  rebuilt, levels, faults``.

@@ -251,7 +251,30 @@ setup (out_ready, 0.234 ns) was not taken apart. CI compares with the
 timing tables of its layout checks (``--only`` runs with the same
 extraction and timing), not with a whole run.
 
-7. Not done
+7. Release 1.2
+==============
+
+``make views`` wrote the views of all four layouts on the working
+checkout's builds of c4bb279's layout files, which equal the released
+digests of release 1.2 and of the grade. Each model was compared with the
+routed block and with the timing tables of a whole sign-off run of its
+layout: run 22 for revision 0, run 27 for revision 1, run 29 for revision 2
+and, for the grade, the ``--only slack`` run of section 6. The results are
+listed in the table below (optimism of the model in ns, negative where it is
+pessimistic).
+
+==========  ===============  =============  ==================  ==================  ======
+Layout      Abstract check   Against block  Slow, sign-off      Fast, sign-off      Result
+==========  ===============  =============  ==================  ==================  ======
+0           PASS, 0 faults   PASS           -0.139 to -0.011    -0.065 to -0.007    PASS
+1           PASS, 0 faults   PASS           -0.139 to -0.011    -0.064 to -0.007    PASS
+2           PASS, 0 faults   PASS           -0.219 to -0.011    -0.065 to -0.007    PASS
+Grade       PASS, 0 faults   PASS           -0.112 to -0.007    -0.066 to -0.005    PASS
+==========  ===============  =============  ==================  ==================  ======
+
+The pin order read back from each DEF equals ``doc/pin_order.csv``.
+
+8. Not done
 ===========
 
 The models were read back in OpenROAD and the layout tool, not in a second

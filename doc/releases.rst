@@ -1,0 +1,116 @@
+.. ============================================================================
+.. releases.rst: release history of tgs
+.. ============================================================================
+
+=====================================
+TGS Releases
+=====================================
+
+1. Release 1.0
+==============
+
+Release 1.0 is built from commit 40e7979: RTL, bench, constraints, flow, the
+functional revision's patches and the ECO stage. Later commits of that
+release changed documents and run records only. Both revisions ended SIGNOFF
+PASS with the release bars (runs 10 and 13), CI passed on that commit (23
+steps in 29 minutes, from a clean clone with an empty HOME), ``make signoff``
+rebuilt both revisions from a clean checkout and ran both sign-offs, and
+``make views`` wrote their hand-off views: database, GDS, LEF, Liberty at the
+slow and fast corners, netlists, SPEF and the SDC of both modes. The
+delivered pin order is ``doc/pin_order.csv``. Revision 1 added 385 cells,
+moved none, removed 27 and resized none.
+
+2. Release 1.0.1
+================
+
+Release 1.0.1, commit 3a0d39b, changes the hand-off views and their checks
+only. Both revisions' layouts are those of release 1.0. The changes are
+listed below.
+
+* The LEF abstract is the L: obstructions clipped to the outline on every
+  layer, the notch free, and an OVERLAP polygon equal to DIEAREA. A
+  layer-by-layer read-back check passes on both revisions and fails on
+  release 1.0's abstract.
+* Each corner's SPEF is extracted as sign-off extracts (the open layout tool
+  on the DEF, the kit's rules, the LEF's via resistances) at sign-off's RC,
+  capacitance times 1.12 (slow) and 0.88 (fast), and each Liberty model is
+  written from it. The models are compared with the routed block (0.010 ns)
+  and with a whole sign-off run's port timing (0.150 ns). The figures before
+  and after are in ``runs/views.rst``.
+* Both revisions' DEF and GDS equal release 1.0's (``make release-digests``
+  against ``signoff/released_layouts.txt``), in a clean clone of d474d16 with
+  an empty build folder and in the working checkout at 3a0d39b. The whole
+  sign-offs of d474d16 (runs 16 and 17) passed again: ``SIGNOFF PASS tgs: 30
+  passed`` and ``SIGNOFF PASS tgs_eco: 30 passed``.
+
+3. Release 1.1
+==============
+
+Release 1.1, commit 66e2be2, adds the 180 MHz speed grade of revision 0,
+signed off with the release bars (run 20), in the same footprint. Both
+revisions' layouts are release 1.0's. The changes are listed below.
+
+* ``signoff/tgs_180.toml`` with the locked ``signoff/tgs_180.limits.toml``,
+  the grade's design description and SDC, and ``grade/`` (settings and make
+  rules) for its build in ``build/g180``.
+* The flow's closure stages that the grade uses (repair on routed wires, SRAM
+  clock feeds through buffer chains, input repeater chains and the scripted
+  ECO on sign-off's parasitics) are off in the base's settings.
+* The grade's DEF and GDS digests are in ``signoff/released_layouts.txt``,
+  and ``make grade-digest`` checks each new build of the grade against them.
+  Runs 18 to 20 gave the same layout.
+* The grade's models missed the comparison with sign-off on pessimism, by
+  0.012 ns on two outputs at the slow corner.
+
+Runs 19 (clean clone of b8a822d, ``--record``) and 20 (clean clone of
+66e2be2, ``--release``) gave ``SIGNOFF PASS tgs_180``. Later commits of that
+release changed CI, the writing of content stamps and documents. ``make
+signoff`` took 2 h 58 min for the three layouts from a clean checkout of
+d00c8f9, with SIGNOFF PASS on each and the grade's model comparison failing
+as listed.
+
+4. Release 1.2
+==============
+
+Release 1.2 is a new tape-out database. Revisions 0 and 1 carry spare cells
+for metal-only changes (plan, section 9.1), so their layouts, base layers
+included, are new mask sets with the same function. Release 1.0's layouts
+stay buildable from their commits, and their digests stay in
+``signoff/released_layouts.txt`` as history. Revision 2 adds the LIMIT
+register (interface specification, section 12) as a change in metal and via
+masks only against release 1.2's revision 1. The 180 MHz grade keeps release
+1.1's layout, which has no spare cells. The changes are listed below.
+
+* Spare cells: 109 groups of 16 cells (1,744 spares, 545 tie cells, 1.67% of
+  the standard cells), no standard cell farther than 183.8 um from a group,
+  created by the flow after detailed placement (``flow/spares.tcl``) and
+  measured by ``scripts/spare_report.py``.
+* Revision 1 is rebuilt by its ECO stage on the new base. Its new registers
+  now move into the box of the clock leaf they join, since the spare flops
+  fill leaves near the claim unit (``runs/spare_cells.rst``).
+* Revision 2: the RTL and bench patches in ``rev2/``, the spare mapping
+  (``scripts/spare_map.py``), the metal-only layout stage
+  (``flow/rev2_eco.tcl``), the mask check (``scripts/mask_diff.py``) and
+  ``signoff/tgs_rev2.toml``.
+* The models' comparison with sign-off reads output checks as sign-off's
+  timer does, which closes the speed grade's earlier miss (``runs/views.rst``,
+  section 6).
+
+The layouts of release 1.2 were signed off with the release bars, each in a
+clean clone with an empty build folder, as listed in the table below. The
+commits differ in records and documents only, and every later build of
+their layout files equals the digests in ``signoff/released_layouts.txt``.
+Release 1.2 is commit c4bb279.
+
+==========  =======  ========  ==========================================
+Layout      Run      Commit    Verdict
+==========  =======  ========  ==========================================
+Revision 0  22       04e63d8   ``SIGNOFF PASS tgs: 30 passed``
+Revision 1  27       49afe75   ``SIGNOFF PASS tgs_eco: 30 passed``
+Revision 2  29       c4bb279   ``SIGNOFF PASS tgs_rev2: 30 passed``
+Grade       20       66e2be2   ``SIGNOFF PASS tgs_180: 29 passed`` (1.1)
+==========  =======  ========  ==========================================
+
+Runs 24 and 26 of revision 1 failed on the way, on the clock-pin slew and on
+the recorded wire length (``runs/README.rst``).
+

@@ -12,285 +12,149 @@ the list of associations. The block is one flat level on IHP SG13G2 at
 150 MHz (clk_core) with a 100 MHz load clock (clk_trk), 21 SRAM macros and an
 L-shaped outline.
 
-<img src="runs/routed_full_size.png" width="480" alt="Routed tgs: bank tiles in the west column, tag and claim macros under the notch">
+<img src="runs/routed_full_size.png" width="480" alt="Routed tgs of release 1.2: bank tiles in the west column, tag and claim macros under the notch">
 
-## Status
+## Layouts
 
-Two revisions and one speed grade are built from this repository. Revision 0 (the base) ships
-for the current tracker. Revision 1 adds the functional ECO, a limit on the
-retries of displaced detections with the DISPLACED counter at register 0x06
-(interface specification, section 11), as a patch applied by `make` to the
-routed base database. The 180 MHz speed grade (`tgs_180`, release 1.1) is
-revision 0's frozen RTL with clk_core at 5.555 ns, synthesized and laid out
-again in `build/g180` inside the base's footprint; see "Speed grade" below.
+Four layouts are built from this repository. Revision 0 (the base) ships for
+the current tracker. Revision 1 limits the retries of displaced detections
+and adds the DISPLACED register (interface specification, section 11).
+Revision 2 adds the LIMIT register at 0x07, whose OFF bit turns that limit
+off for a frame (section 12), and is made on spare cells in metal and via
+masks only. The 180 MHz speed grade is revision 0's RTL laid out again at
+5.555 ns. Revisions 0 and 1 carry 1,744 spare cells in 109 groups (plan,
+section 9.1); the speed grade keeps release 1.1's layout, which has no spare
+cells. The table gives the targets against each layout's sign-off run
+(`runs/README.rst`).
 
-- Revision 0: `SIGNOFF PASS tgs: 30 passed; not applicable: lock, frozen,
-  rebuilt, levels` with `--release`, run 10 of `runs/README.rst` (commit
-  b64fd4f, record `runs/signoff_base_release.rst`). Run 9 (commit 4a59349,
-  `runs/signoff_base_clean.rst`) was the first whole run from a clean
-  checkout and is the one recorded in `runs/signoff.csv`.
-- Revision 1: `SIGNOFF PASS tgs_eco: 29 passed; not applicable: lock, rebuilt,
-  levels, faults, record`, run 12 (commit 40e7979, record
-  `runs/signoff_eco.rst`, figures in `runs/signoff.csv`), and `SIGNOFF PASS
-  tgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults` with
-  `--release` in run 13 (commit 40e7979). The ECO stage is recorded in
-  `runs/eco_revision.rst`, its earlier structures in `runs/eco_trials.rst`.
-- Speed grade: `SIGNOFF PASS tgs_180: 28 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults, record` with `--record`, run 19 (clean
-  clone of commit b8a822d, record `runs/signoff_grade.rst`, figures in
-  `runs/signoff.csv`), and `SIGNOFF PASS tgs_180: 29 passed; not applicable:
-  lock, frozen, rebuilt, levels, faults` with `--release` in run 20 (clean
-  clone of commit 66e2be2, record `runs/signoff_grade_release.rst`).
+The figures come from these runs, and each layout's DEF and GDS are checked
+against `signoff/released_layouts.txt` by `make release-digests`, `make
+rev2-digest` and `make grade-digest`.
 
-The figures below come from those runs unless a row names another. The
-design and the layout of revision 0 have not changed since the RTL freeze at
-commit cd9cc26, and run 10 reproduces run 8's database exactly. The grade's
-figures come from run 19; run 20 gave the same layout (DEF sha256 equal).
+| Target | Limit | Revision 0 | Revision 1 | Revision 2 | Speed grade (180 MHz) |
+|---|---|---|---|---|---|
+| Release, commit of the sign-off run | - | 1.2, 04e63d8 | 1.2, 49afe75 | 1.2, c4bb279 | 1.1, 66e2be2 |
+| Whole sign-off with `--release` | SIGNOFF PASS | run 22: PASS, 30 checks | run 27: PASS, 30 checks | run 29: PASS, 30 checks | run 20: PASS, 29 checks |
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.466 ns | +0.375 ns | +0.373 ns | +0.084 ns |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.080 ns | +0.081 ns | +0.080 ns | +0.089 ns |
+| Clock insertion, clock-pin slew, functional port skew (slow) | sign-off's | 2.392 ns, 70 ps, 0.160 ns | 2.397 ns, 86 ps, 0.154 ns | 2.397 ns, 86 ps, 0.154 ns | 2.689 ns, 73 ps, 0.083 ns |
+| Power at the workload, typical; static IR drop per rail | 2.5% | 120.5 mW; 0.38% (4.6 mV) | 121.0 mW; 0.39% (4.6 mV) | 121.0 mW; 0.39% (4.6 mV) | 138.9 mW; 0.39% (4.7 mV) |
+| Router DRC, antennas, KLayout DRC, LVS | none | 0; PASS | 0; PASS | 0; PASS | 0; PASS |
+| Synthesized cells (registers) | 210,000 | 84,535 (12,316) | 84,834 (12,374) | 85,143 (12,376) | 85,452 (12,316) |
+| Detection interval x gate lanes | 12.0 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 |
+| Claim written after acceptance, alone | 18 clocks | 17 | 17 | 17 | 17 |
+| Outline: L (floorplan check), bounding rectangle (sign-off) | 7 mm2 | 5.989 mm2, 7,131,750 um2 | same | same | same |
+| Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros | same macros | same macros and places |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | 27 / 16 | 27 / 16 | 27 / 16 |
+| Scan chains, shift simulation | 8, none crossing a clock | 7 clk_core, 1 clk_trk, PASS | chain 5 at 1,690, PASS | chains 3 and 5 at 1,634 and 1,691, PASS | the base's lengths, PASS |
+| Spare cells (own plan) | 1% to 2%, 200 um | 1,744 (1.67%), farthest cell 184 um | the same 1,744 | 20 in use, 1,724 left | none |
+| Cells added or moved (own goal) | 400 / 0 | - | 396 added, 0 moved | 0 added, moved or removed; 69 nets rerouted | - |
+| Masks changed | metal and via only | full set | full set | Metal1 to Metal5, Via1 to Via4 | release 1.1's |
+| Pin order | unchanged | `doc/pin_order.csv` | equal | equal | equal |
 
-| Target | Limit | Revision 0 | Revision 1 | Speed grade (180 MHz) |
-|---|---|---|---|---|
-| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.449 ns (func, slow) | +0.346 ns (func, slow) | +0.084 ns (func, slow) |
-| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.050 ns (fast) | +0.050 ns (fast) | +0.089 ns (fast) |
-| Clock latency, skew, clock-pin slew | sign-off's | 2.459 ns, 0.355 ns, 65 ps; port skew 0.137 ns | 2.462 ns, 0.383 ns, 129 ps; port skew 0.173 ns | 2.689 ns, 0.200 ns, 73 ps; port skew 0.083 ns |
-| Static IR drop, per rail | 2.5% | 0.38% (4.5 mV) at 115.3 mW | 0.38% (4.6 mV) at 115.8 mW | 0.39% (4.7 mV) at 138.9 mW |
-| Routing DRC, antennas, KLayout DRC, LVS | none | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS | 0 router violations; antenna, DRC, LVS PASS |
-| Synthesized cells | 210,000 | 84,535 (12,316 registers) | 84,834 (12,374 registers) | 85,452 (12,316 registers) |
-| Detection interval x gate lanes | 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 | 1.000 x 12 = 12.0 |
-| Claim written after acceptance, alone | 18 clocks | 17 (bench `test=claim_latency`) | 17 (bench `test=claim_latency`) | 17 |
-| Outline, L shape (floorplan check) | 7 mm2 | 5.989 mm2 (3.150 x 2.264 mm less 1.260 x 0.907 mm) | same outline | same outline (`make grade-check-floorplan`) |
-| Outline, bounding rectangle (sign-off) | 7,132,000 um2 | 7,131,750 um2 | 7,131,750 um2 | 7,131,750 um2 |
-| Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros | same macros, places and orientations |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 16 of 20 | 27 of 30 / 16 of 20 |
-| Scan chains, shift simulation | 8 chains, none crossing a clock | 7 x 1,632 or 1,633 clk_core, 887 clk_trk, SCAN PASS | chain 5 at 1,690, SCAN PASS | the base's lengths, own order, SCAN PASS |
-| ECO cells added or moved (own goal) | 400 | - | 385 added, 0 moved (27 removed, 0 resized) | - |
-| Pin order | unchanged | `doc/pin_order.csv` | equal (`make views`) | equal (`make grade-pin-order-check`) |
-
-Utilization was 60.0% at the floorplan and 61.7% placed (run 4). The dense
-cluster interval is 1.322 clocks a detection (bench `test=queue`). The block
-is one flat level, so sign-off's timing is already flat and no flat-timing
-script is needed.
-
-## Speed grade (180 MHz)
-
-The grade `tgs_180` (limits `signoff/tgs_180.limits.toml`, configuration
-`signoff/tgs_180.toml`, design description `grade/design.json` at 5.555 ns)
-is signed off: run 19 with `--record` and run 20 with `--release`, each from
-a clean clone with an empty build folder (`runs/signoff_grade.rst`). Its
-limits are the base's but for clk_core's period in mode `func`; its bench is
-the locked one, unchanged.
-
-- Worst setup: +0.084 ns at the slow corner, bank SRAM g_bank[0] macro 0's
-  read data (A_DOUT[9]) into g_bank[0].u_bank.capture[9], a read with no
-  logic between; that macro's clock leads the registers by 0.633 ns, the
-  least of the 21 (0.633 to 2.146 ns), since the southwest corner has no
-  earlier tap within reach.
-- Worst hold: +0.089 ns at the fast corner, u_tags.tag_valid[0] into the
-  scan data pin of u_tags.g_capture[2].capture[3].
-- Power at the bench's `test=workload` run at 5.556 ns, typical corner:
-  138.9 mW (internal 120.2, switching 18.7, leakage 0.03; clock 25.6,
-  SRAMs 56.8), against the base's 115.3 mW at 150 MHz. Static drop 0.39%
-  (4.7 mV) on VDD and 0.38% on VSS.
-- Cells: 85,452 synthesized (12,316 registers), 1.724 mm2 of cell area after
-  layout.
-- clk_core insertion delay 2.689 ns (slow), 1.738 ns (typical), 1.191 ns
-  (fast); clock skew 0.200 ns, port register skew 0.083 ns.
-- RTL and macros: no RTL change and no macro move. Outline, macros, pins
-  and grid are the base's (`make grade-check-floorplan`, `make
-  grade-pin-order-check`, `make grade-check-power-sources`). The closure
-  took a repair on routed wires, SRAM clocks fed through buffer chains, a
-  repeater chain on rst_core_n and a scripted ECO that sizes cells on the
-  parasitics extracted as sign-off extracts them (`runs/grade_closure.rst`).
-- Views: `make views` writes the grade's into `build/views/g180/`; the
-  abstract and pin-order read-back, the comparison with the routed block
-  and the comparison with sign-off's timing pass.
-
-## Closed and open
-
-Closed: the specification, its review table and the review of the
-functional revision; the protocol models with the retry limit; the RTL at
-L = 12 and its revision patch; the testbench with twelve runs on each
-revision, the probed bench of the SRAM enables and synchronizer variation,
-coverage and mutants; constraints of both modes; the layout from floorplan to
-GDS; the ECO stage; the hand-off views of both revisions; the release
-sign-off of revision 0; the 180 MHz grade's layout and its sign-off with the
-release bars, its views and their read-back, and the grade's models against
-sign-off's timing. Their earlier miss of 0.412 ns on scan_out[0] and
-scan_out[1] lay in the comparison, not in the models. The comparison took
-the reference register's latency on the wrong side for output checks
-(0.269 ns) and read the model back without the clock port's driving cell
-(0.079 ns), and sign-off times with an older revision of the cell library
-(0.066 ns). With the comparison corrected, no check of the grade fails its
-bound, and the worst pessimism is 0.112 ns at the slow corner (run record of
-the views, section 6).
-
-Open, and left as they are:
-
-- CI runs sign-off's layout checks of all three layouts without its routing
-  check, whose tiles take about 40 minutes a layout one after another. The
-  revisions' layouts are checked equal to the released ones byte for byte,
-  and the whole sign-offs (runs 16, 17, 19 and 20) ran the routing check on
-  all three. CI's digest check fails on any change to the grade's layout,
-  which then needs a new whole sign-off before its digest is renewed.
-- Revision 1: the new registers raised the worst clock-pin slew from 65 to
-  129 ps (limit 150 ps), since they load leaves that the tree built for
-  fewer sinks; the ECO stage does not rebuffer the frozen tree.
-- Mutant survivors 14, 16, 28, 91, 101 and 104 of the base draw (and 100 of
-  the revision's draw) have no test that sign-off's port-level bench can
-  count; 14, 16 and 101 fail the probed bench, 104 and 100 are equivalent at
-  the ports (`runs/mutants_yosys_read.rst`, `runs/eco_bench.rst`).
-- The model comparison with sign-off's port timing is coarse (0.150 ns of
-  optimism allowed, `runs/views.rst`); the residual optimism of scan_in[0]'s
-  setup (0.138 ns) and trk_data[39]'s hold (0.074 ns) at the slow corner is
-  not explained.
-- The project's layout tool takes the abstract's bounding box as its
-  placement footprint, so a chip laid out with it places no cell in the
-  notch (`doc/integration.rst`, section 3); routing over the notch was not
-  tried.
-- L = 6 elaborates and passes the unit tests but was never synthesized.
-- SRAM clock leads spread from 0.63 to 1.86 ns at the slow corner against
-  the 0.8 ns aim (`runs/signoff_base_release.rst`).
-
-## Figures
-
-Release 1.1 is commit 66e2be2. The revisions' figures in the table above
-come from runs 10, 12 and 13 and still stand, since both revisions' DEF and
-GDS equal release 1.0's (`make release-digests`, in the clean clones of runs
-19 and 20). The speed grade's come from run 19 (clean clone of b8a822d,
-whose design files equal 66e2be2's) and run 20 (clean clone of 66e2be2).
-Later commits change CI, the way content stamps are written (a file of their
-own, so that make runs side by side cannot race), the grade's digest and
-documents; no result changes. CI was run as `.ci/run` in clean clones
-with an empty environment on this machine: at 96e6298, 40 steps passed in
-38 min 39 s; at bea1810 (the test command moved beside the grade's group,
-then moved back), 41 steps passed in 41 min 55 s, the grade's digest
-included. Both are above the 30-minute aim: the longest group is the
-grade's synthesis, layout and layout checks (about 27 minutes).
-
-## Release 1.1
-
-Release 1.1, commit 66e2be2, adds the 180 MHz speed grade of revision 0,
-signed off with the release bars (run 20), in the same footprint; both
-revisions' layouts are release 1.0's.
-
-- `signoff/tgs_180.toml` with the locked `signoff/tgs_180.limits.toml`, the
-  grade's design description and SDC, and `grade/` (settings and make
-  rules) for its build in `build/g180`.
-- The flow's closure stages that the grade uses (repair on routed wires,
-  SRAM clock feeds through buffer chains, input repeater chains and the
-  scripted ECO on sign-off's parasitics) are off in the base's settings.
-- The grade's DEF and GDS digests are in `signoff/released_layouts.txt`, and
-  `make grade-digest` (in CI and in `make signoff`) checks each new build of
-  the grade against them; runs 18 to 20 and this checkout's build are equal.
-- `make signoff` builds and signs off the base, revision 1 and the grade;
-  `make views` writes the grade's views; CI runs the three builds side by
-  side.
-- The grade's models missed the comparison with sign-off on pessimism, by
-  0.012 ns on two outputs at the slow corner. The cause was later found in
-  the comparison (see "Closed and open").
-
-## Release 1.0.1
-
-Release 1.0.1 changes the hand-off views and their checks only; both
-revisions' layouts are those of release 1.0. Its commit is 3a0d39b.
-
-- The LEF abstract is the L: obstructions clipped to the outline on every
-  layer, the notch free, and an OVERLAP polygon equal to DIEAREA; a
-  layer-by-layer read-back check passes on both revisions and fails on
-  release 1.0's abstract.
-- Each corner's SPEF is extracted as sign-off extracts (the open layout
-  tool on the DEF, the kit's rules, the LEF's via resistances) at sign-off's
-  RC, capacitance times 1.12 (slow) and 0.88 (fast), and each Liberty model
-  is written from it. The models are compared with the routed block
-  (0.010 ns) and with a whole sign-off run's port timing (0.150 ns); the
-  figures before and after are in `runs/views.rst`.
-- Both revisions' DEF and GDS equal release 1.0's (`make release-digests`,
-  against `signoff/released_layouts.txt`): in a clean clone of d474d16 with
-  an empty build folder, and in the working checkout at 3a0d39b. Runs 10, 12 and 13 therefore still stand for them; the
-  whole sign-offs of d474d16 (runs 16 and 17 of `runs/README.rst`) pass
-  again: `SIGNOFF PASS tgs: 30 passed` and `SIGNOFF PASS tgs_eco: 30
-  passed`.
-
-## Release 1.0
-
-Release 1.0 is built from commit 40e7979: RTL, bench, constraints, flow,
-the revision's patches and the ECO stage. Later commits change documents and
-run records only. Both revisions end SIGNOFF PASS with the release bars
-(runs 10 and 13), CI passes on that commit (23 steps in 29 minutes, from a
-clean clone with an empty HOME), `make signoff` rebuilds both revisions from
-a clean checkout and runs both sign-offs, and `make views` writes their
-hand-off views: database, GDS, LEF, Liberty at the slow and fast corners,
-netlists, SPEF and the SDC of both modes (`doc/integration.rst`). The
-delivered pin order is `doc/pin_order.csv`; revision 1 adds 385 cells,
-moves none, removes 27 and resizes none.
+Utilization is 63.8% over the L-shaped core after routing (floorplan check).
+The block is one flat level, so sign-off's timing is already flat.
 
 ## Use
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit in `$PDK_ROOT`, Verilator, Yosys, OpenROAD and the four flow tools named
 in [tools/README.rst](tools/README.rst), which also says which tool runs each
-step.
+step. `build/` holds every result and is rebuilt from the committed files.
+The main commands are listed below.
 
 | Command | Does |
 |---|---|
 | `make test` | The test command: `signoff run signoff/tgs.toml --only lock,design,bench,coverage,mutants` |
-| `make synth` | Synthesis at the slow corner into `build/synth/` |
-| `make flow` | Floorplan, scan swap, macros, pins, power grid, placement, scan chains, clock trees, routing, fill, GDS |
-| `make signoff` | Both revisions and the speed grade from a clean checkout, their views, the three whole sign-offs and the models against them, outside CI (about 40 minutes a sign-off with 10 to 12 cores: run 16 of the base 41 min 9 s, run 17 of revision 1 38 min 29 s, run 19 of the grade 41 min 31 s); it ends with an error on the grade's model comparison (see "Closed and open") |
-| `make grade-flow` | The 180 MHz grade: synthesis at 5.555 ns and layout in `build/g180` inside the base's footprint |
-| `make grade-check-floorplan`, `make grade-footprint-fault` | The grade against the base's floorplan and footprint (outline, macros, pins, grid), and the footprint check seen to fail |
-| `make grade-equiv`, `make grade-equiv-final`, `make grade-scan-shift`, `make grade-check-layout` | The grade's equivalence, scan shift and sign-off layout checks |
-| `make release-digests`, `make grade-digest` | Both revisions' and the grade's DEF and GDS against the released layouts (`signoff/released_layouts.txt`) |
-| `make views-abstract-trial`, `make views-signoff-compare` | The abstract read around one instance; each model against its level's whole sign-off run |
-| `make eco` | The functional revision on the routed base: patched RTL, synthesis, netlist patch, layout, GDS into `build/eco/` |
-| `make eco-bench`, `make eco-test` | The revision's bench, and its bench, coverage and mutants |
-| `make eco-equiv` | Patched synthesis against the patched RTL, routed revision against the patched synthesis |
-| `make eco-check-layout` | Sign-off's layout, timing and frozen checks on the revision |
-| `make views` | Hand-off views of both revisions and the grade into `build/views/` |
-| `make pin-order-check` | The routed pin order against `doc/pin_order.csv` |
-| `make clock-leads` | SRAM clock leads on the routed database |
-| `make stitch`, `make scan-shift` | Scan chains by location, scan_en tree, shift simulation through every chain |
+| `make flow` | Revision 0: synthesis, floorplan, scan swap, macros, pins, power grid, placement, spare cells, scan chains, clock trees, routing, fill, GDS |
+| `make eco` | Revision 1 on revision 0's routed database, into `build/eco/` |
+| `make rev2-gds` | Revision 2 on revision 1's routed database: the patch mapped onto spares, metal-only routing, GDS, into `build/rev2/` |
+| `make grade-flow` | The 180 MHz grade in `build/g180`, inside the base's footprint, without spare cells |
+| `make signoff` | All four layouts from a clean checkout, their views, the four whole sign-offs and the models against them, outside CI |
+| `make views` | Hand-off views of every layout built, into `build/views/` |
+| `make release-digests`, `make rev2-digest`, `make grade-digest` | Each layout's DEF and GDS against `signoff/released_layouts.txt` |
+| `make spare-report`, `make eco-spare-report`, `make rev2-spare-report` | Spare counts, ties and spacing of each revision, and the spares in use |
+| `make rev2-mask-diff`, `make rev2-mask-diff-fault` | The GDS layers that revision 2 changes, only metal and vias allowed, and the check seen to fail |
+| `make eco-bench`, `make rev2-bench`, `make eco-test`, `make rev2-test` | Each revision's bench, and with coverage and mutants |
+| `make equiv`, `make equiv-final`, `make eco-equiv`, `make rev2-equiv` | Netlists proved equal to their RTL |
+| `make scan-shift`, `make eco-scan-shift`, `make rev2-scan-shift` | Shift simulation through every chain |
+| `make check-floorplan`, `make check-floorplan-final`, `make eco-check-floorplan`, `make rev2-check-floorplan` | Layouts held to the floorplan, scan and spare targets |
+| `make check-layout`, `make eco-check-layout`, `make rev2-check-layout` | Sign-off's layout and timing checks on each routed database |
 | `make early` | Sign-off's early check on the placed DEF |
-| `make check-floorplan` | Placed design held to the floorplan and scan targets |
-| `make equiv`, `make equiv-final` | Synthesized and routed netlists proved equal to the RTL |
-| `make check-layout` | Sign-off's layout and timing checks on the routed database, against `signoff/pending` |
-| `make model` | The claim protocol models (needs the Debian package `rumur`), outside CI |
-| `make model-test`, `make sim-xcheck` | Reference-model self-test, four-state check after reset |
+| `make model`, `make model-test`, `make sim-xcheck` | Claim protocol models (Debian package `rumur`, outside CI), reference-model tests, four-state check after reset |
 
-`.ci/run` runs these in three groups side by side (the grade, the base, and revision 1 once the base is routed), with sign-off's layout checks but not its routing check (`LAYOUT_CHECKS`). `build/` holds every
-result and is rebuilt from the committed files. The ECO stage imports the
-Python package `python-sat`, which CI installs.
+`.ci/run` runs these in four groups side by side (the grade, the base,
+revision 1 once the base is routed, and revision 2 once revision 1 is), with
+sign-off's layout checks but not its routing check (`LAYOUT_CHECKS`). The
+ECO stages import the Python package `python-sat`, which CI installs. The
+planted faults of the own checks and what they show are listed in the run
+records and in `signoff/tgs.toml`.
 
-The project's own checks and their failing cases are these. The floorplan
-check, the scan shift simulation and the feed-point check each have a
-planted fault in `signoff/tgs.toml` that sign-off runs (a macro one site off,
-`out_valid` on the north edge, a scan flop that skips its predecessor, a
-missing feed point). The view comparison and the pin-order check fail on a
-bad input under `make views-compare-fault` and `make pin-order-fault`, the
-abstract check on release 1.0's abstract (`make views-abstract-fault`), the
-comparison with sign-off on a model made 0.1 ns more optimistic (`make
-views-signoff-fault`), the released-layout check on a GDS with one shape
-moved (`make release-digests-fault`) and the grade's footprint check on a
-macro, a pin and a strap moved (`make grade-footprint-fault`), the
-four-state check under `make sim-xcheck-fault`, the scan shift simulation
-also on its own broken copy, and the reference model's tests plant their own
-faults. The equivalence of each ECO round is seen to fail in every run of
-the netlist patch, whose first round finds the inputs that changed too
-rarely for its signatures. The protocol models have negative runs. The
-macro-enable and synchronizer checks of `make bench-probes` were seen to
-fail on mutated copies of the RTL (`runs/mutants_yosys_read.rst`); they have
-no planted fault in sign-off, because sign-off's bench must not reach inside
-the design.
+## Closed and open
+
+Closed: the specification and its review tables (revision 2 and the spare
+cells included); the protocol models; the RTL and both revision patches;
+each revision's testbench, coverage and mutants; constraints of both modes;
+the layouts of revisions 0 and 1 with spare cells, signed off with the
+release bars (runs 22 and 27); revision 2 as a metal-only change on 20
+spares (run 29); the hand-off views of all four layouts with their
+read-back and their comparison with sign-off's port timing; the speed grade
+of release 1.1. The grade's earlier model miss (0.412 ns on scan_out[0] and
+scan_out[1]) lay in the comparison, not the model, and is fixed there with
+the bounds unchanged (run record of the views, section 6).
+
+Open, and left as they are:
+
+- `make signoff` was not run whole for the four layouts. Its four
+  sign-offs ran one at a time in clean clones (runs 20, 22, 27 and 29, about
+  30 minutes each with 10 to 12 jobs), and for three layouts it took 2 h
+  58 min from a clean checkout of d00c8f9.
+- CI was not run on the commits of release 1.2 on this machine; its new
+  steps ran one by one in the clean clones of runs 27 and 29. CI leaves
+  sign-off's routing check out of its layout checks (about 40 minutes a
+  layout), and holds every layout to its released digest instead.
+- Revision 1 adds 396 cells, four short of its goal of 400. The spare flops
+  fill clock leaves near the claim unit, so 55 of its new registers are moved
+  into the box of the leaf they join; some of those leaves are early
+  branches, and the shift mode's port skew is 0.770 ns (limit 1.2 ns).
+- Sign-off times with an older revision of the kit's standard-cell library
+  than the flow and the views (the open flow platform's copy); the
+  difference accounts for up to 0.112 ns of the models' pessimism.
+- Revision 2's spares lie up to 1,763 um from the patch's anchor. Its
+  antenna round with spare diodes and its failure on a router DRC report
+  were not exercised, no antenna violation having occurred. Sign-off's
+  mutant draw puts no mutant in revision 2's logic, and the bench's
+  `off_edges` case catches none of the eight bad RTL copies (run record of
+  the revision 2 bench).
+- The netlist patch of revision 1 misses changes rarer than 1 in 16,384
+  random patterns; the proof of each round catches them (revision 2 reads of
+  0x07 are one such change).
+- Mutant survivors 14, 16, 28, 91, 101 and 104 of the base draw (and 100 of
+  the revisions' draw) have no test that sign-off's port-level bench can
+  count; 14, 16 and 101 fail the probed bench, 104 and 100 are equivalent at
+  the ports (`runs/mutants_yosys_read.rst`, `runs/eco_bench.rst`).
+- The project's layout tool takes the abstract's bounding box as its
+  placement footprint, so a chip laid out with it places no cell in the
+  notch (`doc/integration.rst`, section 3).
+- L = 6 elaborates and passes the unit tests but was never synthesized.
+- SRAM clock leads are 0.58 to 1.24 ns at the slow corner in revisions 0
+  to 2 against the 0.8 ns aim (run records of runs 22 and 27).
+
+The figures of this README come from the runs named in the table, on the
+commits named there; later commits change documents and records only. The
+release history is in `doc/releases.rst`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking, memories,
-  pipeline and derivations
-- `doc/interface.rst`: ports, packets, records, registers, conflicts and
-  resets
+- `doc/plan.rst`: the specification, with floorplan, spare cells, clocking,
+  memories, pipeline and derivations
+- `doc/interface.rst`: ports, packets, records, registers, conflicts, resets
+  and the revisions
 - `doc/units.rst`, `doc/claim.rst`: unit boundaries and the claim unit
 - `doc/design_review.rst`: the review table
-- `doc/integration.rst`: both revisions and the speed grade, views, pins,
-  clocks, scan, power and what the chip must supply
+- `doc/integration.rst`: the layouts, views, pins, clocks, scan, power and
+  what the chip must supply
+- `doc/releases.rst`: the releases and their commits
 - `doc/pin_order.csv`: the pin order, generated by `scripts/pin_order.py`
 - `runs/README.rst`: the table of runs and their records

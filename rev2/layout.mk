@@ -113,5 +113,12 @@ MASK_DIFF = $(PYTHON_EXE) scripts/mask_diff.py --reference $(REV2_BASE)/tgs.gds 
 rev2-mask-diff: $(REV2_DIR)/final/tgs.gds $(REV2_BASE)/tgs.gds
 	$(MASK_DIFF) --report $(REV2_DIR)/final/mask_diff.txt
 
+# Passes only when the copy with a moved cell fails on base layers, so that
+# a crash of the check is no catch
 rev2-mask-diff-fault: $(REV2_DIR)/final/tgs.gds $(REV2_BASE)/tgs.gds
-	$(MASK_DIFF) --fault --report $(REV2_DIR)/final/mask_diff_fault.txt
+	@rm -f $(REV2_DIR)/final/mask_diff_fault.txt
+	@if $(MASK_DIFF) --fault --report $(REV2_DIR)/final/mask_diff_fault.txt; then \
+	  echo "mask_diff: a GDS with one cell moved passed"; exit 1; fi
+	@grep -q 'FAIL, [0-9]* layers outside Metal1 to Metal5' $(REV2_DIR)/final/mask_diff_fault.txt \
+	  || { echo "mask_diff: the copy with a moved cell did not fail on its layers"; exit 1; }
+	@echo "mask_diff: a GDS with one cell moved fails as it must"

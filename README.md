@@ -110,10 +110,14 @@ Open, and left as they are:
   sign-offs ran one at a time in clean clones (runs 20, 22, 27 and 29, about
   30 minutes each with 10 to 12 jobs), and for three layouts it took 2 h
   58 min from a clean checkout of d00c8f9.
-- CI was not run on the commits of release 1.2 on this machine; its new
-  steps ran one by one in the clean clones of runs 27 and 29. CI leaves
-  sign-off's routing check out of its layout checks (about 40 minutes a
-  layout), and holds every layout to its released digest instead.
+- CI (`.ci/run` in a clean clone with an empty environment on this
+  machine) ran at 32ebb5f in 33 min 40 s: 55 steps passed, and
+  `rev2-mask-diff-fault` failed because its target then failed with the
+  check, as a fault should. The target now passes only when the copy with a
+  moved cell fails on its base layers (f45b2dd, seen to pass in that clone);
+  the whole CI was not run again. CI leaves sign-off's routing check out of
+  its layout checks (about 10 minutes a layout) and holds every layout to
+  its released digest instead.
 - Revision 1 adds 396 cells, four short of its goal of 400. The spare flops
   fill clock leaves near the claim unit, so 55 of its new registers are moved
   into the box of the leaf they join; some of those leaves are early

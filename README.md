@@ -116,8 +116,8 @@ Open, and left as they are:
   check, as a fault should. The target now passes only when the copy with a
   moved cell fails on its base layers (f45b2dd, seen to pass in that clone);
   the whole CI was not run again. CI leaves sign-off's routing check out of
-  its layout checks (about 10 minutes a layout) and holds every layout to
-  its released digest instead.
+  its layout checks (about 40 minutes a layout when it was measured in
+  release 1.1) and holds every layout to its released digest instead.
 - Revision 1 adds 396 cells, four short of its goal of 400. The spare flops
   fill clock leaves near the claim unit, so 55 of its new registers are moved
   into the box of the leaf they join; some of those leaves are early

@@ -70,6 +70,10 @@ include tools/tools.mk
 -include rev2/rev2.mk
 -include rev2/bench.mk
 -include rev2/layout.mk
+-include rev3/rev3.mk
+-include rev3/bench.mk
+-include rev3/proof.mk
+-include rev3/layout.mk
 -include grade/grade.mk
 
 # ----------------------------------------------------------------------------
@@ -107,9 +111,9 @@ check-layout: gds
 # outside CI
 SIGNOFF_CORES ?= 12
 
-# The base, revisions 1 and 2 and the 180 MHz grade are built first, then
+# The base, revisions 1 to 3 and the 180 MHz grade are built first, then
 # signed off one after the other, and a failure of one still lets the next
-# run. The views are written once all four layouts exist, and each model is
+# run. The views are written once all five layouts exist, and each model is
 # then compared with its level's sign-off run.
 SIGNOFF_FLAGS ?=
 
@@ -117,16 +121,20 @@ SIGNOFF_FLAGS ?=
 signoff: flow scan-shift check-floorplan check-power-sources spare-report eco-gds eco-scan-shift \
          eco-check-floorplan eco-spare-report release-digests rev2-cases rev2-gds rev2-equiv rev2-scan-shift \
          rev2-check-floorplan rev2-spare-report rev2-mask-diff rev2-digest grade-flow grade-digest \
-         grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check
+         grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check \
+         rev3-cases rev3-proof rev3-flow rev3-digest rev3-scan-shift rev3-equiv-final rev3-check-floorplan \
+         rev3-spare-report rev3-check-power-sources rev3-pin-order-check
 	@$(MAKE) --no-print-directory views pin-order-check
 	@$(MAKE) --no-print-directory clock-leads
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/eco/final
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/rev2/final
+	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(BUILD_DIR)/rev3/final
 	@$(MAKE) --no-print-directory clock-leads LEADS_INPUT=$(GRADE_DIR)/final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(REV3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views-signoff-compare || status=1; \
 	exit $$status
@@ -164,6 +172,12 @@ release-digests: gds eco-gds
 rev2-digest: rev2-gds
 	python3 scripts/layout_digest.py --label rev2-1.2 --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/rev2/final/tgs.def --gds $(BUILD_DIR)/rev2/final/tgs.gds
+
+# Revision 3, the full-mask low-power revision of release 1.3, in the same way
+.PHONY: rev3-digest
+rev3-digest: rev3-flow
+	python3 scripts/layout_digest.py --label rev3-1.3 --expect $(RELEASED) \
+	  --def $(REV3_DIR)/final/tgs.def --gds $(REV3_DIR)/final/tgs.gds
 
 # The speed grade of release 1.1, in the same way
 .PHONY: grade-digest

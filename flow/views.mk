@@ -17,12 +17,16 @@ GRADE_VIEWS_DIR   ?= $(BUILD_DIR)/views/g180
 REV2_VIEWS_INPUT ?= $(BUILD_DIR)/rev2/final
 REV2_VIEWS_DIR   ?= $(BUILD_DIR)/views/rev2
 
+REV3_VIEWS_INPUT ?= $(BUILD_DIR)/rev3/final
+REV3_VIEWS_DIR   ?= $(BUILD_DIR)/views/rev3
+
 # Whole sign-off runs whose timing tables the models are compared with; CI
 # passes the folders of its layout checks, which time the same way.
 VIEWS_SIGNOFF       ?= $(BUILD_DIR)/signoff/tgs
 ECO_VIEWS_SIGNOFF   ?= $(BUILD_DIR)/signoff/tgs_eco
 GRADE_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/tgs_180
 REV2_VIEWS_SIGNOFF  ?= $(BUILD_DIR)/signoff/tgs_rev2
+REV3_VIEWS_SIGNOFF  ?= $(BUILD_DIR)/signoff/tgs_rev3
 
 VIEWS_SCRATCH   ?= $(BUILD_DIR)/views-scratch
 READBACK        ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -192,23 +196,25 @@ $(eval $(call view_rules,$(VIEWS_INPUT),$(VIEWS_DIR),$(FUNC_SDC),$(VIEWS_SIGNOFF
 $(eval $(call view_rules,$(ECO_VIEWS_INPUT),$(ECO_VIEWS_DIR),$(FUNC_SDC),$(ECO_VIEWS_SIGNOFF)))
 $(eval $(call view_rules,$(GRADE_VIEWS_INPUT),$(GRADE_VIEWS_DIR),$(GRADE_FUNC_SDC),$(GRADE_VIEWS_SIGNOFF)))
 $(eval $(call view_rules,$(REV2_VIEWS_INPUT),$(REV2_VIEWS_DIR),$(FUNC_SDC),$(REV2_VIEWS_SIGNOFF)))
+$(eval $(call view_rules,$(REV3_VIEWS_INPUT),$(REV3_VIEWS_DIR),$(FUNC_SDC),$(REV3_VIEWS_SIGNOFF)))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-base views-eco views-grade views-rev2 views-compare-fault pin-order pin-order-check pin-order-fault \
+.PHONY: views views-base views-eco views-grade views-rev2 views-rev3 views-compare-fault pin-order pin-order-check pin-order-fault \
         views-abstract-fault views-abstract-trial views-signoff-compare views-signoff-fault
 
 views-base:  $(VIEW_FILES_$(notdir $(VIEWS_DIR)))
 views-eco:   $(VIEW_FILES_$(notdir $(ECO_VIEWS_DIR)))
 views-grade: $(VIEW_FILES_$(notdir $(GRADE_VIEWS_DIR)))
 views-rev2:  $(VIEW_FILES_$(notdir $(REV2_VIEWS_DIR)))
+views-rev3:  $(VIEW_FILES_$(notdir $(REV3_VIEWS_DIR)))
 
-# Views of every layout that is built: the base always, revisions 1 and 2
+# Views of every layout that is built: the base always, revisions 1 to 3
 # and the speed grade where their routed databases exist
 VIEW_SETS := base $(if $(wildcard $(ECO_VIEWS_INPUT)/tgs.odb),eco) $(if $(wildcard $(REV2_VIEWS_INPUT)/tgs.odb),rev2) \
-             $(if $(wildcard $(GRADE_VIEWS_INPUT)/tgs.odb),grade)
+             $(if $(wildcard $(REV3_VIEWS_INPUT)/tgs.odb),rev3) $(if $(wildcard $(GRADE_VIEWS_INPUT)/tgs.odb),grade)
 
 views: $(addprefix views-,$(VIEW_SETS))
 	@echo "views: written for $(VIEW_SETS)"
@@ -217,6 +223,7 @@ views: $(addprefix views-,$(VIEW_SETS))
 views-signoff-compare: $(VIEWS_DIR)/signoff_compare.txt \
   $(if $(filter eco,$(VIEW_SETS)),$(ECO_VIEWS_DIR)/signoff_compare.txt) \
   $(if $(filter rev2,$(VIEW_SETS)),$(REV2_VIEWS_DIR)/signoff_compare.txt) \
+  $(if $(filter rev3,$(VIEW_SETS)),$(REV3_VIEWS_DIR)/signoff_compare.txt) \
   $(if $(filter grade,$(VIEW_SETS)),$(GRADE_VIEWS_DIR)/signoff_compare.txt)
 
 pin-order-check: $(VIEWS_DIR)/pin_order.csv

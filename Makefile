@@ -65,11 +65,13 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include flow/layout.mk
+-include flow/power.mk
 -include model/murphi/model.mk
 -include eco/eco.mk
 -include rev2/rev2.mk
 -include rev2/bench.mk
 -include rev2/layout.mk
+-include rev2/faults.mk
 -include rev3/rev3.mk
 -include rev3/bench.mk
 -include rev3/proof.mk

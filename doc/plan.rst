@@ -621,6 +621,134 @@ The clk_trk tree is local to the load crossing. The clock trees have not been
 built yet, so the figures of this section are the plan.
 
 
+10.1 Power of revision 3
+------------------------
+
+Revision 3 has revision 2's function and pins and must draw 100 mW or less
+at the typical corner over the whole workload run (``+test=workload
++revision=1``). Revision 2 drew 121.0 mW in its sign-off, run 29 of the run
+table. The budget below takes that run's power report by group, the causes
+found in it, and the figures of revision 3 as estimated by the flow's own
+analysis at global route and as signed off in run 30.
+
+A flip-flop on a free-running clk_core leaf costs about 6.4 uW at the
+workload whatever its data does, and one behind a clock gate 0.9 to 2.6 uW
+in the units that had gates already. In revision 2, 4,525 flip-flops were
+clocked freely, 3,057 of them in the claim unit, whose retry FIFO and
+entries are written only under contention. Their clock pins also set the
+size of the free-running tree. The SRAMs draw 47.4 mW, which no measure
+here changes, since a bank's four geometry macros are read together on
+every detection (section 5) and their clocks take no gate (section 10).
+
+The budget by group is given in the table below, in mW. The estimate is
+the flow's own analysis at global route on the workload's activity, and
+section 10.2 gives its error.
+
+================================  ==========  ============  ============
+Group                             Revision 2  Revision 3    Revision 3
+                                  run 29      estimate      run 30
+================================  ==========  ============  ============
+SRAM geometry 256x64 (16)         39.53       39.53         39.52
+SRAM tags 256x32 (4)              7.45        7.45          7.45
+SRAM claim table 2-port (1)       0.41        0.41          0.41
+Flip-flops behind a clock gate    16.63       18.45         18.54
+Flip-flops on a free clock        27.98       4.57          4.57
+Clock tree buffers                24.11       14.26         13.98
+Clock gates                       0.48        0.64          0.64
+Other logic                       4.44        4.30          4.42
+Total                             121.02      89.60         89.53
+================================  ==========  ============  ============
+
+The units whose flip-flops changed are listed in the table below, with the
+power of their flip-flops in mW. All other units stay within 2% of
+revision 2. Revision 2 has 218 spare flip-flops in 109 groups, revision 3
+214 in 107.
+
+==============  =====  =========  ==========  ============  ============
+Unit            Flops  Gated in   Revision 2  Revision 3    Revision 3
+                       rev. 3     run 29      estimate      run 30
+==============  =====  =========  ==========  ============  ============
+``u_claim``     3,057  2,965      19.04       1.40          1.41
+``u_bin``       539    518        3.42        0.67          0.68
+``u_det_in``    181    173        1.19        0.59          0.60
+``u_csr``       82     82         0.51        0.01          0.01
+Spares          214    0          1.41        1.38          1.38
+==============  =====  =========  ==========  ============  ============
+
+The measures, their causes and their savings are listed in the table
+below. The estimate was made before layout from the flip-flop counts and
+the workload's enable activity. The measured saving is revision 2's
+sign-off against revision 3's.
+
+===  ==================================  ==================================  =========  ========
+No.  Measure                             Cause                               Estimate   Measured
+===  ==================================  ==================================  =========  ========
+1    43 clock gates in the claim unit:   2,965 flip-flops on a free clock    16 mW      17.5 mW
+     the 16 retry FIFO slots, the 16     that load in 0.1% to 18% of the
+     entries, the age bits, the issue,   workload's clocks
+     read, capture, decision and write
+     stages, clear and readout
+2    6 clock gates in binning            518 flip-flops loaded on 7.8% of    2.6 mW     2.7 mW
+                                         the clocks
+3    5 clock gates in the detection      173 flip-flops, the input entries   0.5 mW     0.6 mW
+     input                               loaded on 46% of the clocks
+4    4 clock gates in the CSR            82 configuration and count flops,   0.5 mW     0.5 mW
+                                         loaded on 1% of the clocks at most
+5    The tree built for the gated        The free tree's sinks fell from     8 mW       10.1 mW
+     design                              4,525 flip-flops to 785 flip-flops
+                                         and 183 gates
+===  ==================================  ==================================  =========  ========
+
+A gate is a ``tgs_clock_gate`` (``sg13g2_slgcp_1``) whose test enable is
+``scan_en``, so scan shift clocks every chain flop. Each register keeps its
+revision 2 load condition inside the gated block, and its gate's enable
+covers every clock in which that condition can be true, so a gate that opens
+more often than needed only reloads the same value. Enables come from valid
+bits, write strobes and pointer decodes one or two gates from registers.
+Without wires they arrive 0.45 to 2.60 ns after the edge at the slow corner,
+against about 4.8 ns available ahead of a gate that stands up to 1 ns ahead
+of its leaves. Sign-off times them as clock gating checks. The enables of
+registers with an asynchronous reset also open while the reset is active.
+
+The tree builder builds a branch under each gate and balances it with the
+free branches. A tree with the 16x buffer left out of its list saved 0.5 mW
+of 19.6 mW of clock power on revision 2's netlist, added 0.4 ns of insertion
+and lost 0.5 ns of setup before repair, so the base's buffer list stands.
+
+Three further measures were weighed and not taken. The spare flip-flops stay
+sinks of the free tree (section 9.1), at 1.4 mW. A gate for each spare group
+with its enable tied low would stop their clock in timing, so that a
+metal-only change using a spare flop would hang it on a clock that no
+sign-off had timed, and the saving is not needed for the target. Holding
+the macro read enables low in idle clocks saves about 0.5 mW and would make
+the macro pins points that differ from revision 2. Power recovery by
+downsizing cells on paths with slack was not run: other logic draws 4.4 mW
+and the sizing stage on sign-off's parasitics changed no cell.
+
+10.2 Power estimate before routing
+----------------------------------
+
+Each measure is judged before routing by the flow's own analysis
+(``make power-estimate``). The workload run of the bench is simulated on the
+stage's netlist, clock tree included, and its activity is read with the
+stage's parasitic estimate at the typical corner. The estimate of each stage
+of revision 3 against sign-off's figure of run 30 is given in the table
+below.
+
+==========================================  ========  =======
+Stage                                       Estimate  Error
+==========================================  ========  =======
+Scan-stitched placement, ideal clocks       77.39 mW  -13.6%
+Clock trees, placement estimate             90.62 mW  +1.2%
+Global route                                89.60 mW  +0.1%
+Routed, extracted as sign-off extracts      89.53 mW  0.0%
+==========================================  ========  =======
+
+Before the tree the estimate lacks the tree's 14 mW, so the clock tree stage
+is the first whose figure can be trusted. On release 1.2's revision 0 the
+same stages gave +1.2%, +0.1% and 0.0% against its sign-off.
+
+
 11. Derivations
 ===============
 

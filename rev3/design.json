@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "build/rev3/src/tests/cases"
+      "build/rev2/src/tests/cases"
     ],
     "seconds": 4,
     "plusargs": [

@@ -18,7 +18,13 @@ made before its RTL patch was written, and rows L10 and L11 from its
 implementation and a second review. Rows S1 and on come from the review of
 the release 1.2 plan, which adds spare cells and revision 2, and rows L12 to
 L14 from a review of revision 2's patch, specification and model and of the
-spare cells as laid out. The fixes are part of the
+spare cells as laid out. Rows P1 to P5 come from the review of the release
+1.3 plan, which adds the low-power revision 3. Rows V1 to V3 come from a
+review of revision 3's RTL change (58 clock gates in the claim unit,
+binning, detection input and registers) and of its proof against revision
+2. That review found no functional fault. The proof and a lockstep
+simulation of both revisions with resets at random instants agree at every
+port. The fixes are part of the
 Track-Gated Detection Selector Specification, the TGS Interface
 Specification and the TGS Claim Unit Specification.
 
@@ -26,11 +32,11 @@ A test is named by its testbench run (``workload``, ``backpressure``,
 ``registers``, ``edges``, ``claims``, ``queue``, ``load_reset``,
 ``resets1``, ``resets2``, ``random1``, ``claim_latency``, ``reset_race``),
 by a run of the probed bench under ``make bench-probes``, by a run of the
-claim protocol models under ``make model``, or by a run record in
-``runs/``. All twelve testbench runs pass on the RTL as built. The five model
-runs pass, and the five negative model runs fail as they must. The table
-below gives each failing case, its severity, the fix or the reason for none,
-the test or run that covers it and its result.
+claim protocol models under ``make model``, by another make target, or by a
+run record in ``runs/``. All twelve testbench runs pass on the RTL as built.
+The five model runs pass, and the five negative model runs fail as they
+must. The table below gives each failing case, its severity, the fix or
+the reason for none, the test or run that covers it and its result.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +488,117 @@ the test or run that covers it and its result.
        of a spare in use neither tied low nor from ``scan_en``) and
        ``scripts/spare_report.py`` fails it (an unused spare drives a net,
        and a spare flop in use with its scan enable or reset still tied)
+   * - P1
+     - The tags are read six clocks after the geometry. Reading them first,
+       so that only the geometry macros holding tracks are read, moves every
+       claim write and output record one clock later, which the proof
+       against revision 2 and the unchanged ports forbid. A partial read also
+       breaks the rule that a bank's four geometry macros are enabled
+       together, which the locked bench checks.
+     - critical
+     - No measure moves a cycle of the pipeline, and partial geometry reads
+       are out. The power target rests on clock gating of the flip-flops
+       that ran on free clocks (about 24 mW) and on the clock tree.
+     - ``make rev3-proof``. The probed bench (the build of
+       ``make bench-probes``) on revision 3's sources, built by hand because
+       revision 3 has no make target for it
+     - Run. Proved equal, 12,446 registers paired and 59 outputs compared.
+       The probed bench passes all 23 runs
+   * - P2
+     - The project's equivalence scripts passed only on a full match and
+       could list no point that may differ. A read enable held low in idle
+       cycles would fail them on every landing, and the locked bench has no
+       place for a new assertion.
+     - major
+     - The proof takes a committed list of the points that may differ, each
+       with its reason and review row, and fails on any other point.
+       Assertions of a listed point go into revision 3's RTL patch, which
+       the unchanged bench evaluates. Revision 3's list is empty.
+     - ``make rev3-proof`` and ``make rev3-proof-fault``
+     - Run (their proof script and point check, about 17 s a proof). Equal
+       with the empty list. The planted change of the ranking's second gate
+       gives 89 unlisted points and fails. See V1
+   * - P3
+     - The clock network and wire switching are about 40 mW of the 120.5 mW,
+       and the clock tree and the routing set them, which a sign-off run at
+       placement cannot see.
+     - major
+     - Each measure is judged before routing with the flow's own power
+       analysis on the workload's activity. Sign-off's power and slack count
+       only on routed databases, and the run record gives both figures.
+     - The estimated and signed-off figures of the run record of the power
+       work
+     - See the run record
+   * - P4
+     - A macro draws no read energy while its enable is low, so a gate on its
+       clock saves about 0.5 mW in all. The gate would delay the clock lead
+       of 0.59 to 1.24 ns that covers the macro hold and read margins.
+     - major
+     - None. Macro clocks take no gate. Holding a read enable low in idle
+       cycles is allowed, and revision 3 does not use it.
+     - Sign-off's timing at the macro pins
+     - No macro clock pin is driven by any of the 183 gates of revision 3's
+       stitched netlist. Not yet signed off
+   * - P5
+     - CI took 33 min 40 s with four groups, and a fifth group repeats the
+       longest chain on the same cores. Two whole sign-offs side by side
+       need more memory than the machine has.
+     - major
+     - ``make signoff`` builds the five layouts first and signs them off one
+       at a time. CI starts revision 3's synthesis and its proof at once and
+       may drop checks whose inputs a released digest already fixes, each
+       of them written down.
+     - The measured CI and ``make signoff`` times in the README
+     - Not yet measured
+   * - V1
+     - The planted change of ``make rev3-proof-fault`` alters a gate that
+       revision 2 already has, so no run had shown that a narrowed enable of
+       one of the 58 new gates fails the proof. With the waiting-entry term
+       taken out of the retry queue's state gate, the proof names 32
+       differing points (``u_claim.entry_state``). With it taken out of the
+       gates of the 16 entries, the checker finds 126 points and marks its
+       list as cut short, so the proof script stops with an unreadable
+       report and no verdict.
+     - minor
+     - None needed for safety, because both copies fail the proof. The
+       planted changes should include a narrowed enable of a new gate, and a
+       list cut short should be reported as differences with the points
+       found.
+     - The proof script on both altered copies. The lockstep simulation of
+       revision 2 and the second copy
+     - Run. Both copies fail the proof, and the lockstep simulation fails
+       on the second after 899 clocks. Open for the planted change and the
+       report
+   * - V2
+     - In a copy of revision 3's stitched netlist the test enable (SCE) of
+       the retry queue's state gate is tied low. The scan shift run still
+       passes all eight chains. The gate's own enable follows the patterns
+       in the chains and is 1 at 1,197 of the 1,770 shift edges and unknown
+       at the rest, and the simulator clocks the flops on an unknown gated
+       clock. The run cannot show that ``scan_en`` reaches a clock gate.
+     - minor
+     - None needed. The stitch stage counts every scan enable pin, clock
+       gates included, and stops when ``scan_en`` misses one. The floorplan
+       check fails a clock gate whose SCE does not come from ``scan_en``.
+     - The scan shift run on the stitched netlist and on the copy. The
+       floorplan check on the global-routed DEF and on a copy with that SCE
+       cut from ``scan_en``
+     - Run. ``scan_en`` reaches 12,559 pins (12,376 chain flops and 183
+       gates). Scan shift passes both netlists. The floorplan check passes
+       the DEF and fails the copy
+   * - V3
+     - In the four-state check the enable of the claim unit's written-stage
+       gate is unknown in 799 of the 800 clocks after reset. It compares the
+       entry-match vectors of the decision and written stages, which come
+       from ``entry_number``, a register without reset that stays unknown
+       until its entry is first reserved. The simulator takes each change of
+       the gated clock from 0 to unknown as an edge, so the stage loads every
+       clock as in revision 2, and a wrong enable would go unseen there.
+     - minor
+     - None. In silicon the bits have values, and the gate stays open only
+       until the three vectors agree. The proof holds for every start state,
+       and the power simulation starts from zeros.
+     - The four-state check of ``make rev3-xcheck``, run again with all 58
+       gated clocks probed
+     - Run. No control output unknown. The other 57 gated clocks are known
+       after reset

@@ -94,7 +94,9 @@ $(BUILD_DIR)/floorplan/geometry.tcl: $(FOOTPRINT_FROM)/floorplan/geometry.tcl $(
 	cp -f $(FOOTPRINT_FROM)/floorplan/geometry.tcl $@
 endif
 
-$(BUILD_DIR)/floorplan/tgs.odb: $(BUILD_DIR)/floorplan/geometry.tcl $(FLOW_DIR)/floorplan.tcl $(COMMON)
+# A layout in another's footprint copies the geometry, so its netlist is a
+# prerequisite here too.
+$(BUILD_DIR)/floorplan/tgs.odb: $(BUILD_DIR)/floorplan/geometry.tcl $(NETLIST) $(FLOW_DIR)/floorplan.tcl $(COMMON)
 	$(call run_stage,floorplan)
 
 $(BUILD_DIR)/scan/tgs.odb: $(BUILD_DIR)/floorplan/tgs.odb $(FLOW_DIR)/scan.tcl

@@ -73,8 +73,9 @@ rev3-check-layout: rev3-flow
 	  --out $(BUILD_DIR)/signoff/rev3-layout
 
 # The bench copy reads its cases from revision 2's copy, which revision 3
-# shares unchanged, so both are made first.
-rev3-signoff: rev2-cases rev3-cases rev3-proof rev3-flow rev3-scan-shift rev3-check-floorplan \
+# shares unchanged, so both are made first, and the frozen check compares
+# the pins with revision 0's routed layout.
+rev3-signoff: rev2-cases rev3-cases rev3-proof gds rev3-flow rev3-scan-shift rev3-check-floorplan \
               rev3-check-power-sources rev3-pin-order-check rev3-spare-report
 	$(SIGNOFF) run $(REV3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 

@@ -240,8 +240,9 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
         faults.append(f"utilization: {utilization:.3f} over the L-shaped core, "
                       f"target {target:.2f}")
 
-    # Scan enable reaches every flop from scan_en through buffers and an even
-    # number of inverters, as repair builds its fanout tree
+    # Scan enable reaches every flop from scan_en through buffers, delay
+    # cells and an even number of inverters, as repair builds its fanout
+    # tree and pads it for hold
     polarity = {"scan_en": 0}
 
     def from_scan_enable(net, depth=0):
@@ -252,7 +253,7 @@ def check(design, settings, geometry, sizes, pin_edge, limits_top):
                 master = design["components"][driver][0]
                 source = design["buffer_inputs"].get(driver)
                 inverts = re.match(r"sg13g2_inv_", master) is not None
-                if (inverts or re.match(r"sg13g2_buf_", master)) and source is not None:
+                if (inverts or re.match(r"sg13g2_(buf|dlygate)", master)) and source is not None:
                     upstream = from_scan_enable(source, depth + 1)
                     if upstream is not None:
                         polarity[net] = upstream ^ inverts

@@ -50,6 +50,8 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 27    49afe75   SIGNOFF PASS        +0.375    0.000    +0.081   ---       0      1.762 + 1.785    signoff_rev1_1.2.rst
 28    1da4a97   SIGNOFF PARTIAL     +0.373    0.000    +0.080   ---       0      1.762 + 1.785    rev2_metal_eco.rst
 29    c4bb279   SIGNOFF PASS        +0.373    0.000    +0.080   ---       0      1.762 + 1.785    signoff_rev2_1.2.rst
+30    f6773c7   SIGNOFF FAIL        +0.735    0.000    +0.099   ---       0      1.764 + 1.785    rev3_power.rst
+31    42eba5c   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -152,3 +154,15 @@ Notes on the table:
 * Run 29 is revision 2's whole sign-off with the release bars in a clean
   clone of c4bb279 (34 minutes, 12 jobs): ``SIGNOFF PASS tgs_rev2: 30 passed; not applicable: lock,
   rebuilt, levels, faults``.
+* Run 30 is revision 3's whole sign-off with ``--record`` in a clean clone
+  of f6773c7 with an empty build folder (32 minutes, 12 jobs). It failed
+  the RTL check and the mutant check (24 of 30 and 12 of 20 caught, none
+  proved equivalent), since four arrays loaded behind a clock gate for each
+  word read as memories that neither could map, and the frozen check, whose
+  reference, revision 0's routed DEF, the make target did not build. Power
+  was 89.527 mW.
+* Run 31 is the same in that clone pulled to 42eba5c, with the arrays
+  packed (layout files of 392b2c1), the base built and the floorplan check
+  taking delay cells on the scan enable tree: ``SIGNOFF PASS tgs_rev3: 29
+  passed; not applicable: lock, rebuilt, levels, faults, record``, 89.744 mW.
+  It wrote revision 3's rows of ``runs/signoff.csv``.

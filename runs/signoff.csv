@@ -77,3 +77,22 @@ tgs_rev2,setup_slack_ns,0.373337
 tgs_rev2,synth_cells,85143
 tgs_rev2,timed_endpoints,53394
 tgs_rev2,wire_length_um,6.07399e+06
+tgs_rev3,bench_claim_latency_cycles,17
+tgs_rev3,bench_cluster_detection_interval_cycles,1.322
+tgs_rev3,bench_detection_interval_cycles,1
+tgs_rev3,bench_frame_done_latency_cycles,282
+tgs_rev3,bench_gate_lanes,12
+tgs_rev3,cell_area_um2,1.77519e+06
+tgs_rev3,core_area_um2,6.69393e+06
+tgs_rev3,die_area_um2,7.13175e+06
+tgs_rev3,excepted_endpoints,424
+tgs_rev3,exceptions,8
+tgs_rev3,hold_slack_ns,0.093013
+tgs_rev3,lane_scaled_detection_interval,12
+tgs_rev3,max_delays_ns,6.666
+tgs_rev3,period_ns,6.666
+tgs_rev3,power_mw,89.744
+tgs_rev3,setup_slack_ns,0.217581
+tgs_rev3,synth_cells,85596
+tgs_rev3,timed_endpoints,53510
+tgs_rev3,wire_length_um,6.21971e+06

@@ -502,7 +502,7 @@ the reason for none, the test or run that covers it and its result.
      - ``make rev3-proof``. The probed bench (the build of
        ``make bench-probes``) on revision 3's sources, built by hand because
        revision 3 has no make target for it
-     - Run. Proved equal, 12,446 registers paired and 59 outputs compared.
+     - Run. Proved equal, 12,436 registers paired and 59 outputs compared.
        The probed bench passes all 23 runs
    * - P2
      - The project's equivalence scripts passed only on a full match and
@@ -528,7 +528,9 @@ the reason for none, the test or run that covers it and its result.
        only on routed databases, and the run record gives both figures.
      - The estimated and signed-off figures of the run record of the power
        work
-     - See the run record
+     - Run. The estimate at global route read 89.823 mW and sign-off 89.744
+       mW in run 31 (+0.1%), the clock tree stage +1.0%, placement before
+       the tree -13.6% (run record of the power work)
    * - P4
      - A macro draws no read energy while its enable is low, so a gate on its
        clock saves about 0.5 mW in all. The gate would delay the clock lead
@@ -537,8 +539,9 @@ the reason for none, the test or run that covers it and its result.
      - None. Macro clocks take no gate. Holding a read enable low in idle
        cycles is allowed, and revision 3 does not use it.
      - Sign-off's timing at the macro pins
-     - No macro clock pin is driven by any of the 183 gates of revision 3's
-       stitched netlist. Not yet signed off
+     - Run. No macro clock pin is driven by any of the 183 gates, and run 31
+       meets setup and hold at every macro pin (pulse width at the macro
+       clocks +2.84 ns slow), with clock leads of 0.64 to 1.56 ns
    * - P5
      - CI took 33 min 40 s with four groups, and a fifth group repeats the
        longest chain on the same cores. Two whole sign-offs side by side
@@ -549,7 +552,7 @@ the reason for none, the test or run that covers it and its result.
        may drop checks whose inputs a released digest already fixes, each
        of them written down.
      - The measured CI and ``make signoff`` times in the README
-     - Not yet measured
+     - Open. Neither was run with the fifth layout; the README says so
    * - V1
      - The planted change of ``make rev3-proof-fault`` alters a gate that
        revision 2 already has, so no run had shown that a narrowed enable of
@@ -602,3 +605,30 @@ the reason for none, the test or run that covers it and its result.
        gated clocks probed
      - Run. No control output unknown. The other 57 gated clocks are known
        after reset
+   * - L15
+     - In revision 3's first RTL the input entries of the detection input
+       and the stage words of binning are unpacked arrays, each word loaded
+       behind a clock gate of its own. RTL readers take such an array as a
+       memory with a write clock for each word, which they cannot map to
+       registers. Sign-off's RTL check of run 30 stopped on the memory cells,
+       and its mutant prover proved no survivor equivalent (24 of 30 and 12
+       of 20 caught).
+     - major
+     - The four arrays are packed in revision 3's RTL patch, with the same
+       registers, enables and names. The proof against revision 2 pairs
+       their 566 bits by renaming, since packing changes the bit names.
+     - Sign-off's RTL and mutant checks on the changed patch, and the proof
+       against revision 2
+     - Fixed. RTL check and mutants pass (26 of 30 and 17 of 20 caught, six
+       proved equivalent), and the proof passes
+   * - L16
+     - In revision 3's second layout, hold repair put delay cells on the
+       ``scan_en`` tree, whose loads include the test enables of the clock
+       gates. The floorplan check followed buffers and inverters only, and
+       refused 1,050 scan enables that came from ``scan_en`` through an
+       even number of inverters and two delay cells.
+     - minor
+     - The check follows delay cells as buffers. A tie-high spare scan enable
+       and a pin on the wrong edge still fail it.
+     - ``make rev3-check-floorplan`` and its planted faults
+     - Fixed. The layout passes, and both planted faults fail

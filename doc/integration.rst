@@ -85,6 +85,36 @@ enable from the ``scan_en`` tree, and is inserted in a scan chain by
 rewiring. A later change on revision 2 starts from revision 2's routed
 database in the same way.
 
+2.2 Revision 3
+--------------
+
+Revision 3 is revision 2's function as a full mask set at lower power
+(release 1.3). Its RTL adds 58 clock gates to revision 2's and is proved
+equal to it register by register, so registers, cycles, ports and register
+map are revision 2's. It is laid out again in revision 0's footprint, so
+the chip's abstract stays as it is. What the chip sees differ and what
+stays are listed in the table below.
+
+=============================  ==========================================
+Item                           Revision 3 against revision 2
+=============================  ==========================================
+Outline, pins, pin order       Unchanged (sign-off's frozen check against
+                               release 1.2's revision 0)
+Power grid, feed points        Unchanged: the base's grid settings on the
+                               base's outline and macro sites
+SRAM places                    Unchanged
+Power at the workload          89.7 mW against 121.0 mW
+Clock tree, insertion delay    New tree (section 5)
+Timing models (views)          New, from revision 3's routed layout
+Cells, placement, all masks    New; 107 spare groups (1,712 spares)
+Scan chains                    Eight, lengths 1,641 or 1,642 (clk_core) and
+                               887 (clk_trk)
+=============================  ==========================================
+
+The spare flops of revision 3 are clock sinks of the free-running tree, as
+in revision 0. Its scan enable also drives the test enables of the clock
+gates, so that scan shift clocks every flop of every chain.
+
 3. Views
 ========
 
@@ -190,6 +220,10 @@ clk_core    2.392          1.563           1.081
 clk_trk     0.956          0.609           0.412
 ==========  =============  ==============  ==============
 
+Revision 3 has its own tree. Its insertion delays are 2.657, 1.697 and
+1.144 ns for clk_core and 0.973, 0.618 and 0.416 ns for clk_trk at the slow,
+typical and fast corners (run 31).
+
 The chip's clock tree must balance its own registers that face the block's
 ports to these figures. The Liberty models carry the same delays in their
 port arcs.
@@ -249,9 +283,11 @@ Revision    Power (mW)        Static drop
 0           120.5             0.38% (4.6 mV)
 1           121.0             0.39% (4.6 mV)
 2           121.0             0.39% (4.6 mV)
+3           89.7              0.28% (3.3 mV)
 ==========  ================  ==================
 
-The figures are those of release 1.2's sign-off runs named in the README.
+The figures are those of the sign-off runs named in the README. Revision 3
+gates the registers that hold (plan, section 10.1).
 Against release 1.0 (115.3 and 115.8 mW) the spare flops, which are clock
 sinks, and their leaves add about 5 mW of clock and register power.
 

@@ -629,7 +629,7 @@ at the typical corner over the whole workload run (``+test=workload
 +revision=1``). Revision 2 drew 121.0 mW in its sign-off, run 29 of the run
 table. The budget below takes that run's power report by group, the causes
 found in it, and the figures of revision 3 as estimated by the flow's own
-analysis at global route and as signed off in run 30.
+analysis at global route and as signed off in run 31.
 
 A flip-flop on a free-running clk_core leaf costs about 6.4 uW at the
 workload whatever its data does, and one behind a clock gate 0.9 to 2.6 uW
@@ -646,17 +646,17 @@ section 10.2 gives its error.
 
 ================================  ==========  ============  ============
 Group                             Revision 2  Revision 3    Revision 3
-                                  run 29      estimate      run 30
+                                  run 29      estimate      run 31
 ================================  ==========  ============  ============
-SRAM geometry 256x64 (16)         39.53       39.53         39.52
+SRAM geometry 256x64 (16)         39.53       39.53         39.53
 SRAM tags 256x32 (4)              7.45        7.45          7.45
 SRAM claim table 2-port (1)       0.41        0.41          0.41
-Flip-flops behind a clock gate    16.63       18.45         18.54
-Flip-flops on a free clock        27.98       4.57          4.57
-Clock tree buffers                24.11       14.26         13.98
+Flip-flops behind a clock gate    16.63       18.53         18.64
+Flip-flops on a free clock        27.98       4.58          4.58
+Clock tree buffers                24.11       14.32         13.99
 Clock gates                       0.48        0.64          0.64
-Other logic                       4.44        4.30          4.42
-Total                             121.02      89.60         89.53
+Other logic                       4.44        4.38          4.51
+Total                             121.02      89.82         89.74
 ================================  ==========  ============  ============
 
 The units whose flip-flops changed are listed in the table below, with the
@@ -666,7 +666,7 @@ revision 2. Revision 2 has 218 spare flip-flops in 109 groups, revision 3
 
 ==============  =====  =========  ==========  ============  ============
 Unit            Flops  Gated in   Revision 2  Revision 3    Revision 3
-                       rev. 3     run 29      estimate      run 30
+                       rev. 3     run 29      estimate      run 31
 ==============  =====  =========  ==========  ============  ============
 ``u_claim``     3,057  2,965      19.04       1.40          1.41
 ``u_bin``       539    518        3.42        0.67          0.68
@@ -732,16 +732,16 @@ Each measure is judged before routing by the flow's own analysis
 (``make power-estimate``). The workload run of the bench is simulated on the
 stage's netlist, clock tree included, and its activity is read with the
 stage's parasitic estimate at the typical corner. The estimate of each stage
-of revision 3 against sign-off's figure of run 30 is given in the table
+of revision 3 against sign-off's figure of run 31 is given in the table
 below.
 
 ==========================================  ========  =======
 Stage                                       Estimate  Error
 ==========================================  ========  =======
-Scan-stitched placement, ideal clocks       77.39 mW  -13.6%
-Clock trees, placement estimate             90.62 mW  +1.2%
-Global route                                89.60 mW  +0.1%
-Routed, extracted as sign-off extracts      89.53 mW  0.0%
+Scan-stitched placement, ideal clocks       77.50 mW  -13.6%
+Clock trees, placement estimate             90.66 mW  +1.0%
+Global route                                89.82 mW  +0.1%
+Routed, extracted as sign-off extracts      89.74 mW  0.0%
 ==========================================  ========  =======
 
 Before the tree the estimate lacks the tree's 14 mW, so the clock tree stage

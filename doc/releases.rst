@@ -114,3 +114,41 @@ Grade       20       66e2be2   ``SIGNOFF PASS tgs_180: 29 passed`` (1.1)
 Runs 24 and 26 of revision 1 failed on the way, on the clock-pin slew and on
 the recorded wire length (``runs/README.rst``).
 
+
+5. Release 1.3
+==============
+
+Release 1.3 adds revision 3, a full mask set with revision 2's function at
+lower power, for the chip's next tracker. Its RTL is revision 2's with 58
+more clock gates (``rev3/rtl.patch``), proved equal to revision 2's RTL
+register by register with the gates as enables. It is laid out again in
+revision 0's footprint: outline, macro sites, pins, pin order and power
+grid are the base's, with the base's spare plan and eight scan chains.
+Release 1.2's layouts and the 180 MHz grade are unchanged and stay equal to
+their digests. The changes are listed below.
+
+* Revision 3: ``rev3/`` (RTL patch, sources, bench plumbing, proof, layout),
+  ``signoff/tgs_rev3.toml`` with the locked limits and the power goal, and
+  the digest row rev3-1.3.
+* The specification's power budget (plan, section 10.1) and the flow's own
+  power estimate of any layout stage (``make power-estimate``).
+* Revision 2's metal-only stage seen on planted faults
+  (``runs/rev2_stage_faults.rst``).
+* The floorplan check accepts hold repair's delay cells on the scan enable
+  tree.
+
+Revision 3 draws 89.7 mW at the workload against revision 2's 121.0 mW.
+Its sign-off runs are listed in the table below.
+
+==========  =======  ========  ==========================================
+Layout      Run      Commit    Verdict
+==========  =======  ========  ==========================================
+Revision 3  31       42eba5c   ``SIGNOFF PASS tgs_rev3: 29 passed``
+==========  =======  ========  ==========================================
+
+Run 31 ran with ``--record``, which wrote revision 3's rows of
+``runs/signoff.csv``; the run with the release bars was not made yet. Run
+30, on revision 3's first RTL (f6773c7), failed sign-off's RTL and mutant
+checks, which could not read four arrays loaded behind a clock gate for
+each word, and the frozen check, whose reference layout the make target had
+not built (review table, row L15).

@@ -143,11 +143,13 @@ Its sign-off runs are listed in the table below.
 ==========  =======  ========  ==========================================
 Layout      Run      Commit    Verdict
 ==========  =======  ========  ==========================================
-Revision 3  31       42eba5c   ``SIGNOFF PASS tgs_rev3: 29 passed``
+Revision 3  32       cef4068   ``SIGNOFF PASS tgs_rev3: 30 passed``
 ==========  =======  ========  ==========================================
 
-Run 31 ran with ``--record``, which wrote revision 3's rows of
-``runs/signoff.csv``; the run with the release bars was not made yet. Run
+Run 32 ran with the release bars in the clean clone of runs 30 and 31
+pulled to cef4068, whose layout files are those of 392b2c1. Its record check
+compares with the rows that run 31 wrote with ``--record``. Release 1.3 is
+commit cef4068. Run
 30, on revision 3's first RTL (f6773c7), failed sign-off's RTL and mutant
 checks, which could not read four arrays loaded behind a clock gate for
 each word, and the frozen check, whose reference layout the make target had

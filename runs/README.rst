@@ -52,6 +52,7 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 29    c4bb279   SIGNOFF PASS        +0.373    0.000    +0.080   ---       0      1.762 + 1.785    signoff_rev2_1.2.rst
 30    f6773c7   SIGNOFF FAIL        +0.735    0.000    +0.099   ---       0      1.764 + 1.785    rev3_power.rst
 31    42eba5c   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
+32    cef4068   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -166,3 +167,7 @@ Notes on the table:
   taking delay cells on the scan enable tree: ``SIGNOFF PASS tgs_rev3: 29
   passed; not applicable: lock, rebuilt, levels, faults, record``, 89.744 mW.
   It wrote revision 3's rows of ``runs/signoff.csv``.
+* Run 32 is revision 3's whole sign-off with the release bars in the same
+  clone pulled to cef4068, whose layout files are unchanged (36 minutes, 12
+  jobs): ``SIGNOFF PASS tgs_rev3: 30 passed; not applicable: lock, rebuilt,
+  levels, faults``, its record check within the bars of run 31's rows.

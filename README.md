@@ -35,8 +35,8 @@ rev2-digest`, `make rev3-digest` and `make grade-digest`.
 
 | Target | Limit | Revision 0 | Revision 1 | Revision 2 | Revision 3 | Speed grade (180 MHz) |
 |---|---|---|---|---| --- |---|
-| Release, commit of the sign-off run | - | 1.2, 04e63d8 | 1.2, 49afe75 | 1.2, c4bb279 | 1.3, 42eba5c | 1.1, 66e2be2 |
-| Whole sign-off with `--release` | SIGNOFF PASS | run 22: PASS, 30 checks | run 27: PASS, 30 checks | run 29: PASS, 30 checks | run 31 (`--record`): PASS, 29 checks; not yet with `--release` | run 20: PASS, 29 checks |
+| Release, commit of the sign-off run | - | 1.2, 04e63d8 | 1.2, 49afe75 | 1.2, c4bb279 | 1.3, cef4068 | 1.1, 66e2be2 |
+| Whole sign-off with `--release` | SIGNOFF PASS | run 22: PASS, 30 checks | run 27: PASS, 30 checks | run 29: PASS, 30 checks | run 32: PASS, 30 checks | run 20: PASS, 29 checks |
 | Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.466 ns | +0.375 ns | +0.373 ns | +0.218 ns | +0.084 ns |
 | Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.080 ns | +0.081 ns | +0.080 ns | +0.093 ns | +0.089 ns |
 | Clock insertion, clock-pin slew, functional port skew (slow) | sign-off's | 2.392 ns, 70 ps, 0.160 ns | 2.397 ns, 86 ps, 0.154 ns | 2.397 ns, 86 ps, 0.154 ns | 2.657 ns, 73 ps, 0.313 ns | 2.689 ns, 73 ps, 0.083 ns |
@@ -107,7 +107,7 @@ with the release bars (runs 22 and 27); revision 2 as a metal-only change on
 20 spares (run 29), and its stage seen to stop on a planted router DRC fault
 and antenna fault and to place spare diodes (`runs/rev2_stage_faults.rst`);
 revision 3 at 89.7 mW against revision 2's 121.0 mW, proved equal to
-revision 2's RTL and signed off in run 31 (`runs/rev3_power.rst`); the
+revision 2's RTL and signed off with the release bars in run 32 (`runs/rev3_power.rst`); the
 hand-off views of the four earlier layouts with their read-back and their
 comparison with sign-off's port timing, and those of revision 3 (`make
 views-rev3`), which pass against the block and against run 31's port timing
@@ -120,9 +120,6 @@ comparison passing.
 
 Open, and left as they are:
 
-- Revision 3 is signed off in run 31, a whole run with `--record` in a clean
-  clone, but not yet with the release bars (`--release`), which compare
-  with the recorded rows once they are committed.
 - `make signoff` with revision 3 (five layouts, then five sign-offs one at a
   time) was not run whole, and its time is not measured.
 - CI with its fifth group was not run on this machine. It last ran at

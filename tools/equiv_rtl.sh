@@ -6,6 +6,9 @@
 # Usage: equiv_rtl.sh OUT_DIR "GOLDEN_RTL_FILES" "CANDIDATE_RTL_FILES"
 # Exit 0: proved. Exit 1: the designs differ, and OUT_DIR/differences.txt
 # names every point that differs. Exit 2: no verdict.
+# REGISTER_NAMES, if set, is a file of lines "CANDIDATE_NAME GOLDEN_NAME":
+# candidate registers that take the golden's name before the two versions
+# are compared, so that every register pairs by name.
 set -uo pipefail
 
 out_dir=$1
@@ -16,6 +19,10 @@ threads=${THREADS:-4}
 wall_seconds=${EQUIV_WALL_SECONDS:-900}
 synth=${SYNTH:-gatesyn}
 equiv=${EQUIV:-eqcheck}
+register_names=${REGISTER_NAMES:-}
+if [ -n "$register_names" ]; then
+  register_names=$(realpath -e "$register_names") || { echo "equiv_rtl: no file $REGISTER_NAMES"; exit 2; }
+fi
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libraries=(
@@ -84,6 +91,10 @@ make_views() {
 import re
 import sys
 
+# Elaboration splits a packed array that is loaded a word at a time into
+# one register a word, named after its bit range, such as
+# "u_bin.word_data[95:0]". Its bits keep the array's names in the gate
+# view ("u_bin.word_data[85]"), so the range is taken off the name.
 declaration = re.compile(r"^\s*reg\s+(?:\[(\d+):(\d+)\]\s+)?\\?(\S+)\s*;", re.M)
 for match in declaration.finditer(open(sys.argv[1]).read()):
     name = match.group(3)
@@ -92,6 +103,9 @@ for match in declaration.finditer(open(sys.argv[1]).read()):
     if match.group(1) is None:
         print(name)
         continue
+    suffix = f"[{match.group(1)}:{match.group(2)}]"
+    if name.endswith(suffix):
+        name = name[: -len(suffix)]
     low, high = sorted((int(match.group(1)), int(match.group(2))))
     for index in range(low, high + 1):
         print(f"{name}[{index}]")
@@ -116,6 +130,72 @@ EOF
 
 make_views golden "${golden_copies[@]}"
 make_views candidate "${candidate_copies[@]}"
+
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# A register that the checker pairs by a guessed name leaves any difference
+# without a verdict. The candidate's gate view is copied with the listed
+# registers under the golden's names (instance names only, so the logic
+# stays); each listed name has to be one register instance on its side, and
+# no new name may be taken already.
+compared_candidate=inputs/candidate.gates.v
+if [ -n "$register_names" ]; then
+  compared_candidate=inputs/candidate.named.v
+  python3 - "$register_names" inputs/golden.gates.v inputs/candidate.gates.v "$compared_candidate" \
+      > names.txt <<'EOF' || { cat names.txt; fail "register names not applied"; }
+import re
+import sys
+
+names_path, golden_path, candidate_path, output_path = sys.argv[1:]
+instance = re.compile(r"^(\s*\\?\$_[A-Z0-9_]+_\s+\\)(\S+?)(\$_[A-Z0-9_]+_)(\s)")
+
+def registers(path):
+    found = {}
+    for line in open(path):
+        match = instance.match(line)
+        if match:
+            found[match.group(2)] = found.get(match.group(2), 0) + 1
+    return found
+
+names = {}
+for number, line in enumerate(open(names_path), start=1):
+    words = line.split()
+    if len(words) != 2 or words[0] in names:
+        sys.exit(f"{names_path}:{number}: not one new pair of names: {line.rstrip()}")
+    names[words[0]] = words[1]
+if not names:
+    sys.exit(f"{names_path}: no names")
+
+golden = registers(golden_path)
+candidate = registers(candidate_path)
+errors = []
+for old, new in names.items():
+    if candidate.get(old) != 1:
+        errors.append(f"candidate has {candidate.get(old, 0)} registers {old}")
+    if golden.get(new) != 1:
+        errors.append(f"golden has {golden.get(new, 0)} registers {new}")
+    if new in candidate and new not in names:
+        errors.append(f"candidate already has a register {new}")
+if errors:
+    print("\n".join(errors[:20]))
+    sys.exit(f"{len(errors)} names do not fit")
+
+renamed = 0
+with open(output_path, "w") as output:
+    for line in open(candidate_path):
+        match = instance.match(line)
+        if match and match.group(2) in names:
+            line = match.group(1) + names[match.group(2)] + match.group(3) + match.group(4) + line[match.end():]
+            renamed += 1
+        output.write(line)
+if renamed != len(names):
+    sys.exit(f"renamed {renamed} registers of {len(names)}")
+print(f"names: {renamed} candidate registers renamed as the golden's")
+EOF
+  cat names.txt
+fi
 
 # ----------------------------------------------------------------------------
 # Jobs
@@ -154,7 +234,7 @@ write_job candidate_link inputs/candidate.reference.v inputs/candidate.gates.v "
 # The two versions in functional mode. A library clock gate of the
 # candidate stands for the enable of its registers, and scan_en is held at
 # 0, since the gates' test enable clocks every register in shift.
-write_job versions inputs/golden.gates.v inputs/candidate.gates.v \
+write_job versions inputs/golden.gates.v "$compared_candidate" \
   "constants: {scan_en: 0}" "clock_gates: as_enables"
 
 # ----------------------------------------------------------------------------
@@ -174,7 +254,8 @@ import sys
 registers = json.load(open(sys.argv[1])).get("registers") or {}
 if registers:
     golden, candidate = registers["unpaired"]
-    print(f"{sys.argv[2]}: registers paired {registers['paired']}, unpaired {golden} and {candidate}")
+    print(f"{sys.argv[2]}: registers paired {registers['paired']} ({registers['renamed_count']} by a"
+          f" guessed name), unpaired {golden} and {candidate}")
 EOF
 }
 
@@ -186,6 +267,14 @@ done
 
 run_job versions
 [ $status -le 1 ] || fail "no verdict on the versions (exit $status), see $out_dir/versions.log"
+
+# A proof holds only where every register of the two versions paired by
+# its name (a difference is reported without a register table)
+if [ $status -eq 0 ]; then
+  guessed=$(python3 -c 'import json, sys; print((json.load(open(sys.argv[1])).get("registers") or {}).get("renamed_count", "none"))' versions.json) \
+    || fail "report of the versions unreadable"
+  [ "$guessed" = 0 ] || fail "registers paired by a guessed name: $guessed (list them in REGISTER_NAMES)"
+fi
 
 # ----------------------------------------------------------------------------
 # Differences

@@ -516,8 +516,10 @@ the reason for none, the test or run that covers it and its result.
        the unchanged bench evaluates. Revision 3's list is empty.
      - ``make rev3-proof`` and ``make rev3-proof-fault``
      - Run (their proof script and point check, about 17 s a proof). Equal
-       with the empty list. The planted change of the ranking's second gate
-       gives 89 unlisted points and fails. See V1
+       with the empty list, every register paired by name. The planted
+       change of the ranking's second gate gives 89 unlisted points and
+       fails, and that of the retry queue's state gate 32 (run record of
+       revision 3's proof). See V1
    * - P3
      - The clock network and wire switching are about 40 mW of the 120.5 mW,
        and the clock tree and the routing set them, which a sign-off run at
@@ -570,8 +572,9 @@ the reason for none, the test or run that covers it and its result.
      - The proof script on both altered copies. The lockstep simulation of
        revision 2 and the second copy
      - Run. Both copies fail the proof, and the lockstep simulation fails
-       on the second after 899 clocks. Open for the planted change and the
-       report
+       on the second after 899 clocks. The first copy's change is now the
+       second planted change of ``make rev3-proof-fault`` (32 named points).
+       Open for the report of a list cut short
    * - V2
      - In a copy of revision 3's stitched netlist the test enable (SCE) of
        the retry queue's state gate is tied low. The scan shift run still

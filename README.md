@@ -73,7 +73,7 @@ The main commands are listed below.
 | `make eco` | Revision 1 on revision 0's routed database, into `build/eco/` |
 | `make rev2-gds` | Revision 2 on revision 1's routed database: the patch mapped onto spares, metal-only routing, GDS, into `build/rev2/` |
 | `make rev3-flow` | Revision 3 in `build/rev3`: its RTL synthesized and laid out in the base's footprint, with spare cells, to GDS |
-| `make rev3-proof`, `make rev3-proof-fault` | Revision 3's RTL against revision 2's, register by register with the clock gates as enables, and the proof seen to fail on an unlisted change |
+| `make rev3-proof`, `make rev3-proof-fault` | Revision 3's RTL against revision 2's, register by register by name with the clock gates as enables, and the proof seen to fail on two unlisted changes |
 | `make power-estimate POWER_INPUT=build/rev3/grt POWER_DESIGN=rev3/design.json` | The flow's own power estimate of a layout stage on the workload's activity, by group and unit |
 | `make grade-flow` | The 180 MHz grade in `build/g180`, inside the base's footprint, without spare cells |
 | `make signoff` | All five layouts from a clean checkout, their views, the five whole sign-offs and the models against them, outside CI |
@@ -107,7 +107,9 @@ with the release bars (runs 22 and 27); revision 2 as a metal-only change on
 20 spares (run 29), and its stage seen to stop on a planted router DRC fault
 and antenna fault and to place spare diodes (`runs/rev2_stage_faults.rst`);
 revision 3 at 89.7 mW against revision 2's 121.0 mW, proved equal to
-revision 2's RTL and signed off with the release bars in run 32 (`runs/rev3_power.rst`); the
+revision 2's RTL register by register by name, the proof seen to fail on two
+planted changes (`runs/rev3_proof.rst`), and signed off with the release
+bars in run 32 (`runs/rev3_power.rst`); the
 hand-off views of the four earlier layouts with their read-back and their
 comparison with sign-off's port timing, and those of revision 3 (`make
 views-rev3`), which pass against the block and against run 31's port timing
@@ -132,10 +134,11 @@ Open, and left as they are:
   placed with the rest of the logic and not moved towards their sinks, and
   the macro read enables are unchanged (about 0.5 mW); the target is met
   without them (specification, section 10.1).
-- Revision 3's proof leaves 135 cells of revision 2 and 183 of revision 3
-  unpaired, the clock gates (125 and 183) among them, and pairs 566 bits of
-  the packed arrays by renaming. Its planted fault alters a gate that
-  revision 2 already had (review table, row V1).
+- Revision 3's proof leaves only the clock gates unpaired (125 of revision
+  2 and 183 of revision 3), which it proves as enables; the 576 bits of the
+  packed arrays pair by a committed list of names. A difference list that
+  the checker cuts short still stops the proof without naming the points
+  (review table, row V1; run record of revision 3's proof).
 - Revision 1 adds 396 cells, four short of its goal of 400. The spare flops
   fill clock leaves near the claim unit, so 55 of its new registers are moved
   into the box of the leaf they join; some of those leaves are early
@@ -167,7 +170,8 @@ Open, and left as they are:
   to 2 against the 0.8 ns aim (run records of runs 22 and 27).
 
 The figures of this README come from the runs named in the table, on the
-commits named there; later commits change documents and records only. The
+commits named there; later commits change documents, records and the
+proof of revision 3 against revision 2, which no layout reads. The
 release history is in `doc/releases.rst`.
 
 ## Documents

@@ -79,6 +79,12 @@ $(BUILD_DIR)/fill/tgs.odb: $(BUILD_DIR)/$(ROUTED_STAGE)/tgs.odb $(FLOW_DIR)/fill
 $(BUILD_DIR)/final/tgs.odb: $(BUILD_DIR)/fill/tgs.odb $(FLOW_DIR)/final.tcl
 	$(call run_stage,final)
 
+# The final stage writes the netlist and the DEF beside the database; later
+# stages that read them wait for it, also under make -j
+$(BUILD_DIR)/final/tgs.v $(BUILD_DIR)/final/tgs.def: $(BUILD_DIR)/final/tgs.odb
+	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
+	@touch $@
+
 $(BUILD_DIR)/final/tgs.gds: $(BUILD_DIR)/final/tgs.odb $(FLOW_DIR)/gds.py
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(BUILD_DIR)/final/tgs.def \
 	  --lef $(LEFS) --gds $(GDS_FILES) --map $(PLATFORM)/sg13g2.map --out $@ \

@@ -124,11 +124,15 @@ Open, and left as they are:
 
 - `make signoff` with revision 3 (five layouts, then five sign-offs one at a
   time) was not run whole, and its time is not measured.
-- CI with its fifth group was not run on this machine. It last ran at
-  32ebb5f in 33 min 40 s with four groups (55 steps passed; the one failure,
-  `rev2-mask-diff-fault`, was fixed in f45b2dd). CI leaves sign-off's
-  routing check out of its layout checks and holds each earlier layout to
-  its released digest; no check was dropped for the fifth group.
+- CI with its fifth group took 31 min 55 s on this machine (`.ci/run` in a
+  clean clone of 51e98d3 with an empty environment, 15 cores, nothing else
+  running): 70 steps passed, none failed, the five digests equal. That is
+  above the 30-minute aim; the longest chains are the layout checks of each
+  layout (about 9 minutes each, side by side). CI leaves sign-off's routing
+  check out of its layout checks and holds each earlier layout to its
+  released digest; no check was dropped for the fifth group. CI at f559fa4
+  failed the planted change of revision 3's proof, fixed in 51e98d3
+  (`runs/rev3_proof.rst`).
 - Revision 3's spare flip-flops stay clock sinks of the free-running tree
   (1.4 mW), power recovery by downsizing was not run, the clock gates are
   placed with the rest of the logic and not moved towards their sinks, and

@@ -10,8 +10,11 @@ export FAST_LIBS ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
                     $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 export RCX_RULES ?= $(PLATFORM)/rcx_patterns.rules
 
-# The back end starts from the scan-stitched placement once that exists.
-BACKEND_INPUT ?= $(if $(wildcard $(BUILD_DIR)/stitch/tgs.odb),$(BUILD_DIR)/stitch,$(BUILD_DIR)/detail)
+# The back end starts from the scan-stitched placement. It is named as a
+# prerequisite, so that under make -j the clock tree waits for the stitch
+# (a test for the stitched database at parse time let it start from the
+# placement without spares and chains).
+BACKEND_INPUT ?= $(BUILD_DIR)/stitch
 export BACKEND_INPUT
 
 BACKEND_COMMON := $(FLOW_DIR)/backend.tcl $(COMMON) $(FLOW_SDC)

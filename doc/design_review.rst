@@ -554,7 +554,10 @@ the reason for none, the test or run that covers it and its result.
        may drop checks whose inputs a released digest already fixes, each
        of them written down.
      - The measured CI and ``make signoff`` times in the README
-     - Open. Neither was run with the fifth layout; the README says so
+     - Run. CI took 31 min 55 s in a clean clone of 51e98d3 (70 steps
+       passed, no check dropped for the fifth group), above the 30-minute
+       aim. ``make -j4 signoff`` of 28334d1 took 150 minutes from a clean
+       checkout, all five levels passing one at a time (run 33)
    * - V1
      - The planted change of ``make rev3-proof-fault`` alters a gate that
        revision 2 already has, so no run had shown that a narrowed enable of

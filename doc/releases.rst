@@ -154,3 +154,11 @@ commit cef4068. Run
 checks, which could not read four arrays loaded behind a clock gate for
 each word, and the frozen check, whose reference layout the make target had
 not built (review table, row L15).
+
+After release 1.3, and with no change to any layout file: revision 3's proof
+pairs every register by name, since the first CI run of the fifth group
+ended the planted change's proof without a verdict, and a second planted
+change narrows a new gate's enable (``runs/rev3_proof.rst``); two gaps of
+the makefiles under make -j were closed. CI then took 31 min 55 s (51e98d3)
+and ``make -j4 signoff`` 150 minutes with all five levels passing (28334d1,
+run 33).

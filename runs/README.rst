@@ -53,6 +53,7 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 30    f6773c7   SIGNOFF FAIL        +0.735    0.000    +0.099   ---       0      1.764 + 1.785    rev3_power.rst
 31    42eba5c   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
 32    cef4068   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
+33    28334d1   SIGNOFF PASS x5     +0.084    0.000    +0.080   ---       0      ---              this table's notes
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -171,3 +172,16 @@ Notes on the table:
   clone pulled to cef4068, whose layout files are unchanged (36 minutes, 12
   jobs): ``SIGNOFF PASS tgs_rev3: 30 passed; not applicable: lock, rebuilt,
   levels, faults``, its record check within the bars of run 31's rows.
+* Run 33 is ``make -j4 signoff`` in a clean clone of 28334d1 beside the
+  lock, with an empty environment, on 15 cores with nothing else running
+  (19:50 to 22:20, 150 minutes): the five layouts built and held to
+  their digests in 11 minutes, then the whole sign-offs one at a time with
+  12 jobs, each 27 or 28 minutes: ``SIGNOFF PASS tgs: 31 passed``,
+  ``tgs_eco: 31``, ``tgs_rev2: 31``, ``tgs_rev3: 31``, ``tgs_180: 30``,
+  and every view comparison passing. Its power and slack figures equal those of the recorded runs
+  (revision 3: 89.744 mW, setup +0.218 ns, hold +0.093 ns); the row gives
+  the worst setup and hold over the five. Two earlier tries stopped under
+  make -j: revision 1's patch did not wait for the base's final netlist
+  (fixed in 04fb9fa), and the base's clock tree started from the placement
+  without spares and chains, which the spare report caught (fixed in
+  28334d1).

@@ -115,15 +115,16 @@ comparison with sign-off's port timing, and those of revision 3 (`make
 views-rev3`), which pass against the block and against run 31's port timing
 (models pessimistic by 0.006 to 0.077 ns at the slow corner); the speed
 grade of release 1.1.
-`make signoff` of 36db716 ran whole once from a clean checkout with the lock
-beside it: 114 minutes on 15 cores, exit 0, the four digests equal, SIGNOFF
-PASS at all four levels (31, 31, 31 and 30 checks passed) and every view
-comparison passing.
+`make -j4 signoff` of 28334d1 ran whole from a clean checkout beside the
+lock, with an empty environment: 150 minutes on 15 cores, exit 0, the five
+layouts built in 11 minutes and equal to their digests, then SIGNOFF PASS
+at all five levels one at a time (tgs 31, tgs_eco 31, tgs_rev2 31,
+tgs_rev3 31, tgs_180 30 checks passed) and every view comparison passing
+(`runs/README.rst`, run 33). Its first two tries stopped on two gaps of the
+makefiles under make -j, fixed in 04fb9fa and 28334d1.
 
 Open, and left as they are:
 
-- `make signoff` with revision 3 (five layouts, then five sign-offs one at a
-  time) was not run whole, and its time is not measured.
 - CI with its fifth group took 31 min 55 s on this machine (`.ci/run` in a
   clean clone of 51e98d3 with an empty environment, 15 cores, nothing else
   running): 70 steps passed, none failed, the five digests equal. That is
@@ -174,8 +175,9 @@ Open, and left as they are:
   to 2 against the 0.8 ns aim (run records of runs 22 and 27).
 
 The figures of this README come from the runs named in the table, on the
-commits named there; later commits change documents, records and the
-proof of revision 3 against revision 2, which no layout reads. The
+commits named there; later commits change documents, records, the proof
+of revision 3 against revision 2 and make's order under -j, none of which
+changes a layout (run 33 built all five equal to their digests at 28334d1). The
 release history is in `doc/releases.rst`.
 
 ## Documents

@@ -127,8 +127,8 @@ Open, and left as they are:
 
 - CI with its fifth group took 31 min 55 s on this machine (`.ci/run` in a
   clean clone of 51e98d3 with an empty environment, 15 cores, nothing else
-  running): 70 steps passed, none failed, the five digests equal. That is
-  above the 30-minute aim; the longest chains are the layout checks of each
+  running): 70 steps passed, none failed, the five digests equal; again at
+  fb61827 in 34 min 27 s, 70 passed. That is above the 30-minute aim; the longest chains are the layout checks of each
   layout (about 9 minutes each, side by side). CI leaves sign-off's routing
   check out of its layout checks and holds each earlier layout to its
   released digest; no check was dropped for the fifth group. CI at f559fa4

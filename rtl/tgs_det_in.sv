@@ -68,6 +68,7 @@ module tgs_det_in
   logic              next_head_valid;
   logic [1:0]        next_head_kind;
   logic              next_head_waits;
+  logic              in_detect;
 
   logic [DETNUM_W-1:0]    detection_number;
   logic [IN_FLIGHT_W-1:0] in_flight;
@@ -129,10 +130,15 @@ module tgs_det_in
     end
   end
 
+  // The phase register leaves DETECT one clock after a frame end pops, the
+  // clock in which frame_end is high. That clock is already outside DETECT,
+  // so the packet behind a frame end waits for the next frame's DETECT.
+  assign in_detect = phase == PHASE_DETECT && !frame_end;
+
   // Nothing is taken behind a detection or frame end that waits for DETECT
   assign next_head_waits = next_head_valid
                         && (next_head_kind == PACKET_DETECTION || next_head_kind == PACKET_FRAME_END)
-                        && phase != PHASE_DETECT;
+                        && !in_detect;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,14 +163,14 @@ module tgs_det_in
   // With six lanes each lane takes two candidates, one a clock
   assign spacing_ok = (GATE_LANES >= CANDIDATES) || !issue_valid;
 
-  assign issue = head_detection && phase == PHASE_DETECT && detect_credit && spacing_ok;
+  assign issue = head_detection && in_detect && detect_credit && spacing_ok;
 
   // A read waits one clock after a write, so its reply sees the new value
   assign read_request = head_read && !csr_write;
   assign read_addr    = head[38:31];
 
   assign pop = issue
-            || (head_frame_end && phase == PHASE_DETECT)
+            || (head_frame_end && in_detect)
             || head_write
             || (read_request && read_grant);
 
@@ -175,7 +181,7 @@ module tgs_det_in
       csr_write   <= 1'b0;
     end else begin
       issue_valid <= issue;
-      frame_end   <= head_frame_end && phase == PHASE_DETECT;
+      frame_end   <= head_frame_end && in_detect;
       csr_write   <= head_write;
     end
   end

@@ -17,10 +17,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_trk}]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are held high through the shift, which selects
-# the scan data of every flop, opens the clock gates and lets the reset pins
-# act directly.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high through the test, which lets the reset pins act
+# directly. Scan enable is left free and timed as an input against the
+# tester budget below, because it must settle before each capture edge and
+# hold after it at every flop and clock gate. The scan data and the
+# functional data of every flop are then both timed at the tester's clock.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] tgs_common.sdc]

@@ -33,8 +33,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what   = "unread_input"
-names  = ["det_data[31]", "det_data[4*]", "det_data[5*]", "det_data[6*]", "trk_data[9*]", "trk_data[10*]", "trk_data[11*]"]
-reason = "packet bits that no format names, register data above the widest register and the reserved load bits"
+names  = [
+  "det_data[31]", "det_data[40]", "det_data[41]", "det_data[42]", "det_data[43]", "det_data[44]",
+  "det_data[45]", "det_data[46]", "det_data[47]", "det_data[48]", "det_data[49]", "det_data[50]",
+  "det_data[51]", "det_data[52]", "det_data[53]", "det_data[54]", "det_data[55]", "det_data[56]",
+  "det_data[57]", "det_data[58]", "det_data[59]", "det_data[60]", "det_data[61]",
+  "trk_data[96]", "trk_data[97]", "trk_data[98]", "trk_data[99]", "trk_data[100]", "trk_data[101]",
+  "trk_data[102]", "trk_data[103]", "trk_data[104]", "trk_data[105]", "trk_data[106]", "trk_data[107]",
+  "trk_data[108]", "trk_data[109]", "trk_data[110]", "trk_data[111]",
+]
+reason = "det_data[31] and det_data[61:40], which no packet format reads, and the reserved load bits trk_data[111:96]"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

@@ -304,6 +304,9 @@ The chip must supply the items below.
   scan ports of section 6 for test.
 * VDD and VSS at the feed points of section 8.
 
+The block's GDS has no metal fill and was not checked for density. The chip
+fills the partition and checks it.
+
 10. The 180 MHz speed grade
 ===========================
 

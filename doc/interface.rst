@@ -57,7 +57,9 @@ Port                      Dir    Clock     Edge   Use
 ========================  =====  ========  =====  ==========================================
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0. Scan
-chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_trk``.
+chains 0 to 6 shift on ``clk_core`` and chain 7 on ``clk_trk``. Each clock
+may run at any frequency up to its rated one, at any ratio to the other, and
+both run continuously in functional operation.
 
 3. Number formats
 =================
@@ -135,7 +137,8 @@ must appear at most once in a load; the outcome of a repeated number is not
 defined.
 
 Words are accepted whenever ``trk_ready`` is 1, also outside the LOAD phase,
-up to the depth of the load FIFO (8 words). They are binned only in LOAD, in
+up to 10 words (the input register, the 8 words of the load FIFO and the
+word that waits for binning at its output). They are binned only in LOAD, in
 arrival order.
 
 4.1 Binning
@@ -168,7 +171,9 @@ Bits not named are ignored. Register writes and reads are accepted in every
 phase and act in stream order. A detection or a frame end waits at the head
 of the stream (``det_ready`` is 0) outside DETECT, and holds back the packets
 behind it. A register read also waits while the output FIFO has no room for
-its reply (section 7.3).
+its reply (section 7.3). A read needed before a frame's detections are taken
+(the previous frame's counters, or STATUS after a load reset) must reach the
+stream ahead of that frame's first detection.
 
 Detections are numbered from 0 at the start of each DETECT phase, in the order
 accepted, modulo 32768. A frame must carry at most 32768 detections.
@@ -225,7 +230,7 @@ READOUT    4     Sends associations, clears the claim table and the grid, 256 cl
 
 After READOUT the block sends the frame-done record, increments FRAME and
 enters LOAD for the next frame. ``det_ready`` and ``trk_ready`` are 0 during
-CLEAR.
+CLEAR. A STATUS read directly behind a frame end may return DETECT or DRAIN.
 
 7.2 Association rule
 --------------------
@@ -271,11 +276,14 @@ and the rule is the same in every revision.
 7.4 Retry queue
 ---------------
 
-Sixteen entries keep the remaining candidates of detections. An entry is
+Sixteen entries keep the remaining candidates of detections. A new claim
+needs an entry when its detection keeps two or three candidates. An entry is
 holding while its detection holds a claim, and waiting while its detection
 must retry. When a new claim needs an entry and none is free, the oldest
-holding entry is released: its detection keeps its claim, but if it is
-displaced later it leaves unassociated without a retry. The RELEASES register
+holding entry is released, age being the order of reservation. Its detection
+keeps its claim, but if it is displaced later it leaves unassociated without
+a retry. With every entry waiting, the new claim waits while the waiting
+entries retry. The RELEASES register
 counts these releases in the current frame. A frame with RELEASES 0 has the
 association result of section 7.2.
 
@@ -306,8 +314,8 @@ the claim pipeline gives 17.
 
 At the ports the write is seen through a holder that the claim displaces and
 that has no candidate left. The holder's unassociated record enters the
-output FIFO at the edge of the write and, with the FIFO empty, leaves on
-``out_data`` two edges later.
+output FIFO at the edge of the write and, with the FIFO empty, transfers two
+edges later with ``out_ready`` at 1.
 
 8. Conflicts on one resource
 ============================
@@ -377,10 +385,12 @@ complete. Both resets together return the whole block to its reset state.
 
 ``rst_core_n`` returns every register of the core domain to its reset value
 and restarts the block in CLEAR. Records in flight are lost, and ``out_valid``
-and ``det_ready`` are 0 from the assertion on. The load FIFO is flushed: the
-load side drops ``trk_ready`` within 4 clocks of ``clk_trk`` and discards
-every word it holds. The tracker must restart its load from the first word
-once ``trk_ready`` is 1 again.
+and ``det_ready`` are 0 from the assertion on. The detection engine may
+withdraw a word offered while ``rst_core_n`` is asserted, and the block
+takes none before CLEAR ends. The load FIFO is flushed: the load side drops
+``trk_ready`` within 4 clocks of ``clk_trk`` and discards every word it
+holds. The tracker must restart its load from the first word once
+``trk_ready`` is 1 again.
 
 10.2 Load reset alone
 ---------------------
@@ -390,9 +400,11 @@ FIFO. If the core is in LOAD, it discards the load in progress: it clears the
 grid (CLEAR, 256 clocks) and waits for the whole load again. In any other
 phase the core is not affected. ``trk_ready`` stays 0 until both sides are
 out of reset and agree that the FIFO is empty. The tracker must restart its
-load from the first word. Cell overflow records already sent for the
-discarded load, and their OVERFLOW increments, stand, so the reload repeats
-them.
+load from the first word. A load whose last word was taken may already be
+binned. It stands when STATUS shows DETECT or a later phase, or FRAME has
+passed its frame, and otherwise it was discarded and is sent again. Cell
+overflow records already sent for the discarded load, and their OVERFLOW
+increments, stand, so the reload repeats them.
 
 10.3 Test mode
 --------------

@@ -943,7 +943,9 @@ Let c be the mean number of claims per accepted detection, first claims and
 retries together, where a detection with no gated candidate counts 0. The
 claim table takes one claim a clock, so the sustained rate is the smaller of
 L/12 and 1/c detections a clock. At L = 12 the 12/L interval holds while c
-stays below 1, and at L = 6 while c stays below 2. A realistic scene meets
+stays below 1, and at L = 6 while c stays below 2. Here c is the frame's
+mean, and a burst of retries that fills the 16 entries slows the stream even
+where c is below 1. A realistic scene meets
 this because many detections gate no track.
 
 In a dense cluster at L = 12, new claims take every clock and the retries

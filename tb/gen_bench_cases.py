@@ -240,6 +240,72 @@ def case_reset_race():
 
 
 # ----------------------------------------------------------------------------
+# Packets right behind a frame end
+# ----------------------------------------------------------------------------
+
+FRAME_END_GAPS = (0, 1, 2)
+
+
+def frame_end_scene(first, range_value, doppler):
+    """Six tracks in two cells, and a detection on each track."""
+    tracks = [gc.track_at(first + 3 * cell + slot, range_value + 130 * cell,
+                          doppler + 200 * cell, -200 + 40 * slot)
+              for cell in range(2) for slot in range(3)]
+    return tracks, [gc.offset(track, 0, 0, 0) for track in tracks]
+
+
+def gap_after_frame_end(run, gap):
+    """det_valid low for `gap` clocks after the frame end transfers.
+
+    With no wait the next word is presented at the edge after the transfer.
+    A word pushed at the falling edge at which the stream is first idle is
+    presented one edge later, and each further falling edge adds one clock.
+    """
+    if gap == 0:
+        return
+    run.wait_det_idle()
+    if gap > 1:
+        run.wait_cycles(gap - 1)
+
+
+def case_frame_end_gaps():
+    """The next frame's first detection, and the frame end of a frame with no
+    detections, 0, 1 and 2 clocks behind a frame end. Either packet waits
+    for the next frame's DETECT (interface specification, sections 5 and
+    7.1). The two frames hold different tracks, so a packet that acts in the
+    frame that ends changes the records of both. The next frame's load is
+    sent before the frame end, because a load sent after it first waits for
+    the detection stream to go idle."""
+    run = gc.Scenario("frame_end_gaps")
+    first_tracks, first_hits = frame_end_scene(0, 300, 100)
+    second_tracks, second_hits = frame_end_scene(20, 1100, 600)
+
+    # next frame's detections behind the frame end
+    for gap in FRAME_END_GAPS:
+        run.load(first_tracks)
+        run.detections(first_hits)
+        run.load(second_tracks)
+        run.frame_end()
+        gap_after_frame_end(run, gap)
+        run.detections(second_hits)
+        run.frame_end()
+        run.wait_frames()
+
+    # frame end of an empty frame behind the frame end
+    for gap in FRAME_END_GAPS:
+        run.load(first_tracks)
+        run.detections(first_hits)
+        run.load(second_tracks)
+        run.frame_end()
+        gap_after_frame_end(run, gap)
+        run.frame_end()
+        run.wait_frames()
+    run.read(tm.REG_FRAME)
+    run.wait_replies()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Revision 1: DISPLACED in every phase and across resets
 # ----------------------------------------------------------------------------
 
@@ -688,6 +754,7 @@ def case_limit_entries():
 CASES = {
     "claim_latency": case_claim_latency,
     "reset_race": case_reset_race,
+    "frame_end_gaps": case_frame_end_gaps,
 }
 
 ECO_CASES = {

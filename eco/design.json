@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload +revision=1",
       "+test=backpressure +seed=2 +revision=1",
-      "+test=registers,claim_latency +seed=5",
+      "+test=registers,claim_latency,frame_end_gaps +seed=5",
       "+test=edges +seed=2 +revision=1",
       "+test=claims,retry_limit,spacing +revision=1",
       "+test=queue,displaced_count,limit_entries +revision=1",

@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload +revision=1",
       "+test=backpressure +seed=2 +revision=1",
-      "+test=registers,claim_latency +seed=5 +revision=2",
+      "+test=registers,claim_latency,frame_end_gaps +seed=5 +revision=2",
       "+test=edges,off_edges +seed=2 +revision=2",
       "+test=claims,retry_limit,spacing,off_claims,off_retry_limit,off_spacing +revision=2",
       "+test=queue,displaced_count,limit_entries,off_queue,off_displaced_count +revision=2",

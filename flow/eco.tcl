@@ -419,6 +419,18 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# The middle of a cell's neighbours leaves long wires where a cone of new
+# cells runs between distant fixed cells, and repair then buffers them.
+# Global placement of the new logic alone, with every other cell fixed,
+# shortens those wires. The new registers stay in their clock leaf's box.
+foreach register $registers {
+  $register setPlacementStatus LOCKED
+}
+global_placement -incremental
+foreach register $registers {
+  $register setPlacementStatus PLACED
+}
 detailed_placement
 
 set xs {}

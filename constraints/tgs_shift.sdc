@@ -61,3 +61,11 @@ set_input_delay  {*}$core -max 10.0            [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0.0             [get_ports {scan_en test_mode}]
 set_input_delay  {*}$trk  -max 10.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay  {*}$trk  -min 0.0  -add_delay [get_ports {scan_en test_mode}]
+
+# Scan enable is given against both clocks, so that the flops of each clock
+# time it from their own clock. The pairs that launch it on one clock and
+# capture it on the other would take the crossing bound of one clk_core
+# period, which is less than the tester's 10 ns. Every path from the port is
+# held to one shift period instead, its input delay included, and its hold
+# is timed against each flop's own clock.
+set_max_delay 40.0 -from [get_ports scan_en]

@@ -42,7 +42,7 @@ names  = [
   "trk_data[102]", "trk_data[103]", "trk_data[104]", "trk_data[105]", "trk_data[106]", "trk_data[107]",
   "trk_data[108]", "trk_data[109]", "trk_data[110]", "trk_data[111]",
 ]
-reason = "det_data[31] and det_data[61:40], which no packet format reads, and the reserved load bits trk_data[111:96]"
+reason = "det_data[31], the write data bit above the widest register, det_data[61:40], which no packet format names, and the reserved load bits trk_data[111:96]"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

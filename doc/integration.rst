@@ -207,6 +207,9 @@ Ports                      Clock       Input and output delay (ns)
 every port                 shift mode  10.0 at 40 ns
 =========================  ==========  ============================
 
+``test_mode`` is static in each mode (0 in ``func``, 1 in ``shift``) and is
+not timed.
+
 The ports are timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
 clk_core (150 MHz) and clk_trk (100 MHz) are asynchronous to each other.
 The clock insertion delay, the mean arrival at the registers, is given in
@@ -232,7 +235,8 @@ port arcs.
 =======
 
 Scan runs with ``test_mode`` at 1 and ``scan_en`` at 1 while shifting, both
-at 0 in functional operation. Shift runs at up to 25 MHz on both clocks.
+at 0 in functional operation. ``scan_en`` falls to 0 for each capture pulse
+and is timed in the shift mode against the budget of section 5. Shift runs at up to 25 MHz on both clocks.
 The chains are listed in the table below.
 
 =====================  ==========  ==============  ==============  ==============

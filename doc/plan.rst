@@ -86,8 +86,9 @@ clk_trk     10.0 ns (100 MHz)    40 ns (25 MHz)   300 ps             50 ps
 ==========  ===================  ===============  =================  ================
 
 The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
-``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz
-from their ports. Setup is timed at the slow corner (1.08 V, 125 C) and hold
+``test_mode`` are 0. In ``shift``, ``test_mode`` is 1, both clocks run at
+25 MHz from their ports and ``scan_en`` is a timed input, 1 while shifting
+and 0 for each capture pulse. Setup is timed at the slow corner (1.08 V, 125 C) and hold
 at the slow and fast corners, with 5% derates on cells and nets, early and
 late. The kit's fast view of the SRAM macros is characterised at 1.32 V and
 -55 C, and that of the standard cells at 1.32 V and -40 C. Power is

@@ -113,14 +113,16 @@ check-layout: gds
 # outside CI
 SIGNOFF_CORES ?= 12
 
-# The base, revisions 1 to 3 and the 180 MHz grade are built first, then
-# signed off one after the other, and a failure of one still lets the next
-# run. The views are written once all five layouts exist, and each model is
-# then compared with its level's sign-off run.
+# The four-state checks of revisions 0 to 3 run first (the grade's RTL is
+# the base's). The base, revisions 1 to 3 and the 180 MHz grade are built
+# next, then signed off one after the other, and a failure of one still
+# lets the next run. The views are written once all five layouts exist, and
+# each model is then compared with its level's sign-off run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: flow scan-shift check-floorplan check-power-sources spare-report eco-gds eco-scan-shift \
+signoff: sim-xcheck eco-xcheck rev2-xcheck rev3-xcheck bench-extra \
+         flow scan-shift check-floorplan check-power-sources spare-report eco-gds eco-scan-shift \
          eco-check-floorplan eco-spare-report release-digests rev2-cases rev2-gds rev2-equiv rev2-scan-shift \
          rev2-check-floorplan rev2-spare-report rev2-mask-diff rev2-digest grade-flow grade-digest \
          grade-scan-shift grade-check-floorplan grade-check-power-sources grade-pin-order-check \
@@ -158,42 +160,55 @@ rev2-spare-report: rev2-gds
 	python3 scripts/spare_report.py --def $(BUILD_DIR)/rev2/final/tgs.def --lef $(LEFS) \
 	  --settings $(SPARE_SETTINGS) --used --report $(BUILD_DIR)/rev2/final/spares.rpt
 
-# Both revisions as built must equal release 1.2's layouts: the DEF byte for
-# byte, the GDS but for the stream's dates. The check must fail on a GDS with
-# one shape moved.
+# Each layout as built must equal the release's: the DEF byte for byte, the
+# GDS but for the stream's dates. The check must fail on a GDS with one shape
+# moved.
 RELEASED := signoff/released_layouts.txt
+RELEASE  := 1.4
 
 .PHONY: release-digests release-digests-fault rev2-digest
 release-digests: gds eco-gds
-	python3 scripts/layout_digest.py --label rev0-1.2 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev0-$(RELEASE) --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
-	python3 scripts/layout_digest.py --label rev1-1.2 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev1-$(RELEASE) --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/eco/final/tgs.def --gds $(BUILD_DIR)/eco/final/tgs.gds
 
-# Revision 2, the metal-only change of release 1.2, in the same way
+# Revision 2, the metal-only change on revision 1's spares, in the same way
 rev2-digest: rev2-gds
-	python3 scripts/layout_digest.py --label rev2-1.2 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev2-$(RELEASE) --expect $(RELEASED) \
 	  --def $(BUILD_DIR)/rev2/final/tgs.def --gds $(BUILD_DIR)/rev2/final/tgs.gds
 
-# Revision 3, the full-mask low-power revision of release 1.3, in the same way
+# Revision 3, the full-mask low-power revision, in the same way
 .PHONY: rev3-digest
 rev3-digest: rev3-flow
-	python3 scripts/layout_digest.py --label rev3-1.3 --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label rev3-$(RELEASE) --expect $(RELEASED) \
 	  --def $(REV3_DIR)/final/tgs.def --gds $(REV3_DIR)/final/tgs.gds
 
-# The speed grade of release 1.1, in the same way
+# The 180 MHz speed grade, in the same way
 .PHONY: grade-digest
 grade-digest: grade-flow
-	python3 scripts/layout_digest.py --label grade --expect $(RELEASED) \
+	python3 scripts/layout_digest.py --label grade-$(RELEASE) --expect $(RELEASED) \
 	  --def $(GRADE_DIR)/final/tgs.def --gds $(GRADE_DIR)/final/tgs.gds
 
 release-digests-fault: gds
-	python3 scripts/layout_digest.py --label rev0-1.2 --expect $(RELEASED) --fault \
+	python3 scripts/layout_digest.py --label rev0-$(RELEASE) --expect $(RELEASED) --fault \
 	  --def $(BUILD_DIR)/final/tgs.def --gds $(BUILD_DIR)/final/tgs.gds
 
 # The README's test command: bench, coverage and mutants on the RTL
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/test
+
+# Bench runs beyond sign-off's twelve. The base's bench plays one case a
+# run and its design file holds the twelve runs that sign-off takes, so a
+# later case runs here, on the base's clock and on the speed grade's.
+BENCH_EXTRA := '+test=frame_end_gaps +seed=5'
+
+.PHONY: bench-extra
+bench-extra: $(BENCH_BINARY)
+	python3 tb/run_bench.py --design design.json --logs $(BENCH_DIR)/extra --only frame_end_gaps \
+	  --extra $(BENCH_EXTRA) -- $(BENCH_BINARY)
+	python3 tb/run_bench.py --design grade/design.json --period-ns 5.555 --logs $(BENCH_DIR)/extra-grade \
+	  --only frame_end_gaps --extra $(BENCH_EXTRA) -- $(BENCH_BINARY)
 
 equiv: $(EQUIV_DIR)/synth/proved
 

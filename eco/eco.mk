@@ -108,7 +108,8 @@ eco: eco-gds
 
 ECO_CONFIG := signoff/tgs_eco.toml
 
-.PHONY: eco-bench eco-test eco-equiv eco-scan-shift eco-check-floorplan eco-check-layout eco-signoff
+.PHONY: eco-bench eco-test eco-xcheck eco-early eco-equiv eco-scan-shift eco-check-floorplan \
+        eco-check-layout eco-signoff
 
 # The revision's bench alone, as CI runs it
 eco-bench: $(ECO_SRC)/patched
@@ -117,6 +118,17 @@ eco-bench: $(ECO_SRC)/patched
 # Bench, coverage and mutants on the patched RTL
 eco-test: $(ECO_SRC)/patched
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/eco-test
+
+# Four-state simulation of the patched RTL: no control output unknown
+# after reset
+eco-xcheck: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory sim-xcheck SIM_BENCH_DIR=$(ECO_DIR)/sim RTL_FILES="$(ECO_RTL_FILES)"
+
+# Sign-off's early check of constraints and taps. The revision is an edit
+# of the routed base, so it has no placed stage of its own and the routed
+# DEF is judged.
+eco-early: $(ECO_DIR)/final/tgs.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_DIR)/final/tgs.def
 
 # The routed revision against the patched RTL in two proofs: the patched
 # synthesis against the patched RTL, then the routed revision against the

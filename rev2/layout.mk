@@ -76,7 +76,8 @@ rev2: rev2-gds
 # Checks of revision 2
 # ----------------------------------------------------------------------------
 
-.PHONY: rev2-equiv rev2-scan-shift rev2-check-floorplan rev2-check-layout rev2-mask-diff rev2-mask-diff-fault
+.PHONY: rev2-equiv rev2-scan-shift rev2-check-floorplan rev2-early rev2-check-layout rev2-mask-diff \
+        rev2-mask-diff-fault
 
 # Two proofs, as for revision 1: the synthesis against the RTL, then the
 # routed revision against the synthesis register by register. Each used
@@ -100,6 +101,11 @@ rev2-scan-shift: $(REV2_DIR)/final/tgs.odb
 
 rev2-check-floorplan: $(REV2_DIR)/final/tgs.odb
 	@$(MAKE) --no-print-directory check_floorplan_built CHECK_FLOORPLAN_DEF=$(REV2_DIR)/final/tgs.def CHECK_SPARES=1
+
+# Sign-off's early check of constraints and taps on the routed DEF, since
+# the revision has no placed stage of its own
+rev2-early: $(REV2_DIR)/final/tgs.odb
+	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_DIR)/final/tgs.def
 
 rev2-check-layout: $(REV2_DIR)/final/tgs.gds
 	$(SIGNOFF) run $(REV2_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS),frozen \

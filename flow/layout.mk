@@ -76,10 +76,13 @@ detail:    $(BUILD_DIR)/detail/tgs.odb
 spares:    $(BUILD_DIR)/spares/tgs.odb
 layout:    spares
 
-# A layout that must fit the base's footprint (a speed grade) takes the
-# base's outline, channels, macro sites and pin places as they are, named by
-# FOOTPRINT_FROM, the base's build folder.
-FOOTPRINT_FROM ?=
+# The footprint (outline, channels, macro sites and pin places) is frozen as
+# released, since the chip's floorplan holds the block's outline and pins.
+# flow/footprint holds it as floorplan.py and pins.py wrote it from the
+# netlist of release 1.3, and every layout copies it from FOOTPRINT_FROM: the
+# base from there, a grade or revision from the base's build folder. A make
+# call with FOOTPRINT_FROM empty derives a footprint from the netlist.
+FOOTPRINT_FROM ?= $(FLOW_DIR)/footprint
 
 ifeq ($(FOOTPRINT_FROM),)
 $(BUILD_DIR)/floorplan/geometry.tcl: $(NETLIST) $(SETTINGS) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/flowlib.py

@@ -409,6 +409,7 @@ def main():
                         help="output ports that the layout drives, left out of the compare")
     parser.add_argument("--force", help="inputs, one instance/pin a line, taken as changed")
     parser.add_argument("--strict", help="inputs, one instance/pin a line, whose cones are copied whole")
+    parser.add_argument("--fresh", help="inputs, one instance/pin a line, built anew and never mended in place")
     parser.add_argument("--result", help="the edited netlist, written as Verilog for the equivalence check")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True, help="the edits as Tcl lists for the layout stage")
@@ -447,7 +448,8 @@ def main():
         return found
 
     strict = points(args.strict)
-    forced = points(args.force) | strict
+    fresh = points(args.fresh)
+    forced = points(args.force) | strict | fresh
     changed += sorted(point for point in forced if point not in changed)
     removed_registers = sorted(name for name, master in base.masters.items()
                                if REGISTER.match(master) and name not in patched.insts)
@@ -677,7 +679,7 @@ def main():
         current = routed.insts[instance][pin]
         if routed_values.of(current) == patched_values.of(target) and exact.equal(patched, target, routed, current):
             return
-        gate = single_load_driver(current)
+        gate = single_load_driver(current) if (instance, pin) not in fresh else None
         driver = patched_gate(target)
         if gate is not None and gate not in edited and driver is not None:
             name, output = driver
@@ -819,6 +821,10 @@ def main():
         if result_values.of(result_net) != patched_values.of(net):
             wrong.append(f"{name}/{pin}")
     if wrong:
+        # The rounds copy these inputs' cones whole on the next try
+        if args.result:
+            with open(args.result + ".wrong", "w") as handle:
+                handle.write("".join(f"{point}\n" for point in wrong))
         raise SystemExit(f"eco_patch: {len(wrong)} inputs differ after the edits, first {wrong[:5]}")
     if args.result:
         write_verilog(result, args.result, args.inserted)

@@ -61,16 +61,40 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     force_file = work / "force.txt"
     strict_file = work / "strict.txt"
+    fresh_file = work / "fresh.txt"
     force_file.write_text("")
     strict_file.write_text("")
+    fresh_file.write_text("")
     golden = work / "golden.v"
     strip(patched, golden)
 
     for round_number in range(1, args.rounds + 1):
         result = work / "result.v"
-        subprocess.run([sys.executable, str(SCRIPTS / "eco_patch.py"), *patch_arguments,
-                        "--force", str(force_file), "--strict", str(strict_file),
-                        "--result", str(result)], check=True)
+        wrong_file = pathlib.Path(f"{result}.wrong")
+        wrong_file.unlink(missing_ok=True)
+        status = subprocess.run([sys.executable, str(SCRIPTS / "eco_patch.py"), *patch_arguments,
+                                 "--force", str(force_file), "--strict", str(strict_file),
+                                 "--fresh", str(fresh_file), "--result", str(result)]).returncode
+        if status != 0:
+            if not wrong_file.exists():
+                print(f"eco_rounds: round {round_number}: the patch stopped (exit {status})")
+                return 1
+            # An input that the edits could not mend is built anew in the
+            # next round, without mending routed gates in place, and its
+            # cone is copied whole if it still differs after that.
+            points = set(wrong_file.read_text().split())
+            fresh = set(fresh_file.read_text().split())
+            strict = set(strict_file.read_text().split())
+            if points <= strict:
+                print(f"eco_rounds: round {round_number}: {len(points)} inputs differ although copied whole")
+                return 1
+            newly_strict = {point for point in points if point in fresh}
+            newly_fresh = points - fresh
+            print(f"eco_rounds: round {round_number}: {len(points)} inputs differ after the edits, "
+                  f"{len(newly_fresh)} built anew, {len(newly_strict)} copied whole")
+            fresh_file.write_text("".join(f"{point}\n" for point in sorted(fresh | newly_fresh)))
+            strict_file.write_text("".join(f"{point}\n" for point in sorted(strict | newly_strict)))
+            continue
         candidate = result
         out = work / f"round{round_number}"
         command = args.check.format(out=out, golden=golden, candidate=candidate)

@@ -4,39 +4,39 @@ tgs,bench_cluster_detection_interval_cycles,1.322
 tgs,bench_detection_interval_cycles,1
 tgs,bench_frame_done_latency_cycles,282
 tgs,bench_gate_lanes,12
-tgs,cell_area_um2,1.75542e+06
+tgs,cell_area_um2,1.75065e+06
 tgs,core_area_um2,6.69393e+06
 tgs,die_area_um2,7.13175e+06
-tgs,excepted_endpoints,424
+tgs,excepted_endpoints,37747
 tgs,exceptions,8
-tgs,hold_slack_ns,0.079935
+tgs,hold_slack_ns,0.081949
 tgs,lane_scaled_detection_interval,12
-tgs,max_delays_ns,6.666
+tgs,max_delays_ns,46.666
 tgs,period_ns,6.666
-tgs,power_mw,120.548
-tgs,setup_slack_ns,0.466009
-tgs,synth_cells,84535
-tgs,timed_endpoints,53034
-tgs,wire_length_um,5.89414e+06
+tgs,power_mw,117.931
+tgs,setup_slack_ns,0.771125
+tgs,synth_cells,84768
+tgs,timed_endpoints,65475
+tgs,wire_length_um,6.15405e+06
 tgs_180,bench_claim_latency_cycles,17
 tgs_180,bench_cluster_detection_interval_cycles,1.322
 tgs_180,bench_detection_interval_cycles,1
 tgs_180,bench_frame_done_latency_cycles,282
 tgs_180,bench_gate_lanes,12
-tgs_180,cell_area_um2,1.72403e+06
+tgs_180,cell_area_um2,1.70886e+06
 tgs_180,core_area_um2,6.69393e+06
 tgs_180,die_area_um2,7.13175e+06
-tgs_180,excepted_endpoints,424
+tgs_180,excepted_endpoints,37748
 tgs_180,exceptions,8
-tgs_180,hold_slack_ns,0.088956
+tgs_180,hold_slack_ns,0.095896
 tgs_180,lane_scaled_detection_interval,12
-tgs_180,max_delays_ns,12.221
+tgs_180,max_delays_ns,52.221
 tgs_180,period_ns,5.555
-tgs_180,power_mw,138.937
-tgs_180,setup_slack_ns,0.084284
-tgs_180,synth_cells,85452
-tgs_180,timed_endpoints,53034
-tgs_180,wire_length_um,5.89107e+06
+tgs_180,power_mw,139.12
+tgs_180,setup_slack_ns,0.075247
+tgs_180,synth_cells,85476
+tgs_180,timed_endpoints,65476
+tgs_180,wire_length_um,5.94696e+06
 tgs_eco,bench_claim_latency_cycles,17
 tgs_eco,bench_cluster_detection_interval_cycles,1.322
 tgs_eco,bench_detection_interval_cycles,1

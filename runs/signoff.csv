@@ -42,57 +42,57 @@ tgs_eco,bench_cluster_detection_interval_cycles,1.322
 tgs_eco,bench_detection_interval_cycles,1
 tgs_eco,bench_frame_done_latency_cycles,282
 tgs_eco,bench_gate_lanes,12
-tgs_eco,cell_area_um2,1.76209e+06
+tgs_eco,cell_area_um2,1.75713e+06
 tgs_eco,core_area_um2,6.69393e+06
 tgs_eco,die_area_um2,7.13175e+06
-tgs_eco,eco_cells_added_or_moved,396
-tgs_eco,excepted_endpoints,424
+tgs_eco,eco_cells_added_or_moved,379
+tgs_eco,excepted_endpoints,37921
 tgs_eco,exceptions,8
-tgs_eco,hold_slack_ns,0.080522
+tgs_eco,hold_slack_ns,0.050231
 tgs_eco,lane_scaled_detection_interval,12
-tgs_eco,max_delays_ns,6.666
+tgs_eco,max_delays_ns,46.666
 tgs_eco,period_ns,6.666
-tgs_eco,power_mw,121.011
-tgs_eco,setup_slack_ns,0.374609
-tgs_eco,synth_cells,84834
-tgs_eco,timed_endpoints,53382
-tgs_eco,wire_length_um,6.06771e+06
+tgs_eco,power_mw,118.399
+tgs_eco,setup_slack_ns,0.449896
+tgs_eco,synth_cells,85059
+tgs_eco,timed_endpoints,65881
+tgs_eco,wire_length_um,6.23615e+06
 tgs_rev2,bench_claim_latency_cycles,17
 tgs_rev2,bench_cluster_detection_interval_cycles,1.322
 tgs_rev2,bench_detection_interval_cycles,1
 tgs_rev2,bench_frame_done_latency_cycles,282
 tgs_rev2,bench_gate_lanes,12
-tgs_rev2,cell_area_um2,1.76209e+06
+tgs_rev2,cell_area_um2,1.75713e+06
 tgs_rev2,core_area_um2,6.69393e+06
 tgs_rev2,die_area_um2,7.13175e+06
-tgs_rev2,excepted_endpoints,424
+tgs_rev2,excepted_endpoints,37927
 tgs_rev2,exceptions,8
-tgs_rev2,hold_slack_ns,0.080482
+tgs_rev2,hold_slack_ns,0.0496
 tgs_rev2,lane_scaled_detection_interval,12
-tgs_rev2,max_delays_ns,6.666
+tgs_rev2,max_delays_ns,46.666
 tgs_rev2,period_ns,6.666
-tgs_rev2,power_mw,121.015
-tgs_rev2,rev2_nets_rerouted,69
-tgs_rev2,setup_slack_ns,0.373337
-tgs_rev2,synth_cells,85143
-tgs_rev2,timed_endpoints,53394
-tgs_rev2,wire_length_um,6.07399e+06
+tgs_rev2,power_mw,118.415
+tgs_rev2,rev2_nets_rerouted,264
+tgs_rev2,setup_slack_ns,-6.96647
+tgs_rev2,synth_cells,84756
+tgs_rev2,timed_endpoints,65895
+tgs_rev2,wire_length_um,6.27226e+06
 tgs_rev3,bench_claim_latency_cycles,17
 tgs_rev3,bench_cluster_detection_interval_cycles,1.322
 tgs_rev3,bench_detection_interval_cycles,1
 tgs_rev3,bench_frame_done_latency_cycles,282
 tgs_rev3,bench_gate_lanes,12
-tgs_rev3,cell_area_um2,1.77519e+06
+tgs_rev3,cell_area_um2,1.7622e+06
 tgs_rev3,core_area_um2,6.69393e+06
 tgs_rev3,die_area_um2,7.13175e+06
-tgs_rev3,excepted_endpoints,424
+tgs_rev3,excepted_endpoints,38102
 tgs_rev3,exceptions,8
-tgs_rev3,hold_slack_ns,0.093013
+tgs_rev3,hold_slack_ns,0.098156
 tgs_rev3,lane_scaled_detection_interval,12
-tgs_rev3,max_delays_ns,6.666
+tgs_rev3,max_delays_ns,46.666
 tgs_rev3,period_ns,6.666
-tgs_rev3,power_mw,89.744
-tgs_rev3,setup_slack_ns,0.217581
-tgs_rev3,synth_cells,85596
-tgs_rev3,timed_endpoints,53510
-tgs_rev3,wire_length_um,6.21971e+06
+tgs_rev3,power_mw,90.4013
+tgs_rev3,setup_slack_ns,0.18662
+tgs_rev3,synth_cells,85653
+tgs_rev3,timed_endpoints,66070
+tgs_rev3,wire_length_um,6.29488e+06

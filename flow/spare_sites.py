@@ -81,6 +81,15 @@ class Buckets:
 # Sites
 # ----------------------------------------------------------------------------
 
+def frange(start, stop, step):
+    values = []
+    value = start
+    while value <= stop:
+        values.append(value)
+        value += step
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", nargs="+", required=True)
@@ -138,8 +147,11 @@ def main():
     grid_sites = len(sites)
 
     # Cells that the grid leaves beyond the radius get a group of their own,
-    # farthest first
-    far = [(buckets.nearest(cell, 2 * radius), cell) for cell in cells]
+    # farthest first. Repair places buffers after this stage, also where no
+    # cell stood yet, so points along every row count as cells here.
+    row_points = [(x, y + row_height / 2) for x_start, y, x_end in rows
+                  for x in frange(x_start + margin, x_end - margin, radius / 4)]
+    far = [(buckets.nearest(cell, 2 * radius), cell) for cell in cells + row_points]
     far = [(distance, cell) for distance, cell in far if distance > radius]
     while far:
         _, cell = max(far)

@@ -222,9 +222,26 @@ proc sink_count {net} {
   return [expr {[$net getITermCount] - 1}]
 }
 
+# A leaf that also feeds an SRAM's clock through a buffer chain arrives
+# early, since the tree balances the macro's clock pin, not the leaf. A
+# register on such a leaf missed hold by 0.193 ns into the next register
+# of the scan chain, so these leaves are left out.
+proc register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]] && [ungated_core_leaf $net]} {
+  if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]] && [ungated_core_leaf $net]
+      && [register_leaf $net]} {
     lappend leaves $net
   }
 }

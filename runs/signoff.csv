@@ -4,20 +4,20 @@ tgs,bench_cluster_detection_interval_cycles,1.322
 tgs,bench_detection_interval_cycles,1
 tgs,bench_frame_done_latency_cycles,282
 tgs,bench_gate_lanes,12
-tgs,cell_area_um2,1.75065e+06
+tgs,cell_area_um2,1.75808e+06
 tgs,core_area_um2,6.69393e+06
 tgs,die_area_um2,7.13175e+06
 tgs,excepted_endpoints,37747
 tgs,exceptions,8
-tgs,hold_slack_ns,0.081949
+tgs,hold_slack_ns,0.066417
 tgs,lane_scaled_detection_interval,12
 tgs,max_delays_ns,46.666
 tgs,period_ns,6.666
-tgs,power_mw,117.931
-tgs,setup_slack_ns,0.771125
+tgs,power_mw,118.459
+tgs,setup_slack_ns,0.610686
 tgs,synth_cells,84768
 tgs,timed_endpoints,65475
-tgs,wire_length_um,6.15405e+06
+tgs,wire_length_um,6.15751e+06
 tgs_180,bench_claim_latency_cycles,17
 tgs_180,bench_cluster_detection_interval_cycles,1.322
 tgs_180,bench_detection_interval_cycles,1
@@ -82,17 +82,17 @@ tgs_rev3,bench_cluster_detection_interval_cycles,1.322
 tgs_rev3,bench_detection_interval_cycles,1
 tgs_rev3,bench_frame_done_latency_cycles,282
 tgs_rev3,bench_gate_lanes,12
-tgs_rev3,cell_area_um2,1.7622e+06
+tgs_rev3,cell_area_um2,1.76533e+06
 tgs_rev3,core_area_um2,6.69393e+06
 tgs_rev3,die_area_um2,7.13175e+06
-tgs_rev3,excepted_endpoints,38102
+tgs_rev3,excepted_endpoints,38101
 tgs_rev3,exceptions,8
-tgs_rev3,hold_slack_ns,0.098156
+tgs_rev3,hold_slack_ns,0.104206
 tgs_rev3,lane_scaled_detection_interval,12
 tgs_rev3,max_delays_ns,46.666
 tgs_rev3,period_ns,6.666
-tgs_rev3,power_mw,90.4013
-tgs_rev3,setup_slack_ns,0.18662
+tgs_rev3,power_mw,90.4666
+tgs_rev3,setup_slack_ns,0.298232
 tgs_rev3,synth_cells,85653
-tgs_rev3,timed_endpoints,66070
-tgs_rev3,wire_length_um,6.29488e+06
+tgs_rev3,timed_endpoints,66069
+tgs_rev3,wire_length_um,6.26969e+06

@@ -62,21 +62,21 @@ tgs_rev2,bench_cluster_detection_interval_cycles,1.322
 tgs_rev2,bench_detection_interval_cycles,1
 tgs_rev2,bench_frame_done_latency_cycles,282
 tgs_rev2,bench_gate_lanes,12
-tgs_rev2,cell_area_um2,1.75713e+06
+tgs_rev2,cell_area_um2,1.76457e+06
 tgs_rev2,core_area_um2,6.69393e+06
 tgs_rev2,die_area_um2,7.13175e+06
 tgs_rev2,excepted_endpoints,37927
 tgs_rev2,exceptions,8
-tgs_rev2,hold_slack_ns,0.0496
+tgs_rev2,hold_slack_ns,0.056816
 tgs_rev2,lane_scaled_detection_interval,12
 tgs_rev2,max_delays_ns,46.666
 tgs_rev2,period_ns,6.666
-tgs_rev2,power_mw,118.415
-tgs_rev2,rev2_nets_rerouted,264
-tgs_rev2,setup_slack_ns,-6.96647
+tgs_rev2,power_mw,118.924
+tgs_rev2,rev2_nets_rerouted,88
+tgs_rev2,setup_slack_ns,-0.075583
 tgs_rev2,synth_cells,84756
 tgs_rev2,timed_endpoints,65895
-tgs_rev2,wire_length_um,6.27226e+06
+tgs_rev2,wire_length_um,6.25743e+06
 tgs_rev3,bench_claim_latency_cycles,17
 tgs_rev3,bench_cluster_detection_interval_cycles,1.322
 tgs_rev3,bench_detection_interval_cycles,1

@@ -42,21 +42,21 @@ tgs_eco,bench_cluster_detection_interval_cycles,1.322
 tgs_eco,bench_detection_interval_cycles,1
 tgs_eco,bench_frame_done_latency_cycles,282
 tgs_eco,bench_gate_lanes,12
-tgs_eco,cell_area_um2,1.75713e+06
+tgs_eco,cell_area_um2,1.76457e+06
 tgs_eco,core_area_um2,6.69393e+06
 tgs_eco,die_area_um2,7.13175e+06
-tgs_eco,eco_cells_added_or_moved,379
+tgs_eco,eco_cells_added_or_moved,381
 tgs_eco,excepted_endpoints,37921
 tgs_eco,exceptions,8
-tgs_eco,hold_slack_ns,0.050231
+tgs_eco,hold_slack_ns,0.056855
 tgs_eco,lane_scaled_detection_interval,12
 tgs_eco,max_delays_ns,46.666
 tgs_eco,period_ns,6.666
-tgs_eco,power_mw,118.399
-tgs_eco,setup_slack_ns,0.449896
+tgs_eco,power_mw,118.918
+tgs_eco,setup_slack_ns,0.486991
 tgs_eco,synth_cells,85059
 tgs_eco,timed_endpoints,65881
-tgs_eco,wire_length_um,6.23615e+06
+tgs_eco,wire_length_um,6.24869e+06
 tgs_rev2,bench_claim_latency_cycles,17
 tgs_rev2,bench_cluster_detection_interval_cycles,1.322
 tgs_rev2,bench_detection_interval_cycles,1

@@ -13,10 +13,11 @@ The block is one flat hard macro named ``tgs``, an L-shaped outline of
 3.150 x 2.264 mm with its northeast notch of 1.260 x 0.907 mm removed, for
 5.989 mm2. The notch belongs to the chirp sequencer and ramp control. The
 outline, the pins, the SRAM places and the power grid are the same in all
-three revisions and in the 180 MHz speed grade, so that the chip can take
-any of them in the same place. The clock tree is the same in the three
-revisions, and the grade has its own (section 10). Release 1.2 is the
-tape-out database of revisions 0 to 2 (the TGS releases, section 4).
+four revisions and in the 180 MHz speed grade, so that the chip can take
+any of them in the same place. The clock tree is the same in revisions 0 to
+2, and revision 3 and the grade have their own (sections 2.2 and 10).
+Release 1.4 is the tape-out database of all five layouts (the TGS
+releases, section 6).
 
 2. Revisions
 ============
@@ -40,7 +41,7 @@ Register 0x07            Unused, reads 0        Unused, reads 0        LIMIT, re
                                                                        OFF, reset 0, taken at
                                                                        the entry to DETECT
 Registers                12,316                 12,374                 12,376
-Layout                   Base, 1,744 spare      396 cells added, 42    20 spare cells used, 62
+Layout                   Base, 2,032 spare      381 cells added, 34    23 spare cells used, 88
                          cells                  removed, none moved;   nets rerouted; masks
                                                 macros, grid, clock    Metal1 to Metal5 and
                                                 tree and pins kept     Via1 to Via4 changed
@@ -53,14 +54,15 @@ function, and the README gives each layout's sign-off run.
 2.1 Spare cells
 ---------------
 
-Revisions 0 and 1 carry 109 groups of 16 spare cells, placed at a pitch of
-about 179 um so that no standard cell lies more than 184 um from a group
-(plan, section 9.1). Every spare input is tied to the group's own tie cells,
+Revisions 0 to 2 carry 127 groups of 16 spare cells, placed at a pitch of
+about 179 um and added wherever a point of a row lies farther than 180 um,
+so that no standard cell lies more than 184 um from a group (plan, section
+9.1). Every spare input is tied to the group's own tie cells,
 outputs are open, and the spare flops are clock sinks of the clk_core tree,
 with their scan enable tied low and their reset tied high. Revision 2 uses
-20 of them in groups 15, 24, 31, 39, 40 and 104, between x 1.38 and 2.49 mm
-and y 0.31 and 0.84 mm (the claim unit, the register unit and the output
-FIFO). The spares left for a later metal-only change of revision 2 are
+23 of them in groups 22, 23, 24, 31, 110, 112 and 114, between x 1.56 and
+2.49 mm and y 0.36 and 0.73 mm (the claim unit, the register unit and the
+output FIFO). The spares left for a later metal-only change of revision 2 are
 listed in the table below. ``make rev2-spare-report`` lists every spare in
 use with its connections, and ``build/spares/sites.json`` gives the group
 sites.
@@ -68,16 +70,16 @@ sites.
 =====================  ==========  ==============
 Cell                   Left        Used by rev. 2
 =====================  ==========  ==============
-``sg13g2_inv_1``       215         3
-``sg13g2_buf_1``       218         0
-``sg13g2_nand2_1``     210         8
-``sg13g2_nor2_1``      213         5
-``sg13g2_a21oi_1``     109         0
-``sg13g2_o21ai_1``     108         1
-``sg13g2_mux2_1``      108         1
-``sg13g2_xor2_1``      109         0
-``sg13g2_antennanp``   218         0
-``sg13g2_sdfrbp_1``    216         2
+``sg13g2_inv_1``       251         3
+``sg13g2_buf_1``       254         0
+``sg13g2_nand2_1``     245         9
+``sg13g2_nor2_1``      247         7
+``sg13g2_a21oi_1``     127         0
+``sg13g2_o21ai_1``     126         1
+``sg13g2_mux2_1``      126         1
+``sg13g2_xor2_1``      127         0
+``sg13g2_antennanp``   254         0
+``sg13g2_sdfrbp_1``    252         2
 =====================  ==========  ==============
 
 A spare flop in use takes its reset from the core reset tree and its scan
@@ -88,8 +90,7 @@ database in the same way.
 2.2 Revision 3
 --------------
 
-Revision 3 is revision 2's function as a full mask set at lower power
-(release 1.3). Its RTL adds 58 clock gates to revision 2's and is proved
+Revision 3 is revision 2's function as a full mask set at lower power. Its RTL adds 58 clock gates to revision 2's and is proved
 equal to it register by register, so registers, cycles, ports and register
 map are revision 2's. It is laid out again in revision 0's footprint, so
 the chip's abstract stays as it is. What the chip sees differ and what
@@ -99,14 +100,14 @@ stays are listed in the table below.
 Item                           Revision 3 against revision 2
 =============================  ==========================================
 Outline, pins, pin order       Unchanged (sign-off's frozen check against
-                               release 1.2's revision 0)
+                               revision 0)
 Power grid, feed points        Unchanged: the base's grid settings on the
                                base's outline and macro sites
 SRAM places                    Unchanged
-Power at the workload          89.7 mW against 121.0 mW
+Power at the workload          90.5 mW against 118.9 mW
 Clock tree, insertion delay    New tree (section 5)
 Timing models (views)          New, from revision 3's routed layout
-Cells, placement, all masks    New; 107 spare groups (1,712 spares)
+Cells, placement, all masks    New; 120 spare groups (1,920 spares)
 Scan chains                    Eight, lengths 1,641 or 1,642 (clk_core) and
                                887 (clk_trk)
 =============================  ==========================================
@@ -219,13 +220,13 @@ README.
 ==========  =============  ==============  ==============
 Clock       Slow (ns)      Typical (ns)    Fast (ns)
 ==========  =============  ==============  ==============
-clk_core    2.392          1.563           1.081
-clk_trk     0.956          0.609           0.412
+clk_core    2.623          1.712           1.184
+clk_trk     0.985          0.627           0.424
 ==========  =============  ==============  ==============
 
-Revision 3 has its own tree. Its insertion delays are 2.657, 1.697 and
-1.144 ns for clk_core and 0.973, 0.618 and 0.416 ns for clk_trk at the slow,
-typical and fast corners (run 31).
+Revision 3 has its own tree. Its insertion delays are 2.755, 1.759 and
+1.185 ns for clk_core and 0.946, 0.603 and 0.408 ns for clk_trk at the slow,
+typical and fast corners (run 37).
 
 The chip's clock tree must balance its own registers that face the block's
 ports to these figures. The Liberty models carry the same delays in their
@@ -236,8 +237,8 @@ port arcs.
 
 Scan runs with ``test_mode`` at 1 and ``scan_en`` at 1 while shifting, both
 at 0 in functional operation. ``scan_en`` falls to 0 for each capture pulse
-and is timed in the shift mode against the budget of section 5. Shift runs at up to 25 MHz on both clocks.
-The chains are listed in the table below.
+and is timed in the shift mode against the budget of section 5. Shift runs
+at up to 25 MHz on both clocks. The chains are listed in the table below.
 
 =====================  ==========  ==============  ==============  ==============
 Chain                  Clock       Revision 0      Revision 1      Revision 2
@@ -255,8 +256,8 @@ Chain                  Clock       Revision 0      Revision 1      Revision 2
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. In revision 1 the new
 registers are inserted in the chain that passes the claim unit. In revision
 2 the two spare flops that hold LIMIT and the frame's OFF are inserted by
-rewiring, ``spare_g040_flop0`` at position 727 of chain 3 and
-``spare_g015_flop0`` at position 256 of chain 5. The unused spare flops are
+rewiring, ``spare_g031_flop0`` at position 469 of chain 3 and
+``spare_g114_flop1`` at position 673 of chain 5. The unused spare flops are
 in no chain.
 
 7. Resets
@@ -322,10 +323,9 @@ macro places and orientations, pins (``doc/pin_order.csv``), power grid and
 feed points, checked against revision 0's DEF by ``make
 grade-check-floorplan`` and ``make grade-pin-order-check``. No RTL change
 and no macro move was made. Everything in sections 1 to 9 holds for the
-grade except what the table below lists. Its figures come from the grade's
-whole sign-off run named in the README, and revision 0's from release 1.2's.
-The grade keeps release 1.1's layout, which has no spare cells, so a later
-change of the grade cannot be made in metal alone.
+grade except what the table below lists. Its figures and revision 0's come
+from their whole sign-off runs named in the README. The grade has no spare
+cells, so a later change of the grade cannot be made in metal alone.
 
 =====================================  ======================  ======================
 Item                                   Revision 0              Speed grade
@@ -334,14 +334,14 @@ clk_core period                        6.666 ns (150 MHz)      5.555 ns (180 MHz
 clk_trk period                         10 ns                   10 ns
 Port budgets (section 5), in ns        as listed               the same figures in ns
 Shift mode                             40 ns                   40 ns
-Synthesized cells (registers)          84,535 (12,316)         85,452 (12,316)
-Spare cells                            1,744 in 109 groups     none
-clk_core insertion, slow/typ/fast      2.392 / 1.563 / 1.081   2.689 / 1.738 / 1.191
-clk_trk insertion, slow/typ/fast       0.956 / 0.609 / 0.412   0.945 / 0.600 / 0.404
-Port register skew, clk_core, slow     0.160 ns                0.083 ns
-SRAM clock lead, slow, least to most   0.58 to 1.24 ns         0.63 to 2.15 ns
-Power at the workload, typical         120.5 mW                138.9 mW
-Static drop, VDD                       0.38% (4.6 mV)          0.39% (4.7 mV)
+Synthesized cells (registers)          84,768 (12,316)         85,476 (12,316)
+Spare cells                            2,032 in 127 groups     none
+clk_core insertion, slow/typ/fast      2.623 / 1.712 / 1.184   2.453 / 1.594 / 1.098
+clk_trk insertion, slow/typ/fast       0.985 / 0.627 / 0.424   0.951 / 0.604 / 0.407
+Port register skew, clk_core, slow     0.256 ns                0.142 ns
+SRAM clock lead, slow, least to most   0.38 to 1.95 ns         0.70 to 2.00 ns
+Power at the workload, typical         118.5 mW                139.1 mW
+Static drop, VDD                       0.39% (4.7 mV)          0.46% (5.5 mV)
 Scan chains 0 to 7 (flops)             1,633 / 1,632 / 1,633   the same lengths, in
                                        / 1,633 / 1,633 /       the order of the
                                        1,632 / 1,633 / 887     grade's own placement

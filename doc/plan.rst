@@ -528,7 +528,7 @@ output pins on the east edge below the notch.
 9.1 Spare cells
 ---------------
 
-Revisions 0 and 1 carry spare cells for a later change in metal and via
+Revisions 0 to 3 carry spare cells for a later change in metal and via
 masks only. The spares stand in groups of 16 cells of the kit's smallest
 drives, listed in the table below. A group also holds four ``sg13g2_tielo``
 and one ``sg13g2_tiehi`` cell, each with at most 8 loads, since the Liberty
@@ -557,22 +557,23 @@ even number. Circles of Manhattan radius equal to the grid pitch then tile
 the plane, so every point lies within one pitch of a site. The pitch follows
 from the placed density at one group for every 1,780 placed cells, capped at
 180 um. A site that falls on a macro moves to the nearest row, and a site is
-added wherever a placed cell still lies farther than 180 um. Legalization
-spreads a group over about 15 um, which stays within the 200 um limit on the
-distance from any standard cell to a group. The counts in revision 0 of
-release 1.2, as signed off in run 22 of the run table, are listed in the
-table below.
+added wherever a placed cell, or any point of a row, still lies farther than
+180 um, since repair places buffers after this stage where no cell stood.
+Legalization spreads a group over about 15 um, which stays within the
+200 um limit on the distance from any standard cell to a group. The counts
+in revision 0 of release 1.4, as signed off in run 36 of the run table, are
+listed in the table below.
 
 ===========================================  =================
 Figure                                       Revision 0
 ===========================================  =================
-Placed cells at the spare stage              97,649
-Lattice pitch                                178.8 um
-Groups (lattice, added)                      109 (89, 20)
-Spare cells                                  1,744
-Tie cells                                    545
-Share of the standard cells after routing    1.67% of 104,629
-Farthest standard cell from a group centre   183.8 um
+Placed cells at the spare stage              97,465
+Lattice pitch                                179.0 um
+Groups (lattice, added)                      127 (88, 39)
+Spare cells                                  2,032
+Tie cells                                    635
+Share of the standard cells after routing    1.92% of 105,604
+Farthest standard cell from a group centre   183.5 um
 ===========================================  =================
 
 The spare flip-flops are sinks of the clk_core tree from the start. Their

@@ -100,9 +100,11 @@ issued detections.
 ``tgs_det_in`` takes the detection stream into a two-entry buffer behind a
 registered ``det_ready``, so the stream can move one word a clock. It decodes
 the packet at the head of the buffer. A detection issues only in DETECT and
-while ``detect_credit`` is 1. A detection or frame end that waits outside
-DETECT holds back the packets behind it, and ``det_ready`` stays 0 while the
-next phase is CLEAR. A register read waits one clock after a register write,
+while ``detect_credit`` is 1. The clock in which ``frame_end`` is 1 counts
+as outside DETECT, since the phase register leaves DETECT only at the next
+edge. A detection or frame end that waits outside DETECT holds back the
+packets behind it, and ``det_ready`` stays 0 while the next phase is
+CLEAR. A register read waits one clock after a register write,
 so that its reply carries the written value. ``tgs_det_in`` also numbers the
 detections of a frame and counts those between issue and ranking.
 

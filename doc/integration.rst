@@ -49,7 +49,9 @@ Scan chains 3 and 5      1,633 and 1,632        1,633 and 1,690        1,634 and
 =======================  =====================  =====================  ========================
 
 The interface specification, sections 11 and 12, gives the revisions'
-function, and the README gives each layout's sign-off run.
+function, and the README gives each layout's sign-off run. Revision 2 of
+release 1.4 misses setup by 0.076 ns at the slow corner and is not signed
+off.
 
 2.1 Spare cells
 ---------------
@@ -285,16 +287,16 @@ and drop at the workload are given in the table below.
 ==========  ================  ==================
 Revision    Power (mW)        Static drop
 ==========  ================  ==================
-0           120.5             0.38% (4.6 mV)
-1           121.0             0.39% (4.6 mV)
-2           121.0             0.39% (4.6 mV)
-3           89.7              0.28% (3.3 mV)
+0           118.5             0.39% (4.7 mV)
+1           118.9             0.39% (4.7 mV)
+2           118.9             0.39% (4.7 mV)
+3           90.5              0.27% (3.2 mV)
 ==========  ================  ==================
 
 The figures are those of the sign-off runs named in the README. Revision 3
 gates the registers that hold (plan, section 10.1).
 Against release 1.0 (115.3 and 115.8 mW) the spare flops, which are clock
-sinks, and their leaves add about 5 mW of clock and register power.
+sinks, and their leaves add about 3 mW of clock and register power.
 
 9. What the chip supplies
 =========================

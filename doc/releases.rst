@@ -162,3 +162,50 @@ change narrows a new gate's enable (``runs/rev3_proof.rst``); two gaps of
 the makefiles under make -j were closed. CI then took 31 min 55 s (51e98d3)
 and ``make -j4 signoff`` 150 minutes with all five levels passing (28334d1,
 run 33).
+
+6. Release 1.4
+==============
+
+Release 1.4 lays out all five layouts again with the detection input
+mended: a detection or a frame end right behind a frame end now waits for
+the next frame's DETECT (interface specification, section 5), where it used
+to act in the frame that was ending. The mend is in the base's RTL, which
+every revision and the speed grade carry. The changes are listed below.
+
+* ``rtl/tgs_det_in.sv``: DETECT is the phase register qualified by the
+  registered frame-end pulse. The bench case ``frame_end_gaps`` fails on the
+  RTL before the mend in every bench and passes after it.
+* The shift mode times ``scan_en`` against the tester's budget at both
+  corners, with every path from it held to one shift period, and the layout
+  constraints give it six clk_core periods on every path. The unread-input
+  allowance lists its bits one by one.
+* The footprint is frozen as released (``flow/footprint``): the floorplan
+  is no longer derived from the cell area of each synthesis.
+* Spare groups cover every row within 180 um, not only the placed cells:
+  127 groups in revisions 0 to 2 and 120 in revision 3.
+* Revision 1's ECO stage places its new logic by incremental global
+  placement, keeps its new registers off clock leaves that feed an SRAM
+  clock, and builds an input anew before copying its cone whole.
+* CI runs coverage and mutants of every revision's bench, the early check of
+  every level and the four-state check of every revision's RTL, and ``make
+  signoff`` runs the four-state checks.
+
+The layouts were signed off with the release bars one at a time, on the
+working checkout's build of the layout files of 08fffa9, whose digests are
+in ``signoff/released_layouts.txt``. The runs are listed in the table below
+(``runs/README.rst``).
+
+==============  =======  ==========================================
+Layout          Run      Verdict
+==============  =======  ==========================================
+Revision 0      36       ``SIGNOFF PASS tgs: 31 passed``
+Revision 1      38       ``SIGNOFF PASS tgs_eco: 31 passed``
+Revision 2      39       ``SIGNOFF FAIL tgs_rev2: 30 passed; failed: slack``
+Revision 3      37       ``SIGNOFF PASS tgs_rev3: 31 passed``
+Speed grade     35       ``SIGNOFF PASS tgs_180: 30 passed``
+==============  =======  ==========================================
+
+Revision 2 misses setup by 0.076 ns on four endpoints at the slow corner
+and is on the pending list, so revision 2 of release 1.4 is not signed off
+(``runs/release_1_4.rst``, section 6). Release 1.2's revision 2 is signed
+off but carries the detection input before the mend.

@@ -54,6 +54,12 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 31    42eba5c   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
 32    cef4068   SIGNOFF PASS        +0.218    0.000    +0.093   ---       0      1.775 + 1.785    signoff_rev3_1.3.rst
 33    28334d1   SIGNOFF PASS x5     +0.084    0.000    +0.080   ---       0      ---              this table's notes
+34    08fffa9   SIGNOFF PARTIAL x5  ---       ---      ---      ---       ---    ---              release_1_4.rst
+35    26c8685   SIGNOFF PASS        +0.075    0.000    +0.096   ---       0      1.709 + 1.785    release_1_4.rst
+36    5294af7   SIGNOFF PASS        +0.611    0.000    +0.066   ---       0      1.758 + 1.785    release_1_4.rst
+37    f855075   SIGNOFF PASS        +0.298    0.000    +0.104   ---       0      1.765 + 1.785    release_1_4.rst
+38    7f31a73   SIGNOFF PASS        +0.487    0.000    +0.057   ---       0      1.765 + 1.785    release_1_4.rst
+39    d03ce58   SIGNOFF FAIL        -0.076    -0.228   +0.057   ---       0      1.765 + 1.785    release_1_4.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -185,3 +191,19 @@ Notes on the table:
   (fixed in 04fb9fa), and the base's clock tree started from the placement
   without spares and chains, which the spare report caught (fixed in
   28334d1).
+* Runs 34 are partial runs with ``--record`` (``--only
+  bench,size,placement,slack,power,constrained,exceptions,sdc,goals,routing``,
+  for revisions 1 and 2 also ``frozen``) of each level of release 1.4 on the
+  working checkout's build of the layout files of 08fffa9 (the grade's of
+  33e34be, which are the same), which wrote the rows of
+  ``runs/signoff.csv``. Earlier partial runs of this kind on layouts that
+  were later replaced are described in ``release_1_4.rst``; one of them, on
+  revision 2, wrote a setup slack of -6.966 ns that run 34 replaced.
+* Runs 35 to 39 are the whole sign-offs of release 1.4 with ``--release``,
+  one at a time with 10 or 12 jobs, on the working checkout's build, each
+  at the commit named: ``SIGNOFF PASS tgs_180: 30 passed``, ``SIGNOFF PASS
+  tgs: 31 passed``, ``SIGNOFF PASS tgs_rev3: 31 passed``, ``SIGNOFF PASS tgs_eco: 31 passed`` and ``SIGNOFF FAIL tgs_rev2: 30 passed; failed: slack``, whose setup miss is on the pending list.
+  A first try of run 36 was stopped by the machine's memory with four
+  partial runs beside it, and a first try of run 37 stopped at its frozen
+  check on a layout that a picture command had rebuilt with the base's
+  settings; that layout was built again and equals its digest.

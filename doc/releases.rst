@@ -205,7 +205,9 @@ Revision 3      37       ``SIGNOFF PASS tgs_rev3: 31 passed``
 Speed grade     35       ``SIGNOFF PASS tgs_180: 30 passed``
 ==============  =======  ==========================================
 
-Revision 2 misses setup by 0.076 ns on four endpoints at the slow corner
-and is on the pending list, so revision 2 of release 1.4 is not signed off
-(``runs/release_1_4.rst``, section 6). Release 1.2's revision 2 is signed
+Revision 2 of release 1.4 is not signed off. Run 39 signed off a build of
+the working checkout whose spare mapping the committed files do not give
+again; the clean build, whose digest is the rev2-1.4 row, maps the patch
+onto 61 spares and misses setup by 5.526 ns at the slow corner, which is on
+the pending list (``runs/release_1_4.rst``, section 6). Release 1.2's revision 2 is signed
 off but carries the detection input before the mend.

@@ -202,7 +202,7 @@ Notes on the table:
 * Runs 35 to 39 are the whole sign-offs of release 1.4 with ``--release``,
   one at a time with 10 or 12 jobs, on the working checkout's build, each
   at the commit named: ``SIGNOFF PASS tgs_180: 30 passed``, ``SIGNOFF PASS
-  tgs: 31 passed``, ``SIGNOFF PASS tgs_rev3: 31 passed``, ``SIGNOFF PASS tgs_eco: 31 passed`` and ``SIGNOFF FAIL tgs_rev2: 30 passed; failed: slack``, whose setup miss is on the pending list.
+  tgs: 31 passed``, ``SIGNOFF PASS tgs_rev3: 31 passed``, ``SIGNOFF PASS tgs_eco: 31 passed`` and ``SIGNOFF FAIL tgs_rev2: 30 passed; failed: slack``. Run 39's revision 2 came from a spare mapping that the committed files do not give again: CI's clean build of d03ce58 maps the patch onto 61 spares and misses setup by 5.526 ns, and that build's digest and miss are the ones recorded.
   A first try of run 36 was stopped by the machine's memory with four
   partial runs beside it, and a first try of run 37 stopped at its frozen
   check on a layout that a picture command had rebuilt with the base's

@@ -132,14 +132,19 @@ layout has setup +0.794 ns and hold +0.044 ns in the flow's final timing.
 6. Revision 2
 =============
 
-Revision 2's patch on the revision 1 of section 5 needs 16 gates on 23
-spares, with setup at +0.178 ns in the flow's final timing. On the earlier
-revision 1 of 379 added cells it had needed 49 gates on 67 spares up to
-1,414 um from the patch's anchor, and setup was -6.966 ns at the slow
-corner (``u_det_in.entry_data[1][36]`` to ``u_out.g_entry[5].held[0]``) in
-a partial sign-off with ``--record``, since a metal-only change can add no
-cell to repair it. The patch engine's choice follows revision 1's
-structure, which the attempts above changed.
+Revision 2's spare mapping follows revision 1's structure. On the revision
+1 of 379 added cells it needed 49 gates on 67 spares, and a partial
+sign-off gave setup -6.966 ns at the slow corner. In the working checkout,
+on the revision 1 of section 5, it gave 16 gates on 23 spares and run 39
+measured setup -0.076 ns on four endpoints. CI's clean build of d03ce58
+then mapped the patch onto 61 spares (49 gates), and three more runs of the
+mapping on that build's inputs, with other hash seeds and thread counts,
+gave the same edits on the same revision 1 layout and arrivals; its layout check measured setup -5.526 ns at the slow
+corner and -0.395 ns at the typical one on up to 31 endpoints
+(``u_det_in.read_pointer`` to ``u_out.g_entry[5].held[0]``). The working
+checkout's mapping was not traced to an input. The digest row rev2-1.4 and
+the pending list hold the clean build. A metal-only change adds no cell, and
+the stage has no timing repair on spare buffers.
 
 7. Sign-off
 ===========
@@ -156,9 +161,14 @@ Layout          Run    Verdict                         Setup      Hold      Powe
 Revision 0      36     SIGNOFF PASS, 31 passed         +0.611 ns  +0.066    118.5 mW
 Revision 1      38     SIGNOFF PASS, 31 passed         +0.487 ns  +0.057    118.9 mW
 Revision 2      39     SIGNOFF FAIL, 30 passed         -0.076 ns  +0.057    118.9 mW
+Revision 2 (*)  CI     layout check FAIL, pending      -5.526 ns  +0.049    ---
 Revision 3      37     SIGNOFF PASS, 31 passed         +0.298 ns  +0.104    90.5 mW
 Speed grade     35     SIGNOFF PASS, 30 passed         +0.075 ns  +0.096    139.1 mW
 ==============  =====  ==============================  =========  ========  =========
+
+(*) CI's clean build of d03ce58, whose layout checks leave out power,
+routing and the decks. Run 39's layout is not built again from the
+committed files.
 
 Each shift mode timed ``scan_en`` into every flop and clock gate at the
 slow, typical and fast corners, with 65,475 timed endpoints in revision 0
@@ -178,7 +188,8 @@ against 53,034 in release 1.2. The excerpt below is run 36's verdict.
 read-back check, each model its comparison with the routed block, and the
 models of revisions 0, 1 and 3 and of the grade their comparison with the
 port timing of runs 36, 38, 37 and 35 (optimism of the slow models -0.249
-to +0.017 ns against the 0.150 ns bound).
+to +0.017 ns against the 0.150 ns bound). Revision 2's views were written
+from run 39's build.
 
 9. CI
 =====
@@ -189,6 +200,6 @@ to +0.017 ns against the 0.150 ns bound).
 ===============
 
 The five whole sign-offs ran on the working checkout's build and not in a
-clean clone, and ``make -j4 signoff`` was not run for release 1.4. The
-grade's picture is not in the repository. Revision 2's model comparison
-with its sign-off run was made on run 39, which failed.
+clean clone, and ``make -j4 signoff`` was not run for release 1.4.
+Revision 2's model comparison was made against run 39, which failed on
+setup.

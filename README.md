@@ -32,18 +32,18 @@ input that holds a packet behind a frame end (`runs/release_1_4.rst`).
 
 The table gives the targets against each layout's whole sign-off run with
 the release bars (`runs/README.rst`), on the layout files of commit
-08fffa9, whose DEF and GDS `make release-digests`, `make rev2-digest`, `make
+08fffa9 (revision 2: CI's clean build of d03ce58), whose DEF and GDS `make release-digests`, `make rev2-digest`, `make
 rev3-digest` and `make grade-digest` check against
 `signoff/released_layouts.txt`.
 
 | Target | Limit | Revision 0 | Revision 1 | Revision 2 | Revision 3 | Speed grade (180 MHz) |
 |---|---|---|---|---|---|---|
-| Whole sign-off with `--release` | SIGNOFF PASS | run 36: PASS, 31 passed | run 38: PASS, 31 passed | run 39: FAIL on setup (pending), 30 passed | run 37: PASS, 31 passed | run 35: PASS, 30 passed |
-| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.611 ns | +0.487 ns | -0.076 ns | +0.298 ns | +0.075 ns |
-| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.066 ns | +0.057 ns | +0.057 ns | +0.104 ns | +0.096 ns |
-| Clock insertion, clock-pin slew, functional port skew (slow) | sign-off's | 2.623 ns, 73 ps, 0.256 ns | 2.627 ns, 93 ps, 0.252 ns | 2.628 ns, 93 ps, 0.252 ns | 2.755 ns, 61 ps, 0.205 ns | 2.453 ns, 62 ps, 0.142 ns |
-| Power at the workload, typical; static IR drop per rail | 2.5% | 118.5 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | 90.5 mW; 0.27% (3.2 mV) | 139.1 mW; 0.49% (5.8 mV) |
-| Router DRC, antennas, KLayout DRC, LVS | none | 0; PASS | 0; PASS | 0; PASS | 0; PASS | 0; PASS |
+| Whole sign-off with `--release` | SIGNOFF PASS | run 36: PASS, 31 passed | run 38: PASS, 31 passed | run 39: FAIL on setup, 30 passed, on a build that the committed files do not give again; clean build in CI: FAIL on setup (pending) | run 37: PASS, 31 passed | run 35: PASS, 30 passed |
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.611 ns | +0.487 ns | -5.526 ns (clean build) | +0.298 ns | +0.075 ns |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.066 ns | +0.057 ns | +0.049 ns (clean build) | +0.104 ns | +0.096 ns |
+| Clock insertion, clock-pin slew, functional port skew (slow) | sign-off's | 2.623 ns, 73 ps, 0.256 ns | 2.627 ns, 93 ps, 0.252 ns | revision 1's tree | 2.755 ns, 61 ps, 0.205 ns | 2.453 ns, 62 ps, 0.142 ns |
+| Power at the workload, typical; static IR drop per rail | 2.5% | 118.5 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | not measured on the clean build | 90.5 mW; 0.27% (3.2 mV) | 139.1 mW; 0.49% (5.8 mV) |
+| Router DRC, antennas, KLayout DRC, LVS | none | 0; PASS | 0; PASS | run 39 only | 0; PASS | 0; PASS |
 | Synthesized cells | 210,000 | 84,768 | 85,059 | 84,756 | 85,653 | 85,476 |
 | Detection interval x gate lanes | 12.0 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 |
 | Claim written after acceptance, alone | 18 clocks | 17 | 17 | 17 | 17 | 17 |
@@ -51,9 +51,9 @@ rev3-digest` and `make grade-digest` check against
 | Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros and places | same | same | same |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 97.8% | 100% / 100% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | 27 / 16 | 27 / 17 | 26 / 16 | 27 / 17 |
-| Scan chains, shift simulation | 8, none crossing a clock | 7 clk_core, 1 clk_trk, PASS | chain 5 at 1,690, PASS | chains 3 and 5 at 1,634 and 1,691, PASS | 7 clk_core of 1,641 or 1,642, 1 clk_trk of 887, PASS | the base's lengths, PASS |
-| Spare cells (own plan) | 1% to 2%, 200 um | 2,032 (1.92%), farthest cell 184 um | the same 2,032 | 23 in use, 2,009 left | 1,920 (1.82%), farthest cell 186 um | none |
-| Cells added or moved | 400 | - | 381 added, 0 moved | 0 added, moved or removed; 88 nets rerouted | - | - |
+| Scan chains, shift simulation | 8, none crossing a clock | 7 clk_core, 1 clk_trk, PASS | chain 5 at 1,690, PASS | chains 2 and 5 at 1,634 and 1,691, PASS | 7 clk_core of 1,641 or 1,642, 1 clk_trk of 887, PASS | the base's lengths, PASS |
+| Spare cells (own plan) | 1% to 2%, 200 um | 2,032 (1.92%), farthest cell 184 um | the same 2,032 | 61 in use, 1,971 left | 1,920 (1.82%), farthest cell 186 um | none |
+| Cells added or moved | 400 | - | 381 added, 0 moved | 0 added, moved or removed; 214 nets rerouted by the stage | - | - |
 | Masks changed | metal and via only | full set | full set | Metal1 to Metal5, Via1 to Via4 | full set | full set |
 | Pin order | unchanged | `doc/pin_order.csv` | equal | equal | equal | equal |
 
@@ -114,19 +114,21 @@ the release bars (runs 36, 38, 37 and 35); revision 1 at 381 cells added
 (limit 400); revision 3 at 90.5 mW against revision 2's 118.9 mW, proved
 equal to revision 2's RTL register by register by name, the proof seen to
 fail on two planted changes (`runs/rev3_proof.rst`); the hand-off views of
-all five layouts, read back, with the abstract check, the pin order and the
-models' comparison with the block and with sign-off's port timing passing
-(`runs/release_1_4.rst`).
+revisions 0, 1 and 3 and of the grade, read back, with the abstract check,
+the pin order and the models' comparison with the block and with sign-off's
+port timing passing (`runs/release_1_4.rst`).
 
 Open, and left as they are:
 
-- Revision 2 misses setup by 0.076 ns on 4 of 27,211 endpoints at the slow
-  corner (run 39, and `signoff/pending`), so it is not signed off in
-  release 1.4. Its metal-only patch puts two spare gates on a read path of
-  revision 1 whose new cells drive a 266 fF net, and the stage has no
-  timing repair on spare buffers. Earlier layouts of revision 1 gave
-  revision 2 setup of -6.966 ns on 67 spares (`runs/release_1_4.rst`,
-  section 6).
+- Revision 2 is not signed off in release 1.4. Its clean build (CI at
+  d03ce58, and three more runs of the spare mapping on the same inputs, all
+  equal) maps the patch's 49 gates onto 61 spares and misses setup by
+  5.526 ns at the slow corner and 0.395 ns at the typical one
+  (`signoff/pending`); the stage has no timing repair on spare buffers. Run
+  39 signed off a build of the working checkout whose mapping (16 gates on
+  23 spares, setup -0.076 ns) the committed files do not give again, so
+  the mapping does not follow from the inputs that make names alone
+  (`runs/release_1_4.rst`, section 6).
 - @CI@
 - The whole sign-offs ran one at a time on the working checkout's build,
   not in a clean clone, and `make -j4 signoff` was not run for release 1.4.
@@ -147,7 +149,7 @@ Open, and left as they are:
   port skew is 0.674 ns (limit 1.2 ns).
 - Sign-off times with an older revision of the kit's standard-cell library
   than the flow and the views (the open flow platform's copy).
-- Revision 2's spares lie up to 1,546 um from the patch's anchor. Sign-off's
+- Revision 2's spares lie up to 1,425 um from the patch's anchor. Sign-off's
   mutant draw puts no mutant in revision 2's logic, and the bench's
   `off_edges` case catches none of the eight bad RTL copies (run record of
   the revision 2 bench).
@@ -171,7 +173,9 @@ Open, and left as they are:
   (0.70 to 2.00 ns in the grade) against the 0.8 ns aim.
 
 The figures of this README come from the runs named in the table, on the
-layout files of 08fffa9; later commits change records and documents only.
+layout files of 08fffa9, and for revision 2 from CI at d03ce58; later
+commits change records, documents, revision 2's digest and the pending
+list only.
 The release history is in `doc/releases.rst`.
 
 ## Documents

@@ -132,19 +132,20 @@ layout has setup +0.794 ns and hold +0.044 ns in the flow's final timing.
 6. Revision 2
 =============
 
-Revision 2's spare mapping follows revision 1's structure. On the revision
-1 of 379 added cells it needed 49 gates on 67 spares, and a partial
-sign-off gave setup -6.966 ns at the slow corner. In the working checkout,
-on the revision 1 of section 5, it gave 16 gates on 23 spares and run 39
-measured setup -0.076 ns on four endpoints. CI's clean build of d03ce58
-then mapped the patch onto 61 spares (49 gates), and three more runs of the
-mapping on that build's inputs, with other hash seeds and thread counts,
-gave the same edits on the same revision 1 layout and arrivals; its layout check measured setup -5.526 ns at the slow
-corner and -0.395 ns at the typical one on up to 31 endpoints
-(``u_det_in.read_pointer`` to ``u_out.g_entry[5].held[0]``). The working
-checkout's mapping was not traced to an input. The digest row rev2-1.4 and
-the pending list hold the clean build. A metal-only change adds no cell, and
-the stage has no timing repair on spare buffers.
+Revision 2's spare mapping follows revision 1's structure. On the revision 1
+of 379 added cells it needed 49 gates on 67 spares, and a partial sign-off
+gave setup -6.966 ns at the slow corner. In the working checkout, on the
+revision 1 of section 5, it gave 16 gates on 23 spares and run 39 measured
+setup -0.076 ns on four endpoints. CI's clean build of d03ce58 then mapped
+the patch onto 61 spares (49 gates), and three more runs of the mapping on
+that build's inputs, with other hash seeds and thread counts, gave the same
+edits on the same revision 1 layout and arrivals. CI's layout check of that
+build measured setup -5.526 ns at the slow corner and -0.395 ns at the
+typical one on up to 31 endpoints (``u_det_in.read_pointer`` to
+``u_out.g_entry[5].held[0]``). The working checkout's mapping was not traced
+to an input. The digest row rev2-1.4 and the pending list hold the clean
+build. A metal-only change adds no cell, and the stage has no timing repair
+on spare buffers.
 
 7. Sign-off
 ===========

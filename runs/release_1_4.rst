@@ -195,7 +195,17 @@ from run 39's build.
 9. CI
 =====
 
-@CI@
+CI ran in clean clones with an empty environment. At d03ce58 it took
+2,310 s (38 min 30 s): 76 steps passed and 2 failed, revision 2's digest
+and its layout check, whose clean build mapped the patch onto 61 spares
+(49 gates) where the working checkout had 23 (16 gates). At 34f5e16, with
+that clean build's digest and the pending row widened, it took 2,325 s
+(38 min 45 s): 77 steps passed and 1 failed, since the same mapping gave
+the working checkout's 16 gates again, so revision 2's digest step failed
+and its layout check passed as open. The mapping is therefore not
+reproducible from the committed files; its cause was not found. The time
+is above the 30-minute aim; the new bench, coverage and mutant steps of
+the revisions run beside the layouts.
 
 10. Not checked
 ===============

@@ -96,7 +96,9 @@ The main commands are listed below.
 `.ci/run` runs these in five groups side by side (the grade, the base,
 revision 1 once the base is routed, revision 2 once revision 1 is, and
 revision 3 once the base's footprint exists, its proof first), with
-sign-off's layout checks but not its routing check (`LAYOUT_CHECKS`). The
+each revision's bench with coverage and mutants, the early check of every
+level, the four-state check of every revision's RTL, and sign-off's layout
+checks but not its routing check (`LAYOUT_CHECKS`). The
 ECO stages import the Python package `python-sat`, which CI installs. The
 planted faults of the own checks and what they show are listed in the run
 records and in `signoff/tgs.toml`.
@@ -120,16 +122,23 @@ port timing passing (`runs/release_1_4.rst`).
 
 Open, and left as they are:
 
-- Revision 2 is not signed off in release 1.4. Its clean build (CI at
-  d03ce58, and three more runs of the spare mapping on the same inputs, all
-  equal) maps the patch's 49 gates onto 61 spares and misses setup by
-  5.526 ns at the slow corner and 0.395 ns at the typical one
-  (`signoff/pending`); the stage has no timing repair on spare buffers. Run
-  39 signed off a build of the working checkout whose mapping (16 gates on
-  23 spares, setup -0.076 ns) the committed files do not give again, so
-  the mapping does not follow from the inputs that make names alone
-  (`runs/release_1_4.rst`, section 6).
-- @CI@
+- Revision 2 is not signed off in release 1.4. Its spare mapping gives 49
+  gates on 61 spares (CI at d03ce58 and three more runs: setup -5.526 ns at
+  the slow corner and -0.395 ns at the typical one, the recorded digest and
+  `signoff/pending`) or 16 gates on 23 spares (the working checkout and CI
+  at 34f5e16: setup -0.076 ns in run 39), so it is not reproducible from the
+  committed files, and the stage has no timing repair on spare buffers
+  (`runs/release_1_4.rst`, sections 6 and 9).
+- CI took 38 min 30 s at d03ce58 (`.ci/run` in a clean clone, empty
+  environment, 15 cores, nothing else running after its first minutes):
+  76 steps passed, 2 failed (revision 2's digest and layout check, against
+  the working checkout's revision 2). Again at 34f5e16, with the digest of
+  that clean build, in 38 min 45 s: 77 passed, 1 failed, since revision 2's
+  spare mapping came out as the working checkout's (16 gates on 23 spares)
+  and its digest step failed.
+  Revision 2's mapping is not reproducible from the committed files (49 or
+  16 gates on the same inputs), and CI's `rev2-digest` fails whenever it
+  differs from the recorded one. CI is above the 30-minute aim.
 - The whole sign-offs ran one at a time on the working checkout's build,
   not in a clean clone, and `make -j4 signoff` was not run for release 1.4.
   CI rebuilds every layout from a clean checkout and holds each to its

@@ -35,7 +35,7 @@ $(REV2_PATCH_DIR)/edits.tcl: $(REV2_SYNTH_NETLIST) $(REV2_BASE_SYNTH) $(REV2_PAT
 	  --base $(REV2_BASE_SYNTH) --patched $(REV2_SYNTH_NETLIST) \
 	  --routed $(REV2_BASE)/tgs.v --def $(REV2_BASE)/tgs.def --lef $(CELL_LEF) $(SRAM_LEFS) \
 	  --liberty $(firstword $(SLOW_LIBS)) --chains $(REV2_BASE_CHAINS) --arrivals $(REV2_PATCH_DIR)/arrivals.tsv \
-	  --synth "$(SYNTH) tools/spare_synth.tcl {out} {source} {types}" \
+	  --synth "$(SYNTH) tools/spare_synth.tcl {out} {source} {sdc} {types}" \
 	  --check "$(EQUIV_PAIR) {out} {golden} {candidate}" --work $(@D)/work \
 	  --json $(@D)/spares.json --report $(@D)/spares.rpt \
 	  --chains-out $(@D)/chains.tsv --names $(@D)/names.tsv --tcl $@.new

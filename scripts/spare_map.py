@@ -11,7 +11,8 @@ module and each new register takes a free spare (Placement). The routed
 design keeps every cell: gates that the patch leaves without a load stay
 where they are and are listed, and tie cells stay when their spares are
 used. Each round's result is proved against the patched synthesis register
-by register, and the checker's counterexamples join the next round."""
+by register; for each input it finds different, a pattern that tells the
+two apart, solved on the script's own view, joins the next round."""
 
 import argparse
 import collections
@@ -149,9 +150,25 @@ MENDS = [
 ]
 
 
+# A mend of a net whose one load is an inverter takes the inverter's place:
+# the cell computes the mend's complement from the inverter's input and
+# drives the inverter's loads, which saves two stages on the mended path.
+# The inverter stays in place with its output left open. Mend, cell, and
+# the pins that take X and Y.
+ABSORBING = {
+    "X&Y": ("sg13g2_nand2_1", "A", "B"),
+    "X&!Y": ("sg13g2_nand2b_1", "B", "A_N"),
+    "X|Y": ("sg13g2_nor2_1", "A", "B"),
+    "X|!Y": ("sg13g2_nor2b_1", "A", "B_N"),
+    "X^Y": ("sg13g2_xnor2_1", "A", "B"),
+}
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+
+
 class Patterns(eco_patch.Signatures):
-    """Signatures whose first bits hold the checker's counterexamples, so that
-    a difference too rare for random patterns is seen on them."""
+    """Signatures whose first bits hold the patterns that told differing
+    inputs apart, so that a difference too rare for random patterns is seen
+    on them."""
 
     def __init__(self, netlist, functions, injected):
         super().__init__(netlist, functions)
@@ -175,23 +192,45 @@ class Patterns(eco_patch.Signatures):
         return super().compute(net)
 
 
-def counterexamples(report, injected):
-    """The leaves of each failing point of the checker's report, each as one
-    more injected pattern."""
-    data = json.loads(pathlib.Path(report).read_text())
+def witnesses(rectifier, points, injected, conflicts, per_point=4):
+    """One more injected pattern for each input that the checker found
+    different, taken from a SAT proof of that input on the rectifier's own
+    view rather than from the checker's counterexample, which depends on the
+    checker's threads. The inputs that the proof finds equal or leaves
+    undecided are returned, to be copied whole."""
     bit = 1 + max((bit for bits in injected.values() for bit in bits), default=-1)
-    for item in data.get("diagnosis", {}).get("failing", []):
-        if bit >= 256:
-            break
-        for leaf, value in item.get("leaves", {}).items():
-            if leaf.endswith(":q"):
-                key = ("register", leaf[:-2])
-            elif ":" not in leaf:
-                key = ("port", leaf)
-            else:
-                continue
-            injected.setdefault(key, {})[bit] = int(value)
-        bit += 1
+    unexplained = set()
+    for point in sorted(points):
+        target = rectifier.patched_targets.get(point)
+        if target is None or bit >= 256:
+            unexplained.add(point)
+            continue
+        exact = eco_patch.Exact(rectifier.functions, conflicts)
+        a = exact.encode(rectifier.patched, target)
+        b = exact.encode(rectifier.routed, rectifier.point_net(point))
+        differ = exact.new()
+        exact.solver.add_clause([-differ, a, b])
+        exact.solver.add_clause([-differ, -a, -b])
+        exact.solver.conf_budget(conflicts)
+        if exact.solver.solve_limited(assumptions=[differ]) is not True:
+            unexplained.add(point)
+            continue
+        # Several patterns for each input, each unlike the ones before on
+        # the cone's leaves, so that one round rules out more wrong mends
+        leaves = [(key, literal) for key, literal in sorted(exact.shared.items())
+                  if key[0] in ("register", "port")]
+        for _ in range(per_point):
+            if bit >= 256:
+                break
+            model = set(exact.solver.get_model())
+            for key, literal in leaves:
+                injected.setdefault(key, {})[bit] = int(literal in model)
+            bit += 1
+            exact.solver.add_clause([-literal if literal in model else literal for _, literal in leaves])
+            exact.solver.conf_budget(conflicts)
+            if exact.solver.solve_limited(assumptions=[differ]) is not True:
+                break
+    return unexplained
 
 
 def sequential(master):
@@ -677,21 +716,50 @@ class Rectifier:
             return ("new", self.add_cell("sg13g2_and2_1", {"A": source, "B": gate}, "X"))
         return ("new", self.add_cell("sg13g2_nor2b_1", {"A": gate, "B_N": source}, "Y"))
 
+    def absorbable(self, x_net, loads):
+        """The routed inverter that is the net's one load, where the mend
+        can take its place, or None."""
+        if len(loads) != 1 or x_net in self.new_nets:
+            return None
+        name, pin = loads[0]
+        if name == "port" or name in self.cells or SPARE.match(name) or name.startswith(("clkbuf", "clk_")):
+            return None
+        if not INVERTER.match(self.routed.masters[name]) or pin != "A":
+            return None
+        output = self.routed.insts[name].get("Y")
+        output_loads = self.routed.loads.get(output, [])
+        if output is None or not output_loads or any(load == "port" for load, _ in output_loads):
+            return None
+        return name
+
     def apply(self, x_net, y_item, index):
         label, _, master, x_pin, y_pin = MENDS[index]
         loads = list(self.routed.loads.get(x_net, []))
         source = self.realize_item(y_item)
-        if master is not None:
+        inverter = self.absorbable(x_net, loads) if label in ABSORBING else None
+        if inverter is not None:
+            master, x_pin, y_pin = ABSORBING[label]
+            output = self.routed.insts[inverter]["Y"]
+            loads = list(self.routed.loads[output])
+            cell_output = self.add_cell(master, {x_pin: ("routed", x_net), y_pin: source}, "Y")
+            self.count += 1
+            opened = f"rev2_open{self.count}"
+            self.new_nets.add(opened)
+            self.rewire(inverter, "Y", ("new", opened))
+            for name, pin in loads:
+                self.rewire(name, pin, ("new", cell_output))
+        elif master is not None:
             connections = {y_pin: source}
             if x_pin is not None:
                 connections[x_pin] = ("new", x_net) if x_net in self.new_nets else ("routed", x_net)
             output_pin = next(pin for pin, direction in self.routed.directions[master].items()
                               if direction == "output")
             source = ("new", self.add_cell(master, connections, output_pin))
-        for name, pin in loads:
-            if name == "port":
-                raise SystemExit(f"spare_map: a mend would move the port {pin}")
-            self.rewire(name, pin, source)
+        if inverter is None:
+            for name, pin in loads:
+                if name == "port":
+                    raise SystemExit(f"spare_map: a mend would move the port {pin}")
+                self.rewire(name, pin, source)
         if y_item[0] == "cover":
             term = "(" + "&".join(("" if sense else "!") + net for net, sense in y_item[1:]) + ")"
         elif len(y_item) == 1:
@@ -699,7 +767,7 @@ class Rectifier:
         else:
             term = f"({y_item[0]}&{'' if y_item[2] else '!'}{y_item[1]})"
         self.mends.append({"net": x_net, "mend": label.replace("Y", term), "cell": master,
-                           "loads": len(loads)})
+                           "loads": len(loads), "in_place_of": inverter})
 
     def rewire(self, name, pin, source):
         if name in self.cells:
@@ -851,6 +919,25 @@ def patch_module(patch, directions, functions, path):
     body.append("endmodule")
     pathlib.Path(path).write_text("\n".join(body) + "\n")
     return {port: key for key, port in inputs.items()}, {port: net for net, port in outputs.items()}
+
+
+def patch_constraints(inputs, outputs, arrivals, path):
+    """Constraints of the patch module for a mapping by delay: each input
+    arrives when it does in the routed design, relative to the earliest, so
+    that the late inputs enter the patch's last stages. New registers' and
+    unknown nets arrive with the earliest."""
+    known = {port: arrivals[net] for port, (kind, net) in inputs.items()
+             if kind == "routed" and net in arrivals}
+    earliest = min(known.values(), default=0.0)
+    delays = {port: round(known.get(port, earliest) - earliest, 3) for port in inputs}
+    period = round(max(delays.values(), default=0.0) + 2.0, 3)
+    lines = ["# Written by spare_map.py: arrivals of the patch's inputs from the routed design",
+             f"create_clock -name patch_inputs -period {period}"]
+    for port in sorted(inputs, key=lambda name: int(name[4:])):
+        lines.append(f"set_input_delay -clock patch_inputs {delays[port]} [get_ports {{{port}}}]")
+    if outputs:
+        lines.append("set_output_delay -clock patch_inputs 0 [all_outputs]")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
 def read_mapped(path, directions):
@@ -1124,11 +1211,12 @@ def main_map(args):
     work.mkdir(parents=True, exist_ok=True)
 
     # Rounds: inputs that the proof finds different differ too rarely for
-    # the signatures, so the checker's counterexamples join them in the next
-    # round, and inputs that fail twice take their whole cone.
+    # the signatures, so a pattern that tells each apart joins them in the
+    # next round, and inputs that fail in --failures rounds take their whole
+    # cone.
     arrivals = read_arrivals(args.arrivals)
     forced = set()
-    previous = set()
+    failures = {}
     injected = {}
     for round_number in range(1, args.rounds + 1):
         rectifier = Rectifier(base, patched, copy_netlist(routed), functions, places, None, args, injected,
@@ -1146,11 +1234,13 @@ def main_map(args):
         if points <= forced:
             raise SystemExit(f"spare_map: round {round_number}: {len(points)} inputs differ although copied whole")
         print(f"spare_map: round {round_number}: {len(points - forced)} inputs differ, "
-              f"their counterexamples join the signatures")
-        if points <= previous:
-            forced |= points
-        previous = points
-        counterexamples(proof / "report.json", injected)
+              f"patterns that tell them apart join the signatures")
+        # An input that keeps failing while its patterns accumulate takes
+        # its whole cone.
+        for point in points:
+            failures[point] = failures.get(point, 0) + 1
+        forced |= {point for point in points if failures[point] >= args.failures}
+        forced |= witnesses(rectifier, points, injected, args.conflicts)
     raise SystemExit(f"spare_map: still different after {args.rounds} rounds")
 
 
@@ -1168,7 +1258,9 @@ def map_patch(args, patch, directions, functions, routed, places, work):
     inputs, outputs = patch_module(patch, directions, functions, source)
     if patch["cells"]:
         types = " ".join(SPARE_MASTERS[kind] for kind in LOGIC_KINDS)
-        command = args.synth.format(out=mapped_path, source=source, types=types)
+        constraints = work / "patch_logic.sdc"
+        patch_constraints(inputs, outputs, read_arrivals(args.arrivals), constraints)
+        command = args.synth.format(out=mapped_path, source=source, sdc=constraints, types=types)
         with open(work / "patch_mapped.log", "w") as log:
             status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT).returncode
         if status != 0:
@@ -1629,7 +1721,7 @@ def main():
     mapping.add_argument("--lef", nargs="+", required=True)
     mapping.add_argument("--liberty", required=True, help="cell functions")
     mapping.add_argument("--chains", required=True, help="scan chains of the frozen design")
-    mapping.add_argument("--synth", required=True, help="mapping command with {out}, {source} and {types}")
+    mapping.add_argument("--synth", required=True, help="mapping command with {out}, {source}, {sdc} and {types}")
     mapping.add_argument("--check", required=True, help="checker command with {out}, {golden} and {candidate}")
     mapping.add_argument("--work", required=True)
     mapping.add_argument("--max-fanout", type=int, default=8)
@@ -1637,7 +1729,8 @@ def main():
     mapping.add_argument("--depth", type=int, default=12, help="gate levels searched for mends")
     mapping.add_argument("--max-copy", type=int, default=12, help="most gates copied for one mend")
     mapping.add_argument("--max-mends", type=int, default=8)
-    mapping.add_argument("--rounds", type=int, default=4)
+    mapping.add_argument("--rounds", type=int, default=6)
+    mapping.add_argument("--failures", type=int, default=3, help="failed rounds after which an input is copied whole")
     mapping.add_argument("--arrivals", help="arrival at each routed net, from the layout's timing")
     mapping.add_argument("--inserted", default="scan_out")
     mapping.add_argument("--json", required=True)

@@ -164,7 +164,7 @@ rev2-spare-report: rev2-gds
 # GDS but for the stream's dates. The check must fail on a GDS with one shape
 # moved.
 RELEASED := signoff/released_layouts.txt
-RELEASE  := 1.4
+RELEASE  := 1.5
 
 .PHONY: release-digests release-digests-fault rev2-digest
 release-digests: gds eco-gds

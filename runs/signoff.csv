@@ -67,16 +67,16 @@ tgs_rev2,core_area_um2,6.69393e+06
 tgs_rev2,die_area_um2,7.13175e+06
 tgs_rev2,excepted_endpoints,37927
 tgs_rev2,exceptions,8
-tgs_rev2,hold_slack_ns,0.056816
+tgs_rev2,hold_slack_ns,0.056865
 tgs_rev2,lane_scaled_detection_interval,12
 tgs_rev2,max_delays_ns,46.666
 tgs_rev2,period_ns,6.666
-tgs_rev2,power_mw,118.924
-tgs_rev2,rev2_nets_rerouted,88
-tgs_rev2,setup_slack_ns,-0.075583
+tgs_rev2,power_mw,118.92
+tgs_rev2,rev2_nets_rerouted,84
+tgs_rev2,setup_slack_ns,0.145569
 tgs_rev2,synth_cells,84756
 tgs_rev2,timed_endpoints,65895
-tgs_rev2,wire_length_um,6.25743e+06
+tgs_rev2,wire_length_um,6.25629e+06
 tgs_rev3,bench_claim_latency_cycles,17
 tgs_rev3,bench_cluster_detection_interval_cycles,1.322
 tgs_rev3,bench_detection_interval_cycles,1

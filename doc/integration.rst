@@ -41,17 +41,16 @@ Register 0x07            Unused, reads 0        Unused, reads 0        LIMIT, re
                                                                        OFF, reset 0, taken at
                                                                        the entry to DETECT
 Registers                12,316                 12,374                 12,376
-Layout                   Base, 2,032 spare      381 cells added, 34    61 spare cells used, 214
+Layout                   Base, 2,032 spare      381 cells added, 34    24 spare cells used, 84
                          cells                  removed, none moved;   nets rerouted; masks
                                                 macros, grid, clock    Metal1 to Metal5 and
                                                 tree and pins kept     Via1 to Via4 changed
-Scan chains 2 and 5      1,633 and 1,632        1,633 and 1,690        1,634 and 1,691
+Scan chains 3 and 5      1,633 and 1,632        1,633 and 1,690        1,634 and 1,691
 =======================  =====================  =====================  ========================
 
 The interface specification, sections 11 and 12, gives the revisions'
 function, and the README gives each layout's sign-off run. Revision 2 of
-release 1.4 misses setup by 5.526 ns at the slow corner and is not signed
-off.
+release 1.5 replaces release 1.4's, which was not signed off.
 
 2.1 Spare cells
 ---------------
@@ -62,8 +61,8 @@ so that no standard cell lies more than 184 um from a group (plan, section
 9.1). Every spare input is tied to the group's own tie cells,
 outputs are open, and the spare flops are clock sinks of the clk_core tree,
 with their scan enable tied low and their reset tied high. Revision 2 uses
-61 of them in 17 groups between x 1.39 and 2.82 mm and y 0.04 and 0.76 mm
-(the claim unit, the register unit and the output FIFO). The spares left for a later metal-only change of revision 2 are
+24 of them in 10 groups between x 1.39 and 2.64 mm and y 0.29 and 0.62 mm
+(the register unit and the output FIFO). The spares left for a later metal-only change of revision 2 are
 listed in the table below. ``make rev2-spare-report`` lists every spare in
 use with its connections, and ``build/spares/sites.json`` gives the group
 sites.
@@ -71,12 +70,12 @@ sites.
 =====================  ==========  ==============
 Cell                   Left        Used by rev. 2
 =====================  ==========  ==============
-``sg13g2_inv_1``       248         6
-``sg13g2_buf_1``       252         2
-``sg13g2_nand2_1``     237         17
-``sg13g2_nor2_1``      229         25
-``sg13g2_a21oi_1``     123         4
-``sg13g2_o21ai_1``     123         4
+``sg13g2_inv_1``       250         4
+``sg13g2_buf_1``       254         0
+``sg13g2_nand2_1``     244         10
+``sg13g2_nor2_1``      248         6
+``sg13g2_a21oi_1``     127         0
+``sg13g2_o21ai_1``     126         1
 ``sg13g2_mux2_1``      126         1
 ``sg13g2_xor2_1``      127         0
 ``sg13g2_antennanp``   254         0
@@ -246,8 +245,8 @@ Chain                  Clock       Revision 0      Revision 1      Revision 2
 =====================  ==========  ==============  ==============  ==============
 0                      clk_core    1,633           1,633           1,633
 1                      clk_core    1,632           1,632           1,632
-2                      clk_core    1,633           1,633           1,634
-3                      clk_core    1,633           1,633           1,633
+2                      clk_core    1,633           1,633           1,633
+3                      clk_core    1,633           1,633           1,634
 4                      clk_core    1,633           1,633           1,633
 5                      clk_core    1,632           1,690           1,691
 6                      clk_core    1,633           1,633           1,633
@@ -257,8 +256,8 @@ Chain                  Clock       Revision 0      Revision 1      Revision 2
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. In revision 1 the new
 registers are inserted in the chain that passes the claim unit. In revision
 2 the two spare flops that hold LIMIT and the frame's OFF are inserted by
-rewiring, ``spare_g021_flop1`` at position 399 of chain 2 and
-``spare_g125_flop1`` at position 22 of chain 5. The unused spare flops are
+rewiring, ``spare_g112_flop0`` at position 299 of chain 3 and
+``spare_g126_flop1`` at position 97 of chain 5. The unused spare flops are
 in no chain.
 
 7. Resets

@@ -60,6 +60,8 @@ S1-4  (tree)    spare sites         ---       ---      ---      ---       ---   
 37    f855075   SIGNOFF PASS        +0.298    0.000    +0.104   ---       0      1.765 + 1.785    release_1_4.rst
 38    7f31a73   SIGNOFF PASS        +0.487    0.000    +0.057   ---       0      1.765 + 1.785    release_1_4.rst
 39    d03ce58   SIGNOFF FAIL        -0.076    -0.228   +0.057   ---       0      1.765 + 1.785    release_1_4.rst
+40    80b5e79   SIGNOFF PARTIAL     +0.146    0.000    +0.057   ---       0      1.765 + 1.785    release_1_5.rst
+41    aa151fd   SIGNOFF PASS        +0.146    0.000    +0.057   ---       0      1.765 + 1.785    release_1_5.rst
 ====  ========  ==================  ========  =======  =======  ========  =====  ===============  ===============================
 
 Notes on the table:
@@ -207,3 +209,9 @@ Notes on the table:
   partial runs beside it, and a first try of run 37 stopped at its frozen
   check on a layout that a picture command had rebuilt with the base's
   settings; that layout was built again and equals its digest.
+* Run 40 is the partial run with ``--record`` of release 1.5's revision 2,
+  mapped again onto its spares by the reproducible mapping of 80b5e79, on
+  the working checkout's build; it wrote revision 2's rows of
+  ``runs/signoff.csv``. Run 41 is that layout's whole sign-off with
+  ``--release`` and 12 jobs: ``SIGNOFF PASS tgs_rev2: 31 passed``. The
+  other four layouts of release 1.5 are release 1.4's (runs 35 to 38).

@@ -31,6 +31,11 @@ the output FIFO. The checker's counterexamples go into the second round,
 which is proved equal register by register. The new logic is then
 synthesized again from the eight spare logic types alone
 (``tools/spare_synth.tcl``). The figures are listed in the table below.
+This record is of release 1.2. Release 1.5 replaced the checker's
+counterexamples by patterns that the script solves itself, since the
+counterexamples depended on the checker's threads, let a mend take the
+place of an inverter that is the mended net's one load, and maps the
+patch by delay (``release_1_5.rst``).
 
 ============================================  ======
 Item                                          Count

@@ -16,8 +16,9 @@ outline, the pins, the SRAM places and the power grid are the same in all
 four revisions and in the 180 MHz speed grade, so that the chip can take
 any of them in the same place. The clock tree is the same in revisions 0 to
 2, and revision 3 and the grade have their own (sections 2.2 and 10).
-Release 1.4 is the tape-out database of all five layouts (the TGS
-releases, section 6).
+Release 1.5 is the tape-out database of all five layouts (the TGS
+releases, section 7): release 1.4's revisions 0, 1 and 3 and speed grade,
+and revision 2 mapped again onto its spares.
 
 2. Revisions
 ============

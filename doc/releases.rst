@@ -210,4 +210,44 @@ the working checkout whose spare mapping the committed files do not give
 again; the clean build, whose digest is the rev2-1.4 row, maps the patch
 onto 61 spares and misses setup by 5.526 ns at the slow corner, which is on
 the pending list (``runs/release_1_4.rst``, section 6). Release 1.2's revision 2 is signed
-off but carries the detection input before the mend.
+off but carries the detection input before the mend. Release 1.5 replaces
+release 1.4's revision 2.
+
+7. Release 1.5
+==============
+
+Release 1.5 maps revision 2 again onto its spare cells and signs it off.
+Release 1.4's mapping gave 16 or 49 gates from the same committed files,
+since the patterns it added after each failed proof were the checker's
+counterexamples, which depend on the checker's threads. The changes are
+listed below (``runs/release_1_5.rst``).
+
+* The mapping solves the patterns itself, with the SAT solver it already
+  used, up to four for each input that the proof finds different, and
+  copies an input's cone whole only after three failed rounds. Runs at 1,
+  2 and 4 checker threads write the same edits.
+* A mend of a net whose one load is an inverter takes the inverter's place,
+  which saves two stages; the inverter stays with its output open.
+* The patch is mapped onto the spare types for delay, under the arrival of
+  each input in revision 1, so that the late inputs enter the last stages.
+
+Revision 2 now uses 24 spares (16 gates of the patch on 22 spare gates, and
+2 spare flops), reroutes 84 nets, changes Metal1 to Metal5 and Via1 to Via4
+only, and passes its proofs, shift simulation and checks. Revisions 0, 1
+and 3 and the speed grade are release 1.4's layouts, with the same digests.
+The sign-offs of release 1.5 are listed in the table below.
+
+==============  =======  ==========================================
+Layout          Run      Verdict
+==============  =======  ==========================================
+Revision 0      36       ``SIGNOFF PASS tgs: 31 passed``
+Revision 1      38       ``SIGNOFF PASS tgs_eco: 31 passed``
+Revision 2      41       ``SIGNOFF PASS tgs_rev2: 31 passed``
+Revision 3      37       ``SIGNOFF PASS tgs_rev3: 31 passed``
+Speed grade     35       ``SIGNOFF PASS tgs_180: 30 passed``
+==============  =======  ==========================================
+
+Run 41 ran with ``--release`` on the working checkout's build of aa151fd,
+whose revision 2 DEF and GDS are the rev2-1.5 row of
+``signoff/released_layouts.txt``: setup +0.146 ns, hold +0.057 ns,
+118.9 mW.

@@ -557,7 +557,10 @@ the reason for none, the test or run that covers it and its result.
      - Run. CI took 31 min 55 s in a clean clone of 51e98d3 (70 steps
        passed, no check dropped for the fifth group), above the 30-minute
        aim. ``make -j4 signoff`` of 28334d1 took 150 minutes from a clean
-       checkout, all five levels passing one at a time (run 33)
+       checkout, all five levels passing one at a time (run 33). With the
+       revisions' coverage and mutants added CI took 36 min 29 s (73f539d);
+       with the test command, revision 2's layout checks and the views run
+       beside the layouts, 27 min 2 s (26db5f3, 79 steps passed)
    * - V1
      - The planted change of ``make rev3-proof-fault`` alters a gate that
        revision 2 already has, so no run had shown that a narrowed enable of

@@ -250,4 +250,6 @@ Speed grade     35       ``SIGNOFF PASS tgs_180: 30 passed``
 Run 41 ran with ``--release`` on the working checkout's build of aa151fd,
 whose revision 2 DEF and GDS are the rev2-1.5 row of
 ``signoff/released_layouts.txt``: setup +0.146 ns, hold +0.057 ns,
-118.9 mW.
+118.9 mW. CI at 26db5f3 rebuilt all five layouts from a clean clone,
+each equal to its release 1.5 digest, wrote and compared their views, and
+passed 79 steps in 27 min 2 s.

@@ -157,7 +157,18 @@ Mutants caught, all / control              27 of 30 / 17 of 20
 Nets rerouted                              84
 =========================================  ==========================================
 
-6. Not checked
+6. CI
+=====
+
+CI ran ``.ci/run`` in clean clones with an empty environment on 15 cores,
+with nothing else running. At 73f539d it took 2,189 s (36 min 29 s): 78
+steps passed and none failed, revision 2's digest and layout check among
+them. The test command, the base's extra bench case, revision 2's layout
+checks and the views of revisions 0 to 2 then moved beside the layouts, in
+the groups that build them (26db5f3): 1,622 s (27 min 2 s), 79 steps
+passed, none failed, within the 30-minute aim.
+
+7. Not checked
 ==============
 
 Run 41 ran on the working checkout's build, not in a clean clone; CI

@@ -12,7 +12,7 @@ the list of associations. The block is one flat level on IHP SG13G2 at
 150 MHz (clk_core) with a 100 MHz load clock (clk_trk), 21 SRAM macros and an
 L-shaped outline.
 
-<img src="runs/routed_full_size.png" width="480" alt="Routed revision 0 of release 1.4: bank tiles in the west column, tag and claim macros under the notch">
+<img src="runs/routed_full_size.png" width="480" alt="Routed revision 0 of releases 1.4 and 1.5: bank tiles in the west column, tag and claim macros under the notch">
 
 ## Layouts
 
@@ -29,21 +29,27 @@ grid), frozen in `flow/footprint`. Revisions 0 to 2 carry 2,032 spare cells
 in 127 groups (plan, section 9.1), revision 3 1,920 in 120 groups, and the
 speed grade none. Release 1.4 lays out all five again with the detection
 input that holds a packet behind a frame end (`runs/release_1_4.rst`).
+Release 1.5 maps revision 2 again onto its spares, by a mapping that gives
+one result at any thread count, and keeps the other four layouts
+(`runs/release_1_5.rst`). Revisions 1 and 2 are made by the same ECO and metal-change
+stages on each new layout, so no ECO script or patch is left unused;
+release 1.4's spare mapping, which release 1.5 replaced, runs at commit
+ff777b4.
 
 The table gives the targets against each layout's whole sign-off run with
 the release bars (`runs/README.rst`), on the layout files of commit
-08fffa9 (revision 2: CI's clean build of d03ce58), whose DEF and GDS `make release-digests`, `make rev2-digest`, `make
-rev3-digest` and `make grade-digest` check against
-`signoff/released_layouts.txt`.
+08fffa9 (revision 2: aa151fd), whose DEF and GDS `make release-digests`,
+`make rev2-digest`, `make rev3-digest` and `make grade-digest` check against
+the release 1.5 rows of `signoff/released_layouts.txt`.
 
 | Target | Limit | Revision 0 | Revision 1 | Revision 2 | Revision 3 | Speed grade (180 MHz) |
 |---|---|---|---|---|---|---|
-| Whole sign-off with `--release` | SIGNOFF PASS | run 36: PASS, 31 passed | run 38: PASS, 31 passed | run 39: FAIL on setup, 30 passed, on a build that the committed files do not give again; clean build in CI: FAIL on setup (pending) | run 37: PASS, 31 passed | run 35: PASS, 30 passed |
-| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.611 ns | +0.487 ns | -5.526 ns (clean build) | +0.298 ns | +0.075 ns |
-| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.066 ns | +0.057 ns | +0.049 ns (clean build) | +0.104 ns | +0.096 ns |
+| Whole sign-off with `--release` | SIGNOFF PASS | run 36: PASS, 31 passed | run 38: PASS, 31 passed | run 41: PASS, 31 passed | run 37: PASS, 31 passed | run 35: PASS, 30 passed |
+| Setup, every mode and corner, 5% OCV, extracted | 0 ns slack | +0.611 ns | +0.487 ns | +0.146 ns | +0.298 ns | +0.075 ns |
+| Hold, 50 ps uncertainty, every corner | 0 ns slack | +0.066 ns | +0.057 ns | +0.057 ns | +0.104 ns | +0.096 ns |
 | Clock insertion, clock-pin slew, functional port skew (slow) | sign-off's | 2.623 ns, 73 ps, 0.256 ns | 2.627 ns, 93 ps, 0.252 ns | revision 1's tree | 2.755 ns, 61 ps, 0.205 ns | 2.453 ns, 62 ps, 0.142 ns |
-| Power at the workload, typical; static IR drop per rail | 2.5% | 118.5 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | not measured on the clean build | 90.5 mW; 0.27% (3.2 mV) | 139.1 mW; 0.49% (5.8 mV) |
-| Router DRC, antennas, KLayout DRC, LVS | none | 0; PASS | 0; PASS | run 39 only | 0; PASS | 0; PASS |
+| Power at the workload, typical; static IR drop per rail | 2.5% | 118.5 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | 118.9 mW; 0.39% (4.7 mV) | 90.5 mW; 0.27% (3.2 mV) | 139.1 mW; 0.49% (5.8 mV) |
+| Router DRC, antennas, KLayout DRC, LVS | none | 0; PASS | 0; PASS | 0; PASS | 0; PASS | 0; PASS |
 | Synthesized cells | 210,000 | 84,768 | 85,059 | 84,756 | 85,653 | 85,476 |
 | Detection interval x gate lanes | 12.0 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 | 1.000 x 12 |
 | Claim written after acceptance, alone | 18 clocks | 17 | 17 | 17 | 17 | 17 |
@@ -51,9 +57,9 @@ rev3-digest` and `make grade-digest` check against
 | Macro area | 1,785,000 um2 | 1,785,109 um2 | same macros and places | same | same | same |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 97.8% | 100% / 100% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 17 | 27 / 16 | 27 / 17 | 26 / 16 | 27 / 17 |
-| Scan chains, shift simulation | 8, none crossing a clock | 7 clk_core, 1 clk_trk, PASS | chain 5 at 1,690, PASS | chains 2 and 5 at 1,634 and 1,691, PASS | 7 clk_core of 1,641 or 1,642, 1 clk_trk of 887, PASS | the base's lengths, PASS |
-| Spare cells (own plan) | 1% to 2%, 200 um | 2,032 (1.92%), farthest cell 184 um | the same 2,032 | 61 in use, 1,971 left | 1,920 (1.82%), farthest cell 186 um | none |
-| Cells added or moved | 400 | - | 381 added, 0 moved | 0 added, moved or removed; 214 nets rerouted by the stage | - | - |
+| Scan chains, shift simulation | 8, none crossing a clock | 7 clk_core, 1 clk_trk, PASS | chain 5 at 1,690, PASS | chains 3 and 5 at 1,634 and 1,691, PASS | 7 clk_core of 1,641 or 1,642, 1 clk_trk of 887, PASS | the base's lengths, PASS |
+| Spare cells (own plan) | 1% to 2%, 200 um | 2,032 (1.92%), farthest cell 184 um | the same 2,032 | 24 in use, 2,008 left | 1,920 (1.82%), farthest cell 186 um | none |
+| Cells added or moved | 400 | - | 381 added, 0 moved | 0 added, moved or removed; 84 nets rerouted | - | - |
 | Masks changed | metal and via only | full set | full set | Metal1 to Metal5, Via1 to Via4 | full set | full set |
 | Pin order | unchanged | `doc/pin_order.csv` | equal | equal | equal | equal |
 
@@ -111,36 +117,24 @@ packet behind a frame end, and its bench case `frame_end_gaps`, which fails
 on the RTL before the mend in every bench and passes after it; each
 revision's testbench, coverage and mutants; constraints of both modes, with
 `scan_en` timed in the shift mode at both corners; the frozen footprint;
-the layouts of revisions 0, 1 and 3 and of the speed grade, signed off with
-the release bars (runs 36, 38, 37 and 35); revision 1 at 381 cells added
+all five layouts, signed off with the release bars (runs 36, 38, 41, 37
+and 35); revision 2's spare mapping, which gives one result at any thread
+count of the checker (16 gates on 24 spares, setup +0.146 ns); revision 1 at 381 cells added
 (limit 400); revision 3 at 90.5 mW against revision 2's 118.9 mW, proved
 equal to revision 2's RTL register by register by name, the proof seen to
 fail on two planted changes (`runs/rev3_proof.rst`); the hand-off views of
-revisions 0, 1 and 3 and of the grade, read back, with the abstract check,
+all five layouts (revision 2's in CI), read back, with the abstract check,
 the pin order and the models' comparison with the block and with sign-off's
-port timing passing (`runs/release_1_4.rst`).
+port timing passing (`runs/release_1_4.rst`); CI within its 30-minute
+aim: 27 min 2 s at 26db5f3 in a clean clone with an empty environment on 15
+cores, 79 steps passed (36 min 29 s at 73f539d before the test command,
+revision 2's layout checks and the views were moved beside the layouts).
 
 Open, and left as they are:
 
-- Revision 2 is not signed off in release 1.4. Its spare mapping gives 49
-  gates on 61 spares (CI at d03ce58 and three more runs: setup -5.526 ns at
-  the slow corner and -0.395 ns at the typical one, the recorded digest and
-  `signoff/pending`) or 16 gates on 23 spares (the working checkout and CI
-  at 34f5e16: setup -0.076 ns in run 39), so it is not reproducible from the
-  committed files, and the stage has no timing repair on spare buffers
-  (`runs/release_1_4.rst`, sections 6 and 9).
-- CI took 38 min 30 s at d03ce58 (`.ci/run` in a clean clone, empty
-  environment, 15 cores, nothing else running after its first minutes):
-  76 steps passed, 2 failed (revision 2's digest and layout check, against
-  the working checkout's revision 2). Again at 34f5e16, with the digest of
-  that clean build, in 38 min 45 s: 77 passed, 1 failed, since revision 2's
-  spare mapping came out as the working checkout's (16 gates on 23 spares)
-  and its digest step failed.
-  Revision 2's mapping is not reproducible from the committed files (49 or
-  16 gates on the same inputs), and CI's `rev2-digest` fails whenever it
-  differs from the recorded one. CI is above the 30-minute aim.
 - The whole sign-offs ran one at a time on the working checkout's build,
-  not in a clean clone, and `make -j4 signoff` was not run for release 1.4.
+  not in a clean clone, and `make -j4 signoff` was not run for releases 1.4
+  and 1.5.
   CI rebuilds every layout from a clean checkout and holds each to its
   digest.
 - Revision 3's spare flip-flops stay clock sinks of the free-running tree,
@@ -182,9 +176,8 @@ Open, and left as they are:
   (0.70 to 2.00 ns in the grade) against the 0.8 ns aim.
 
 The figures of this README come from the runs named in the table, on the
-layout files of 08fffa9, and for revision 2 from CI at d03ce58; later
-commits change records, documents, revision 2's digest and the pending
-list only.
+layout files of 08fffa9, and for revision 2 of aa151fd; later commits
+change records, documents and the order of CI's steps only.
 The release history is in `doc/releases.rst`.
 
 ## Documents

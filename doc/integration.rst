@@ -288,7 +288,7 @@ Revision    Power (mW)        Static drop
 ==========  ================  ==================
 0           118.5             0.39% (4.7 mV)
 1           118.9             0.39% (4.7 mV)
-2           not measured      not measured
+2           118.9             0.39% (4.7 mV)
 3           90.5              0.27% (3.2 mV)
 ==========  ================  ==================
 

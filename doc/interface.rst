@@ -169,7 +169,8 @@ below.
 
 Bits not named are ignored. Register writes and reads are accepted in every
 phase and act in stream order. A detection or a frame end waits at the head
-of the stream (``det_ready`` is 0) outside DETECT, and holds back the packets
+of the stream (``det_ready`` is 0, from one clock later when it directly
+follows a frame end) outside DETECT, and holds back the packets
 behind it. A register read also waits while the output FIFO has no room for
 its reply (section 7.3). A read needed before a frame's detections are taken
 (the previous frame's counters, or STATUS after a load reset) must reach the
@@ -644,7 +645,10 @@ Edge E can be seen at the ports. A first detection of the frame that
 transfers at an edge d no later than E waits at the head of the input.
 ``det_ready`` falls at edge d and rises at edge E + 1, and the detection is
 issued at E + 1 as detection 0. The packet behind it transfers at edge E + 2
-at the earliest, so it always acts in the new frame. A detection that
+at the earliest, so it always acts in the new frame. When the detection
+directly follows a frame end, ``det_ready`` falls one edge later, at d + 1,
+and a packet that transfers at d + 1 waits behind the detection and acts in
+the new frame too. A detection that
 transfers after E does not wait, and ``det_ready`` stays 1. A LIMIT write
 sent at edge a and followed by the first detection at edge a + 1 thus
 applies to the frame when ``det_ready`` rises at edge a + 3 or later. It
